@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 6
 OPENROAD_PY = openroad -python -exit -no_splash
 
 .PHONY: help ci lock ci-steps model-test cases function-slice function-top early-slice early-top \
-  check-floorplan-slice check-floorplan-top
+  check-floorplan-slice check-floorplan-top top-place-early
 
 help:
 	@echo "make ci                the checks that CI runs (see README)"
@@ -29,30 +29,39 @@ cases:
 
 # testbench and mutants at each level
 function-slice:
-	signoff run signoff/mfib_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mfib_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mfib_slice.function
 
 function-top:
-	signoff run signoff/mfib.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mfib.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mfib.function
 
 # constraints and taps before routing
 early-slice: $(SLICE_BUILD)/7_place.odb
 	signoff run signoff/mfib_slice.toml --early $(SLICE_BUILD)/7_place.odb -j $(SIGNOFF_CORES)
 
-early-top: $(TOP_BUILD)/3_place.odb
-	signoff run signoff/mfib.toml --early $(TOP_BUILD)/3_place.odb -j $(SIGNOFF_CORES)
+# The top in CI is placed with the slice's early views, from its placed
+# database, in a folder of its own.
+TOP_EARLY_BUILD = build/mfib_early
+TOP_EARLY = TOP_BUILD=$(TOP_EARLY_BUILD) TOP_VIEWS=$(SLICE_EARLY_VIEWS)
+
+top-place-early:
+	$(MAKE) top-place $(TOP_EARLY)
+
+early-top: top-place-early
+	signoff run signoff/mfib.toml --early $(TOP_EARLY_BUILD)/3_place.odb -j $(SIGNOFF_CORES) \
+	  -D views=$(SLICE_EARLY_VIEWS)
 
 # floorplan and scan targets of the placed databases
 check-floorplan-slice: $(SLICE_BUILD)/7_place.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py -- slice $<
 
-check-floorplan-top: $(TOP_BUILD)/3_place.odb
-	$(OPENROAD_PY) scripts/check_floorplan.py -- top $<
+check-floorplan-top: top-place-early
+	$(OPENROAD_PY) scripts/check_floorplan.py -- top $(TOP_EARLY_BUILD)/3_place.odb
 
 # everything that CI runs, in order
 CI_STEPS = lock model-test function-slice function-top slice-place early-slice check-floorplan-slice \
-  top-place early-top check-floorplan-top
+  top-place-early early-top check-floorplan-top
 
 lock:
 	signoff lock
@@ -62,3 +71,60 @@ ci:
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+# Full sign-off: both levels from a clean checkout to GDS, the command at each
+# level, then the project's own checks. Every step runs, and the target fails
+# if any did.
+SIGNOFF_OUT = build/signoff
+OWN_CHECKS = check-scan-paths shift-sim-all mbist-gate xprop flat-timing skew hold-area slvt chain-balance clock-rule \
+  check-final-slice check-final-top
+
+.PHONY: signoff signoff-slice signoff-top own-checks handoff check-final-slice check-final-top check-scan-paths \
+  check-scan-paths-fault
+
+# The proof behind the top's cut of the paths into the slices' scan inputs,
+# and its failure on a slice whose scan input also reaches a D pin.
+check-scan-paths: $(SLICE_BUILD)/6_final.odb
+	$(OPENROAD_PY) scripts/check_scan_paths.py -- $<
+
+check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
+	mkdir -p build/checks/scan_paths
+	$(OPENROAD_PY) tests/faults/scan_path_leak.py -- $< build/checks/scan_paths/leak.odb
+	! $(OPENROAD_PY) scripts/check_scan_paths.py -- build/checks/scan_paths/leak.odb \
+	  > build/checks/scan_paths/leak.log 2>&1
+	grep -q "^FAIL  scan_in\[0\] .*not SI" build/checks/scan_paths/leak.log
+	@echo "check_scan_paths.py failed on the planted leak, as it must"
+
+signoff-slice: slice-final slice-views
+	signoff run signoff/mfib_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
+
+signoff-top: top-final
+	signoff run signoff/mfib.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib
+
+check-final-slice: $(SLICE_BUILD)/6_final.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py -- slice $<
+
+check-final-top: $(TOP_BUILD)/6_final.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py -- top $<
+
+own-checks:
+	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff:
+	failed=""; for step in signoff-slice signoff-top own-checks handoff; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+# hand-off views of both levels
+HANDOFF = build/handoff
+handoff: slice-final slice-views top-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mfib_slice $(HANDOFF)/mfib
+	cp $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef $(SLICE_VIEWS)/mfib_slice.lef \
+	  $(SLICE_VIEWS)/mfib_slice_*.lib $(HANDOFF)/mfib_slice/
+	cp constraints/mfib_slice/*.sdc $(HANDOFF)/mfib_slice/
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/mfib/
+	cp constraints/mfib/*.sdc $(HANDOFF)/mfib/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"

@@ -26,7 +26,7 @@ SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) \
   /usr/bin/time -f 'wall time %e s, peak memory %M kB' \
   openroad -exit -no_init -no_splash -threads $(SLICE_THREADS)
 
-.PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-pdn slice-scan slice-place slice-views \
+.PHONY: slice slice-synth slice-floorplan slice-pins slice-macros slice-pdn slice-scan slice-place slice-views slice-early-views \
   slice-stitch slice-cts slice-groute slice-route slice-fill slice-gds slice-report slice-final slice-clean
 
 slice: slice-place
@@ -38,8 +38,9 @@ slice-macros: $(SLICE_BUILD)/4_macros.odb
 slice-pdn: $(SLICE_BUILD)/5_pdn.odb
 slice-scan: $(SLICE_BUILD)/6_scan.odb
 slice-place: $(SLICE_BUILD)/7_place.odb
-slice-views: $(SLICE_VIEWS)/mfib_slice.lef $(SLICE_VIEWS)/mfib_slice_slow.lib $(SLICE_VIEWS)/mfib_slice_typical.lib \
-  $(SLICE_VIEWS)/mfib_slice_fast.lib
+slice-views: $(addprefix $(SLICE_VIEWS)/,mfib_slice.lef mfib_slice_slow.lib mfib_slice_typical.lib mfib_slice_fast.lib)
+slice-early-views: $(addprefix $(SLICE_EARLY_VIEWS)/,mfib_slice.lef mfib_slice_slow.lib mfib_slice_typical.lib \
+  mfib_slice_fast.lib)
 slice-stitch: $(SLICE_BUILD)/8_stitch.odb
 slice-cts: $(SLICE_BUILD)/9_cts.odb
 slice-groute: $(SLICE_BUILD)/10_groute.odb
@@ -180,24 +181,47 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.ly
 	tail -1 $(SLICE_BUILD)/logs/14_gds.log
 
 # Views for the top. Their constraints drop set_driving_cell, because
-# write_timing_model counts the driving cell into every arc, and the case
-# analysis, because the top times every mode with the same view and sets its own.
-SLICE_VIEW_SDC = $(patsubst constraints/mfib_slice/%,$(SLICE_VIEWS)/constraints/%,$(wildcard constraints/mfib_slice/*.sdc))
+# write_timing_model counts the driving cell into every arc, the case analysis,
+# because the top times every mode with the same view and sets its own, and the
+# design-wide derates, which the top applies to the view's arcs itself. The
+# SRAM's own derate stays, since the top has no SRAM of its own to apply it to.
+SLICE_VIEW_SDC_DIR = $(SLICE_BUILD)/view_constraints
+SLICE_VIEW_SDC = $(patsubst constraints/mfib_slice/%,$(SLICE_VIEW_SDC_DIR)/%,$(wildcard constraints/mfib_slice/*.sdc))
 
-$(SLICE_VIEW_SDC): $(SLICE_VIEWS)/constraints/%: constraints/mfib_slice/%
+$(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC_DIR)/%: constraints/mfib_slice/%
 	mkdir -p $(@D)
-	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis/d' \
+	  -e '/^[[:space:]]*set_timing_derate.*_delay$$/d' $< > $@
 
-# Write each corner in a session of its own: with both loaded, the fast view
-# takes the slow clock-to-output. The abstract comes with the slow view.
+# Final views come from the routed slice with its extracted wires and built
+# tree, so the Liberty carries the tree's insertion delay for the top's tree.
+# Each corner is written in a session of its own: with both loaded, the fast
+# view takes the slow clock-to-output. The abstract comes with the slow view.
 $(SLICE_VIEWS)/mfib_slice_slow.lib $(SLICE_VIEWS)/mfib_slice_typical.lib $(SLICE_VIEWS)/mfib_slice_fast.lib: $(SLICE_VIEWS)/mfib_slice_%.lib: \
+  $(SLICE_BUILD)/reports/13_final.txt $(SLICE_VIEW_SDC) flow/scripts/top_slice_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
+	  VIEW_ODB=$(SLICE_BUILD)/6_final.odb VIEW_SPEF=$(SLICE_BUILD)/6_final.spef \
+	  $(SLICE_OPENROAD) flow/scripts/top_slice_views.tcl > $(SLICE_BUILD)/logs/15_views_$*.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/15_views_$*.log; exit 1; }
+	tail -1 $(SLICE_BUILD)/logs/15_views_$*.log
+
+$(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
+
+# Early views come from the placed slice with ideal clocks, so that the top
+# can be placed before the slice is routed. CI places the top with them.
+SLICE_EARLY_VIEWS = $(SLICE_BUILD)/views_placed
+
+$(SLICE_EARLY_VIEWS)/mfib_slice_slow.lib $(SLICE_EARLY_VIEWS)/mfib_slice_typical.lib $(SLICE_EARLY_VIEWS)/mfib_slice_fast.lib: $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \
   $(SLICE_BUILD)/7_place.odb $(SLICE_VIEW_SDC) flow/scripts/top_slice_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/constraints/func.sdc \
+	mkdir -p $(SLICE_EARLY_VIEWS)
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_EARLY_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
+	  VIEW_ODB=$(SLICE_BUILD)/7_place.odb \
 	  $(SLICE_OPENROAD) flow/scripts/top_slice_views.tcl > $(SLICE_BUILD)/logs/8_views_$*.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/8_views_$*.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/8_views_$*.log
 
-$(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
+$(SLICE_EARLY_VIEWS)/mfib_slice.lef: $(SLICE_EARLY_VIEWS)/mfib_slice_slow.lib
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

@@ -3,7 +3,7 @@
 TOP_BUILD := build/mfib
 TOP_VIEWS ?= build/mfib_slice/views
 TOP_SCRIPTS := flow/scripts
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is given on
 # the command line.
@@ -38,11 +38,15 @@ $(TOP_BUILD)/synth/1_synth.v: flow/mfib/config.mk $(wildcard rtl/*.sv) $(wildcar
 	$(TOP_TIME) $(TOP_ORFS_SYNTH) $(abspath $(@D))/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 	$(TOP_ORFS_SYNTH) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-LIB_FILES print-DONT_USE_CELLS \
+	    print-BC_NLDM_LIB_FILES \
 	  | sed -n -e 's/^TECH_LEF: *\(.*\)/set lefs [list \1]/p' \
 	    -e 's/^SC_LEF: *\(.*\)/lappend lefs \1/p' \
 	    -e 's/^ADDITIONAL_LEFS: *\(.*\)/lappend lefs \1/p' \
 	    -e 's/^LIB_FILES: *\(.*\)/set slow_libs [list \1]/p' \
+	    -e 's/^BC_NLDM_LIB_FILES: *\(.*\)/set fast_libs [list \1]/p' \
 	    -e 's/^DONT_USE_CELLS: *\(.*\)/set dont_use [list \1]/p' > $(TOP_BUILD)/views.tcl
+	echo 'lappend fast_libs $(abspath $(TOP_VIEWS))/mfib_slice_fast.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
+	  >> $(TOP_BUILD)/views.tcl
 	cp $(@D)/1_2_yosys.v $@
 
 # floorplan, pins, power grid and scan swap
@@ -67,3 +71,70 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_4_scan.odb $(wildcard constraints/mfib/
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_SCRIPTS)/top_place.tcl
 	$(TOP_STAGE_ENV) openroad -gui -no_init -no_splash $(TOP_SCRIPTS)/top_image.tcl > $(TOP_BUILD)/logs/3_image.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/3_image.log; exit 1; }
+
+# scan chains, clock trees and routing, each from the database of the one before
+SLICE_CHAINS ?= build/mfib_slice/reports/8_chains.txt
+TOP_SLICE_BUILD ?= build/mfib_slice
+TOP_SDC_FILES = $(wildcard constraints/mfib/*.sdc)
+TOP_ROUTE_ENV = $(TOP_STAGE_ENV) SLICE_CHAINS=$(SLICE_CHAINS) SLICE_BUILD=$(TOP_SLICE_BUILD)
+
+.PHONY: top-stitch top-cts top-groute top-route top-fill top-report top-gds top-final
+top-stitch: $(TOP_BUILD)/4_stitch.odb
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-groute: $(TOP_BUILD)/6_groute.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-fill: $(TOP_BUILD)/6_final.odb
+top-report: $(TOP_BUILD)/reports/8_final_slow.txt $(TOP_BUILD)/reports/8_final_fast.txt
+top-gds: $(TOP_BUILD)/6_final.gds
+top-final: top-gds top-report
+
+$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/3_place.odb $(SLICE_CHAINS) $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_stitch.log $(TOP_SCRIPTS)/top_stitch.tcl
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SDC_FILES) \
+  $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_SCRIPTS)/top_cts.tcl
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SDC_FILES)
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/top_groute.tcl
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_SCRIPTS)/top_route.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_fill.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/top_fill.tcl
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# The slow report extracts the wires and writes the SPEF that the fast one reads.
+$(TOP_BUILD)/reports/8_final_slow.txt: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
+	REPORT_CORNER=slow $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_slow.log \
+	  $(TOP_SCRIPTS)/top_final_report.tcl
+
+$(TOP_BUILD)/reports/8_final_fast.txt: $(TOP_BUILD)/reports/8_final_slow.txt
+	REPORT_CORNER=fast $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_fast.log \
+	  $(TOP_SCRIPTS)/top_final_report.tcl
+
+# Stream the top with the cells' layouts and the slice's GDS. The SRAM inside
+# the slice has no layout in the platform, so its cell stays empty.
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/views.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ \
+	  --lef-files $$(grep -o '[^ ]*\.lef' $<) \
+	  --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_BUILD)/6_final.gds
+	GDS_ALLOW_EMPTY='^fakeram_256x64$$' $(TOP_TIME) \
+	  klayout -zz \
+	  -rd design_name=mfib \
+	  -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(SLICE_GDS_FILES) $(TOP_SLICE_BUILD)/6_final.gds" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/10_gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
+	! grep -i -e error -e 'not found' -e 'could not' $(TOP_BUILD)/logs/10_gds.log || { rm -f $@; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/10_gds.log

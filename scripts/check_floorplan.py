@@ -3,6 +3,8 @@
 # Run under OpenROAD's Python:
 #   openroad -python -exit scripts/check_floorplan.py -- slice build/mfib_slice/7_place.odb
 #   openroad -python -exit scripts/check_floorplan.py -- top build/mfib/3_place.odb
+# The final databases (6_final.odb) are checked the same way, with fill cells
+# left out of the utilization.
 # Every check prints PASS or FAIL with its figure, and any FAIL exits 1.
 
 import re
@@ -125,7 +127,7 @@ def cell_area(block):
     total = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        if master.isBlock() or master.getName().startswith("FILLER"):
             continue
         total += microns(block, master.getWidth()) * microns(block, master.getHeight())
     return total

@@ -3,6 +3,11 @@ include = "signoff/mfib.limits.toml"
 design = "designs/mfib.json"
 patience = 3
 
+# The slice's views: the final ones by default, the early ones from its placed
+# database for --early (-D views=build/mfib_slice/views_placed).
+[vars]
+views = "build/mfib_slice/views"
+
 [files]
 synth = "build/mfib/synth/1_synth.v"
 odb = "build/mfib/6_final.odb"
@@ -28,9 +33,9 @@ sdc = ["constraints/mfib/mbist.sdc"]
 # the hardened slice and the SRAMs inside it
 [[macro]]
 name = "mfib_slice"
-lef = "build/mfib_slice/views/mfib_slice.lef"
+lef = "$views/mfib_slice.lef"
 gds = "build/mfib_slice/6_final.gds"
-lib = { slow = "build/mfib_slice/views/mfib_slice_slow.lib", typical = "build/mfib_slice/views/mfib_slice_typical.lib", fast = "build/mfib_slice/views/mfib_slice_fast.lib" }
+lib = { slow = "$views/mfib_slice_slow.lib", typical = "$views/mfib_slice_typical.lib", fast = "$views/mfib_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -38,13 +38,14 @@ set_output_delay {*}$tap -max 8000 [get_ports {jtag_tdo jtag_tdo_en}]
 set_output_delay {*}$tap -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
 
 # The core reset is asynchronous and enters only the controller's synchronizer, so one clk period bounds it.
-# Its input delay names clk only so that the synchronizer's first stage has a clocked arrival.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+# Its input delay names clk only so that the synchronizer's first stage has a clocked arrival. It does not count
+# from the tree's mean arrival, because the bound ignores clock latency and would then lose the tree's delay.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The TAP reset is asynchronous to TCK and is released with TMS high, so the TAP stays in Test-Logic-Reset
 # whichever edge sees the release. Half a TCK period bounds it, and its input delay only names TCK.
-set_input_delay {*}$tap 0 [get_ports jtag_trst_n]
+set_input_delay 0 -clock jtag_tck [get_ports jtag_trst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]

@@ -8,20 +8,31 @@ source $build/views.tcl
 # The typical corner's libraries are the slow ones at TT.
 set typical_libs [string map {_SS_ _TT_} $slow_libs]
 
-# load the placed slice at one corner
+# load the slice at one corner
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_db $build/7_place.odb
+read_db $::env(VIEW_ODB)
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+
+# Annotate the extracted wires of a routed slice, or estimate them from
+# placement. Port delays count from the clock arrival, so the constraints
+# come after the wires.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set wires "extracted"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
 read_sdc $::env(VIEW_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-puts "slice: [llength [get_cells *]] instances, [llength [get_ports *]] ports, $corner corner, clock tree $::clock_tree_built"
+puts "slice: [llength [get_cells *]] instances, [llength [get_ports *]] ports, $corner corner,\
+  clock tree $::clock_tree_built, wires $wires"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

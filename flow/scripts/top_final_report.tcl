@@ -1,0 +1,66 @@
+# mfib timing after extraction
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+source $build/views.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+# one corner a session, since a macro view's clock latency mixes corners
+set corner $::env(REPORT_CORNER)
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+
+# Extract the routed wires with the platform's rules once, then annotate them.
+if {$corner eq "slow"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $build/6_final.spef
+}
+read_spef $build/6_final.spef
+
+# Port delays count from the clock arrival, so the constraints come after the wires.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set line [format "extracted, %-4s corner: setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps" \
+  $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $line
+set report [open $reports/8_final_$corner.txt w]
+puts $report $line
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/8_timing_setup_$corner.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/8_timing_hold_$corner.txt
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Measure the hold buffers, which the resizer names hold*, against the
+# standard cells without fill and taps.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+set line [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.1f um2 of top cells" \
+  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+puts $line
+puts $report $line
+close $report

@@ -1,0 +1,379 @@
+# mfib scan chain stitching
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+source $build/views.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build/3_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains 32
+
+# slice chains, from the slice's own chain report
+set slice_chain_flops {}
+set file [open $::env(SLICE_CHAINS)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\d+)\s+(\d+)\s+(inverted|true)\s} $line -> chain flops parity]} {
+    dict set slice_chain_flops $chain $flops
+  }
+}
+close $file
+set slice_chains [dict size $slice_chain_flops]
+if {!$slice_chains} {
+  error "no chains read from $::env(SLICE_CHAINS)"
+}
+
+# slices in walk order
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mfib_slice"} {
+    regexp {g_slice\\\[(\d+)\\\]} [$inst getName] -> k
+    lappend slices [list $k $inst]
+  }
+}
+set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
+set segments_per_chain [expr {[llength $slices] * $slice_chains / $chains}]
+if {$segments_per_chain * $chains != [llength $slices] * $slice_chains} {
+  error "[llength $slices] slices of $slice_chains chains do not split into $chains chains"
+}
+
+# the top's scan flops
+set band_top [[[lindex $slices 0] getBBox] yMin]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && [string match SDFH* [$master getName]]} {
+    lappend flops $inst
+  }
+}
+set flop_count [llength $flops]
+set slice_flop_count [expr {[llength $slices] * [tcl::mathop::+ {*}[dict values $slice_chain_flops]]}]
+puts "$flop_count top scan flops, $slice_flop_count in the slices"
+
+# centre of a box in dbu
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give each point a place along the path that the chains take home: down the
+# spine from the north, then west along the band. The band is walked in 5 um
+# columns and the spine in 5 um rows, each the other way from the last, so
+# that neighbours on a chain stand close.
+set die [$block getDieArea]
+set lane [expr {5 * $dbu}]
+proc home_key {x y} {
+  global band_top die lane
+  if {$y >= $band_top} {
+    set row [expr {([$die yMax] - $y) / $lane}]
+    set across [expr {$row % 2 ? $x : [$die xMax] - $x}]
+    return [expr {double($row) * 1e7 + $across}]
+  }
+  set column [expr {([$die xMax] - $x) / $lane}]
+  set across [expr {$column % 2 ? $y : $band_top - $y}]
+  return [expr {1e12 + double($column) * 1e7 + $across}]
+}
+
+# Keep the westmost flops to end the chains, one each, so that every scan_out
+# is launched by a top flop near the west edge. A synchronizer's first stage
+# never ends a chain.
+set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [centre [$inst getBBox]] 0]}]]
+set tails {}
+set body {}
+foreach item $by_x {
+  set inst [lindex $item 0]
+  if {[llength $tails] < $chains && ![string match *sync_stage1* [$inst getName]]} {
+    lappend tails $inst
+  } else {
+    lappend body $inst
+  }
+}
+
+# The segments of each chain: consecutive slice chains, three a chain, in walk
+# order of the slices.
+set segment_chains {}
+for {set c 0} {$c < $chains} {incr c} {
+  set segments {}
+  for {set s 0} {$s < $segments_per_chain} {incr s} {
+    set g [expr {$c * $segments_per_chain + $s}]
+    lappend segments [list [lindex $slices [expr {$g / $slice_chains}]] [expr {$g % $slice_chains}]]
+  }
+  dict set segment_chains $c $segments
+}
+
+# Share out the top flops so that every chain has the same length, within one.
+set total [expr {$flop_count + $slice_flop_count}]
+set remaining $total
+set shares {}
+for {set c 0} {$c < $chains} {incr c} {
+  set in_slices 0
+  foreach segment [dict get $segment_chains $c] {
+    incr in_slices [dict get $slice_chain_flops [lindex $segment 1]]
+  }
+  set length [expr {$remaining / ($chains - $c)}]
+  incr remaining -$length
+  set share [expr {$length - $in_slices}]
+  if {$share < 1} {
+    error "chain $c holds $in_slices slice flops, more than its length of $length"
+  }
+  dict set shares $c $share
+}
+
+# Hand the body out along the home path. The chain whose last slice pin lies
+# furthest from home takes the first stretch, so a chain leaving a north slice
+# collects flops on its way down the spine.
+set exits {}
+for {set c 0} {$c < $chains} {incr c} {
+  lassign [lindex [dict get $segment_chains $c] end] inst j
+  lassign [centre [[$inst findITerm "scan_out\[$j\]"] getBBox]] x y
+  lappend exits [list $c [home_key $x $y]]
+}
+set keyed [lsort -real -index 1 [lmap inst $body {list $inst [home_key {*}[centre [$inst getBBox]]]}]]
+set start 0
+set top_part {}
+foreach exit [lsort -real -index 1 $exits] {
+  set c [lindex $exit 0]
+  set size [expr {[dict get $shares $c] - 1}]
+  dict set top_part $c [lmap item [lrange $keyed $start [expr {$start + $size - 1}]] {lindex $item 0}]
+  incr start $size
+}
+if {$start != [llength $keyed]} {
+  error "[llength $keyed] body flops, $start handed out"
+}
+
+# The tails go to the chains in the order in which their stretches end.
+set tail_order [lsort -integer -index 1 [lmap c [dict keys $top_part] {
+  list $c [lindex [centre [[lindex [dict get $top_part $c] end] getBBox]] 1]
+}]]
+set tails_by_y [lsort -integer -index 1 [lmap inst $tails {list $inst [lindex [centre [$inst getBBox]] 1]}]]
+foreach item $tail_order tail $tails_by_y {
+  dict lappend top_part [lindex $item 0] [lindex $tail 0]
+}
+
+# create a net with a checked name
+proc new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name already exists"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# Take a pin off its net, and remove a tie that is left with no load.
+set removed_ties 0
+proc release {iterm} {
+  global removed_ties
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+    return
+  }
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed_ties
+  }
+}
+
+# Put a new cell beside a west-edge pin, left for detailed placement to legalize.
+proc place_near {inst bterm} {
+  set pin [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  $inst setLocation [$core xMin] [expr {max([$core yMin], [$pin yMin] - [[$inst getMaster] getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Stitch each chain: scan_in, the slice chains, which each end in the slice's
+# own lockup latch, then the top flops, the last near the west edge, and
+# scan_out. The chain enters a slice only from a port or from another slice's
+# latch, so it never passes from the top's tree into a slice.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set c 0} {$c < $chains} {incr c} {
+  set scan_in [$block findBTerm "scan_in\[$c\]"]
+  set scan_out [$block findBTerm "scan_out\[$c\]"]
+
+  # buffer the chain input at its pin
+  set input_net [$scan_in getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [new_net "scan_in\[$c\]"]
+    $scan_in connect $input_net
+  }
+  if {[llength [$input_net getITerms]]} {
+    error "scan_in\[$c\] already drives [llength [$input_net getITerms]] pins"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$c]
+  place_near $buffer $scan_in
+  [$buffer findITerm A] connect $input_net
+  set link [new_net scan_in_buffered_$c]
+  [$buffer findITerm Y] connect $link
+
+  # through the slice chains
+  foreach segment [dict get $segment_chains $c] {
+    lassign $segment inst j
+    set si [$inst findITerm "scan_in\[$j\]"]
+    release $si
+    $si connect $link
+    set so [$inst findITerm "scan_out\[$j\]"]
+    set link [$so getNet]
+    if {$link eq "NULL"} {
+      set link [new_net scan_chain_${c}_slice_[string map {\[ _ \] _ . _} [$inst getName]]$j]
+      $so connect $link
+    }
+  }
+
+  # through the top flops
+  set position 0
+  foreach inst [dict get $top_part $c] {
+    incr position
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $link
+    set qn [$inst findITerm QN]
+    set link [$qn getNet]
+    if {$link eq "NULL"} {
+      set link [new_net scan_chain_${c}_$position]
+      $qn connect $link
+    }
+  }
+
+  # Replace the tie behind the scan_out buffer with the chain's last flop.
+  set port_net [$scan_out getNet]
+  set drivers [lsearch -all -inline -not [lmap iterm [$port_net getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : ""}
+  }] {}]
+  if {[llength $drivers] != 1 || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    error "scan_out\[$c\] is not driven by one port buffer"
+  }
+  set port_buffer [[lindex $drivers 0] getInst]
+  release [$port_buffer findITerm A]
+  [$port_buffer findITerm A] connect $link
+}
+puts "$removed_ties ties removed"
+
+# Every slice chain input must now be on a chain.
+foreach inst $slices {
+  for {set j 0} {$j < $slice_chains} {incr j} {
+    set net [[$inst findITerm "scan_in\[$j\]"] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "[$inst getName] scan_in\[$j\] is on no chain"
+    }
+  }
+}
+
+# Check that every top flop is on exactly one chain and the chains balance.
+set on_chain {}
+dict for {c part} $top_part {
+  foreach inst $part {
+    dict incr on_chain [$inst getName]
+  }
+}
+if {[dict size $on_chain] != $flop_count || [llength [lsort -unique [dict values $on_chain]]] != 1} {
+  error "[dict size $on_chain] top flops on chains of $flop_count, some more than once"
+}
+set lengths {}
+for {set c 0} {$c < $chains} {incr c} {
+  set length [llength [dict get $top_part $c]]
+  foreach segment [dict get $segment_chains $c] {
+    incr length [dict get $slice_chain_flops [lindex $segment 1]]
+  }
+  dict set chain_length $c $length
+  lappend lengths $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > 1.02 * $shortest} {
+  error "chains of $shortest to $longest flops differ by more than 2%"
+}
+
+# legalize the new cells and connect their supplies
+detailed_placement -max_displacement {2000 400}
+if {[catch {check_placement -verbose} message]} {
+  error "placement after stitching: $message"
+}
+global_connect
+
+# Repair slew and load on the chain nets with the scan enable free, as at
+# placement, then hold it at its functional value again.
+read_sdc $::env(TOP_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $dont_use
+set_max_transition 320 [current_design]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_dont_touch [get_nets scan_clk]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $scan_enable
+unset_dont_touch [get_nets scan_clk]
+detailed_placement -max_displacement {2000 400}
+if {[catch {check_placement -verbose} message]} {
+  error "placement after repair: $message"
+}
+
+# distance between two points in um
+proc distance {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
+}
+
+# Write the chain report: a summary, then each chain in shift order. Every
+# SDFH flop drives the chain from QN, so a bit is inverted at each flop; the
+# slices' lockup latches do not invert.
+set report [open $reports/4_chains.txt w]
+puts $report "Scan chains of mfib, stitched in placement order"
+puts $report ""
+puts $report [format "%-5s %5s  %-9s  %11s  %9s  %9s  %8s  %s" chain flops parity "slice flops" "top flops" \
+  "top wire" "tail x" "slice chains"]
+set top_wire 0.0
+for {set c 0} {$c < $chains} {incr c} {
+  set part [dict get $top_part $c]
+  set wire 0.0
+  for {set k 1} {$k < [llength $part]} {incr k} {
+    set wire [expr {$wire + [distance [centre [[lindex $part [expr {$k - 1}]] getBBox]] \
+      [centre [[lindex $part $k] getBBox]]]}]
+  }
+  set top_wire [expr {$top_wire + $wire}]
+  set length [dict get $chain_length $c]
+  set names [lmap segment [dict get $segment_chains $c] {
+    format "%s:%d" [[lindex $segment 0] getName] [lindex $segment 1]
+  }]
+  set line [format "%-5d %5d  %-9s  %11d  %9d  %9.1f  %8.2f  %s" $c $length \
+    [expr {$length % 2 ? "inverted" : "true"}] [expr {$length - [llength $part]}] [llength $part] $wire \
+    [expr {[[[lindex $part end] getBBox] xMin] / double($dbu)}] [join $names " "]]
+  puts $report $line
+  puts $line
+}
+set line [format "%d flops on %d chains of %d to %d (%.2f%% apart), %d in the top, %.0f um of top chain wire" \
+  $total $chains $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] $flop_count $top_wire]
+puts $report ""
+puts $report $line
+puts $line
+puts $report ""
+puts $report "Parity \"inverted\" means that scan_out shows the complement of the bit shifted in"
+puts $report "at scan_in. Each scan flop passes the bit on from QN; the lockup latch at the end"
+puts $report "of every slice chain does not invert."
+for {set c 0} {$c < $chains} {incr c} {
+  puts $report ""
+  puts $report "chain $c: scan_in\[$c\] -> scan_in_buffer_$c"
+  foreach segment [dict get $segment_chains $c] {
+    lassign $segment inst j
+    puts $report [format "  slice %s chain %d, %d flops, scan_in\[%d\] -> scan_out\[%d\]" [$inst getName] $j \
+      [dict get $slice_chain_flops $j] $j $j]
+  }
+  set k 0
+  foreach inst [dict get $top_part $c] {
+    incr k
+    set box [$inst getBBox]
+    puts $report [format "  %4d  %8.3f %8.3f  %s" $k [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [$inst getName]]
+  }
+  puts $report "  -> scan_out\[$c\]"
+}
+close $report
+
+write_db $build/4_stitch.odb
