@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/slice.mk
 include flow/top.mk
+include flow/checks_sim.mk
+include flow/checks_sta.mk
 
 SIGNOFF_CORES ?= 6
 OPENROAD_PY = openroad -python -exit -no_splash

@@ -223,7 +223,9 @@ sampled, and they keep the 40% share of the period that they have in shift.
 
 The two resets are asynchronous. Each has an input delay of 0 that only names
 a clock, so that OpenSTA's ``check_setup`` sees a clocked arrival at the
-synchronizer, and ``set_max_delay`` replaces its setup check.
+synchronizer, and ``set_max_delay`` replaces its setup check. That input delay
+does not count from the mean clock arrival: the bound ignores clock latency, so
+a delay measured from the tree's 740 ps would be charged to the wire.
 
 The tester drives TMS and TDI on the falling edge of TCK and samples TDO on the
 rising edge, as IEEE 1149.1 has it. The TAP therefore has 2 ns after each
@@ -253,10 +255,11 @@ the south edge of the farthest slice. The top gets 600 ps for its broadcast
 register and that wire, and the slice keeps 315 ps from the pin to its command
 register. The records return over the same distance with the same split.
 
-Each slice chain starts at a flip-flop fed by a top lockup latch, which opens on
-the falling edge, and ends in the slice's own lockup latch. scan_in therefore
-counts from the falling edge, with 200 ps for the top's latch and wire, so the
-top must place that latch beside the slice's pins. scan_out leaves 300 ps for
+Each slice chain ends in the slice's own lockup latch, which opens on the
+falling edge. At the top a slice chain is fed by the scan_in port or by the
+lockup latch of the slice chain before it, so scan_in counts from the falling
+edge, with 200 ps for the wire. In shift mode the top times these hops against
+its own 10 ns period. scan_out leaves 300 ps for
 the top's wire to the next element of the chain and its setup. These two hold in
 every mode, since they are the same wires in every mode. scan_en is the top's
 port with its 4 ns budget, plus 500 ps to spread it over the die.
@@ -313,17 +316,26 @@ any lead that its clock has over the slice's registers, within the 100 ps of
 skew that the specification allows across the hierarchy.
 
 The slice's configuration holds these budgets as ``[[timing.port]]`` entries.
-The Liberty views of the slice that the top reads should be written from
-``shift.sdc``, without its driving cells. That mode holds only test_mode, so the
-views keep arcs on every other pin. A view written from ``func.sdc`` has none on
-mbist_en and scan_en, so the top would not time its paths into those pins.
+The Liberty views of the slice that the top reads are written from the routed
+slice with its extracted wires, one corner a session, from ``func.sdc`` without
+its driving cells, its case analysis and its design-wide derates. Without the
+case analysis the views keep arcs on every pin, mbist_en and scan_en among
+them, and the top applies its own derate to the views' arcs.
 
 Exceptions
 ----------
 
-There is no false or multicycle path inside one clock. Every path between
-clocks, and every asynchronous input, is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. No clock group is used.
+Every path between clocks, and every asynchronous input, is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. No clock
+group is used. One false path lies inside a clock, in func, capture and mbist at
+the top: the paths into the slices' scan_in pins. scan_en is held at 0 in those
+modes, so the scan flops inside the slices take D, but the slice's timing view
+has no case analysis and times scan_in like any input. The shift mode times
+these paths at 10 ns. ``scripts/check_scan_paths.py`` is the proof on the
+slice's final netlist: every scan_in reaches only the SI pin of a scan flop,
+through buffers, and every such flop's SE is scan_en through buffers alone. It
+is a make target (``check-scan-paths``) and is seen to fail on a slice whose
+scan input also reaches a D pin (``check-scan-paths-fault``).
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +391,11 @@ clocks, and every asynchronous input, is bounded by ``set_max_delay
      - ``cfg_slice_id``
      - 943
      - A strap, tied at the top, that never switches.
+   * - top, func, capture, mbist
+     - into ``g_slice*/scan_in[*]``
+     - false path
+     - scan_en is 0, so nothing that reaches a slice's scan_in is stored;
+       proved by ``scripts/check_scan_paths.py``.
 
 Each exception and each case analysis has its reason written above it in the
 SDC.

@@ -256,6 +256,11 @@ leftover pattern can never write the table or raise ``rsp_valid``.
 MBIST start. Update-DR of MBIST_CONTROL toggles a register in the TAP, and the
 sequencer detects the toggle through a synchronizer, so a run starts on a pulse
 and never on a level. A core reset during a run aborts it and cannot restart it.
+A TAP reset, by jtag_trst_n or in Test-Logic-Reset, clears the toggle. It falls
+at the same TCK edge as the TAP reset level, which reaches the sequencer one
+cycle ahead of it, so the change never starts a run. The TAP state keeps its
+4-bit code through synthesis, in which every value is a state, so five TCK
+cycles with TMS high reach Test-Logic-Reset from any power-up value.
 
 Mode changes
 ------------
@@ -303,8 +308,13 @@ Scan. Each slice has 16 chains, stitched in placement order after placement,
 each ending in a lockup latch where it leaves the slice's clock tree. The top
 joins three slice chains and an equal share of its own scan flops into each of
 32 chains, with a lockup latch wherever a chain passes from one clock tree to
-another. Every top chain ends with top flops near the west edge, so scan_out
-keeps its 4 ns budget. The longest chain is within 2% of the shortest at both
+another. A top chain runs from scan_in through its three slice chains, each
+closed by the slice's own latch, and then through its top flops, so it never
+passes from the top's tree into a slice and needs no latch of its own. Every
+top chain ends with the top flops nearest the west edge, so scan_out is
+launched by a top flop on the rising edge and keeps its 4 ns budget. The top's
+scan flops stand in the spine and the middle of the band, so those nearest the
+west edge are about 83 to 87 um from it. The longest chain is within 2% of the shortest at both
 levels. The scan ports are declared in the RTL and tied off there; the flow
 swaps flip-flops for scan flip-flops before placement and stitches after it.
 

@@ -40,7 +40,10 @@ module mfib_tap
   localparam int IDCODE_W = 32;
   localparam int SCAN_CONFIG_W = 2;
 
-  logic [3:0] state;
+  // Keep the 4-bit code, in which every value is a state. A one-hot recoding by
+  // synthesis has values outside the diagram, from which TMS alone never
+  // reaches Test-Logic-Reset after power-up.
+  (* fsm_encoding = "none" *) logic [3:0] state;
   logic [3:0] next_state;
 
   // Follow the TAP state diagram; an unknown state in simulation falls back to Test-Logic-Reset
@@ -183,9 +186,12 @@ module mfib_tap
     end
   end
 
-  // Leave the toggle alone in Test-Logic-Reset, so that a TAP reset by TMS cannot look like a start
+  // Clear the toggle in Test-Logic-Reset as trst_n does. It falls at the same TCK edge as tap_active, and the
+  // sequencer sees the toggle one cycle after the TAP reset level, so the change cannot look like a start.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
+      mbist_start <= 1'b0;
+    else if (state == TEST_LOGIC_RESET)
       mbist_start <= 1'b0;
     else if (state == UPDATE_DR && select_control && dr_shift[0])
       mbist_start <= ~mbist_start;

@@ -29,6 +29,8 @@ source [file join [file dirname [info script]] crossings.sdc]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
 
-# The scan enable also enters the controller's synchronizer on clk, after its 4 ns at the port.
-set_max_delay 4943 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
+# The scan enable also enters the controller's synchronizer on clk, after its 4 ns at the port. The bound ignores
+# clock latency, while the port's input delay counts from the tree's mean arrival, so that arrival is added back.
+set scan_en_bound [expr {4943 + [mean_clock_arrival scan_clk]}]
+set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
 set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]

@@ -251,19 +251,27 @@ proc cell_area {} {
 }
 puts $report [summary "tree built"]
 
-# Repair setup, then hold at both corners, with the scan enable free so that
-# the chains get their hold buffers too. The parked scan clock keeps its net.
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-set_dont_touch [get_nets scan_clk]
+# Repair setup and hold in the functional mode, then hold again with the
+# scan enable free, so that the chains get their hold buffers too. Setup
+# stays with scan_en at 0: the chains' hops between the band and the slices
+# are far longer than a core-clock period, and shift mode has 10 ns for them.
+# A single hold pass with scan_en free stopped after a few buffers (RSZ-0064)
+# with the request inputs 26 ps short. The parked scan clock keeps its net.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 puts $report [summary "setup repair"]
 set area_before_hold [cell_area]
 set instances_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
+set scan_enable [get_ports scan_en]
+set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
+unset_case_analysis $scan_enable
+unset_case_analysis $test_controls
+set_dont_touch [get_nets scan_clk]
+repair_timing -hold -hold_margin 10
 set hold_area [expr {[cell_area] - $area_before_hold}]
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before_hold}]
 set_case_analysis 0 $scan_enable
+set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk]
 puts $report [summary "hold repair"]
 

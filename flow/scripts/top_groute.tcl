@@ -45,15 +45,26 @@ if {[catch {global_route -congestion_report_file $reports/6_congestion.rpt -verb
 estimate_parasitics -global_routing
 summary "global route"
 
-# Repair with the routed parasitics, the scan enable free as before, and
-# route again what moved.
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-set_dont_touch [get_nets scan_clk]
-repair_design
+# keep the worst paths before repair
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/6_timing_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/6_timing_hold_before.txt
+
+# Repair timing with the routed parasitics, setup in the functional mode and
+# hold with the scan enable free as before, and route again what moved. Slew
+# and load were repaired at placement and stitching; repair_design here
+# legalized the die once a net and had not finished after 30 minutes.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+set scan_enable [get_ports scan_en]
+set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
+unset_case_analysis $scan_enable
+unset_case_analysis $test_controls
+set_dont_touch [get_nets scan_clk]
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 $scan_enable
+set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}

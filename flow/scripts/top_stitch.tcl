@@ -296,19 +296,24 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_connect
 
-# Repair slew and load on the chain nets with the scan enable free, as at
-# placement, then hold it at its functional value again.
+# Repair slew and load on the chain nets and on the test controls, with the
+# scan enable, test_mode and the MBIST enable free. In the functional mode
+# they are constant, so placement left test_mode and mbist_en driven by one
+# small gate each across all six slices.
 read_sdc $::env(TOP_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
 set_max_transition 320 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set scan_enable [get_ports scan_en]
+set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
+unset_case_analysis $test_controls
 set_dont_touch [get_nets scan_clk]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_enable
+set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk]
 detailed_placement -max_displacement {2000 400}
 if {[catch {check_placement -verbose} message]} {

@@ -1,0 +1,79 @@
+# Gate-level simulation checks
+
+SIM_BUILD ?= build/checks/sim
+SIM_SLICE_NETLIST ?= $(SLICE_BUILD)/6_final.v
+SIM_SLICE_CHAINS ?= $(SLICE_BUILD)/reports/8_chains.txt
+SIM_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+SIM_TOP_CHAINS ?= $(TOP_BUILD)/reports/4_chains.txt
+SIM_NETLISTS = --slice-netlist $(SIM_SLICE_NETLIST) --top-netlist $(SIM_TOP_NETLIST)
+LEVEL ?= slice
+
+# The netlists and chain reports are read where the flow left them and are
+# not prerequisites, so that these checks never start a flow stage. A missing
+# file fails the check.
+.PHONY: shift-sim shift-sim-all shift-sim-fault mbist-gate mbist-gate-fault xprop xprop-rtl xprop-gate xprop-fault
+
+# scan shift through every chain
+shift-sim:
+	python3 scripts/sim/shift_sim.py --level $(LEVEL) $(SIM_NETLISTS) \
+	  --slice-chains $(SIM_SLICE_CHAINS) --top-chains $(SIM_TOP_CHAINS) --build $(SIM_BUILD)
+
+shift-sim-all:
+	$(MAKE) --no-print-directory shift-sim LEVEL=slice
+	$(MAKE) --no-print-directory shift-sim LEVEL=top
+
+# Two broken slice netlists, each of which must fail for its own reason: two
+# flops that trade places fail the probe of chain 5, and a cut link leaves no
+# delay that matches on chain 9.
+SIM_FAULTS = $(SIM_BUILD)/faults
+
+shift-sim-fault:
+	mkdir -p $(SIM_FAULTS)
+	python3 tests/faults/sim_shift_chain.py swap $(SIM_SLICE_NETLIST) $(SIM_SLICE_CHAINS) $(SIM_FAULTS)/mfib_slice_swap.v
+	set -o pipefail; ! python3 scripts/sim/shift_sim.py --level slice --slice-netlist $(SIM_FAULTS)/mfib_slice_swap.v \
+	  --slice-chains $(SIM_SLICE_CHAINS) --build $(SIM_FAULTS)/swap | tee $(SIM_FAULTS)/swap.log
+	grep -q '^\[shift\] chain  5: .*flop probes wrong' $(SIM_FAULTS)/swap.log
+	grep -q '^SHIFT FAIL: slice, 15 of 16 chains' $(SIM_FAULTS)/swap.log
+	python3 tests/faults/sim_shift_chain.py cut $(SIM_SLICE_NETLIST) $(SIM_SLICE_CHAINS) $(SIM_FAULTS)/mfib_slice_cut.v
+	set -o pipefail; ! python3 scripts/sim/shift_sim.py --level slice --slice-netlist $(SIM_FAULTS)/mfib_slice_cut.v \
+	  --slice-chains $(SIM_SLICE_CHAINS) --build $(SIM_FAULTS)/cut | tee $(SIM_FAULTS)/cut.log
+	grep -q '^\[shift\] chain  9: .*no delay up to' $(SIM_FAULTS)/cut.log
+	grep -q '^SHIFT FAIL: slice, 15 of 16 chains' $(SIM_FAULTS)/cut.log
+	@echo "shift-sim-fault: both broken netlists failed as expected"
+
+# MBIST through the TAP on the final top netlist
+mbist-gate:
+	python3 scripts/sim/mbist_gate.py $(SIM_NETLISTS) --build $(SIM_BUILD)/mbist
+
+# A stuck-at cell must fail the run with its record, and the cycle count of
+# the good run must fail a bound below it. The binary of mbist-gate is reused.
+mbist-gate-fault:
+	mkdir -p $(SIM_FAULTS)
+	set -o pipefail; ! python3 scripts/sim/mbist_gate.py $(SIM_NETLISTS) --build $(SIM_BUILD)/mbist --log fault.log \
+	  --fault tests/faults/sim_mbist_stuck_cell.txt | tee $(SIM_FAULTS)/mbist.log
+	grep -q 'MBIST record 41 (slice 4, macro 5) read fail 1 address 5a, expected fail 0' $(SIM_BUILD)/mbist/fault.log
+	grep -q '^MBIST FAIL' $(SIM_FAULTS)/mbist.log
+	test -f $(SIM_BUILD)/mbist/mbist.log || { echo "run make mbist-gate first"; exit 1; }
+	set -o pipefail; ! python3 scripts/sim/mbist_gate.py --judge $(SIM_BUILD)/mbist/mbist.log --bound 5000 | tee $(SIM_FAULTS)/bound.log
+	grep -q 'over the bound of 5000' $(SIM_FAULTS)/bound.log
+	@echo "mbist-gate-fault: the planted cell and the short bound both failed as expected"
+
+# four-state start-up, on the RTL and on the final netlist
+xprop: xprop-rtl xprop-gate
+
+xprop-rtl:
+	python3 scripts/sim/xprop.py --source rtl --build $(SIM_BUILD)
+
+xprop-gate:
+	python3 scripts/sim/xprop.py --source gate $(SIM_NETLISTS) --build $(SIM_BUILD)
+
+# an RTL copy whose MBIST busy flag has no reset
+xprop-fault:
+	rm -rf $(SIM_FAULTS)/xprop && mkdir -p $(SIM_FAULTS)/xprop
+	cp -r rtl $(SIM_FAULTS)/xprop/
+	patch -d $(SIM_FAULTS)/xprop -p1 < tests/faults/sim_xprop_busy_reset.patch
+	set -o pipefail; ! python3 scripts/sim/xprop.py --source rtl --rtl-root $(SIM_FAULTS)/xprop --build $(SIM_FAULTS)/xprop \
+	  | tee $(SIM_FAULTS)/xprop.log
+	grep -q 'XPROP FAIL at .*: rsp_valid is x' $(SIM_FAULTS)/xprop.log
+	grep -q '^XPROP FAIL: rtl, 0 of 2' $(SIM_FAULTS)/xprop.log
+	@echo "xprop-fault: the RTL without the busy reset failed as expected"
