@@ -130,3 +130,16 @@ handoff: slice-final slice-views top-final
 	cp constraints/mfib/*.sdc $(HANDOFF)/mfib/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"
+
+# Layout pictures of the routed levels for the README, written by
+# flow/scripts/image.tcl from the final databases.
+.PHONY: images
+images: doc/images/mfib_routed.png doc/images/mfib_slice_routed.png
+
+doc/images/mfib_routed.png: $(TOP_BUILD)/6_final.odb flow/scripts/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+	  > build/image_top.log 2>&1 || { tail -20 build/image_top.log; exit 1; }
+
+doc/images/mfib_slice_routed.png: $(SLICE_BUILD)/6_final.odb flow/scripts/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+	  > build/image_slice.log 2>&1 || { tail -20 build/image_slice.log; exit 1; }

@@ -314,7 +314,7 @@ passes from the top's tree into a slice and needs no latch of its own. Every
 top chain ends with the top flops nearest the west edge, so scan_out is
 launched by a top flop on the rising edge and keeps its 4 ns budget. The top's
 scan flops stand in the spine and the middle of the band, so those nearest the
-west edge are about 83 to 87 um from it. The longest chain is within 2% of the shortest at both
+west edge are about 81 to 86 um from it. The longest chain is within 2% of the shortest at both
 levels. The scan ports are declared in the RTL and tied off there; the flow
 swaps flip-flops for scan flip-flops before placement and stitches after it.
 

@@ -140,3 +140,69 @@ the core. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - r04_mutants
+   * - R05c
+     - dda04ad
+     - mfib_slice
+     - routed and filled, scratch sign-off
+     - +9.8 (SS, extracted)
+     - 0
+     - +6.0 (FF, extracted)
+     - 0 (detailed route)
+     - 0 router violations; deck passed
+     - 16,044
+     - r05_slice_first_routing
+   * - R06
+     - 96a3c08
+     - mfib_slice
+     - GDS, full sign-off (FAIL, then OPEN at d7e0ba3: gatesim)
+     - +9.9 (SS, extracted)
+     - 0
+     - +3.4 (FF, extracted)
+     - 0 (detailed route)
+     - 0
+     - 16,044
+     - r06_slice_signoff
+   * - R07a-f
+     - 96a3c08 to d7e0ba3
+     - mfib
+     - clock tree and global route trials
+     - +100.2 (SS, tree)
+     - 0
+     - -25.8 (FF) before the two-pass hold repair
+     - 0
+     - \-
+     - 120,470 (die)
+     - r07_top_first_pass
+   * - R08
+     - d7e0ba3
+     - mfib
+     - GDS, full sign-off
+     - +74.8 (SS, extracted)
+     - 0
+     - -0.5 (FF, extracted)
+     - 0 (detailed route)
+     - see r08
+     - 120,470 (die)
+     - r08_top_signoff
+   * - R09
+     - this README's commit
+     - mfib
+     - logic and timing checks again on the R08 database
+     - +74.8 (SS)
+     - 0
+     - -0.5 (FF)
+     - 0
+     - \-
+     - 120,470 (die)
+     - r08_top_signoff
+   * - R10
+     - this README's commit
+     - both
+     - project's own checks on the final databases
+     - +9.8 (SS, flat)
+     - 0
+     - -8.7 (FF, flat)
+     - \-
+     - \-
+     - \-
+     - r10_own_checks

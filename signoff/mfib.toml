@@ -30,6 +30,14 @@ sdc = ["constraints/mfib/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mfib/mbist.sdc"]
 
+# Scan ports outside shift: nothing samples them, and they keep the 40% share
+# of the period that they have in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # the hardened slice and the SRAMs inside it
 [[macro]]
 name = "mfib_slice"
@@ -43,7 +51,7 @@ model = ["tb/fakeram_256x64.sv"]
 
 # scan, added by the flow
 [[inserted]]
-hold = { scan_en = 0, scan_clk = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops before placement and the chains are stitched after it; the RTL ties scan_out low"
@@ -62,9 +70,15 @@ modes = ["shift", "capture"]
 reason = "the tester holds rst_n high in test modes"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["jtag_trst_n"]
-reason = "asynchronous TAP reset of the TAP registers alone"
+reason = "the IEEE 1149.1 TAP reset, asynchronous to TCK, resets the TAP's own registers directly; it is released with TMS high, so the TAP stays in Test-Logic-Reset whichever TCK edge first sees the release and no register changes on that edge"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["req_valid", "req_data", "u_request.request", "u_result.rsp_valid", "u_result.rsp_data"]
+reason = "in shift every core register runs on scan_clk through the clock controller, whose clk branch stays gated off for the whole shift; the request and result ports and scan_out are timed against scan_clk, and with scan_en high the registers take their scan inputs, not req_data"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,3 +97,9 @@ scheme = "qualified"
 from = ["u_mbist_sequencer.pass", "g_slice*"]
 to = ["u_tap.dr_shift*"]
 reason = "pass and the records are captured only while the synchronized done is high, and hold still from the edge that sets done"
+
+# result bits that both response formats hold at zero
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[56]", "rsp_data[59]", "rsp_data[60]"]
+reason = "zero in both response formats of the interface description: bits 60 and 56 are zero fields, and bit 59 is the top bit of the configuration response's kind field, whose values are 1 to 3"

@@ -21,7 +21,4 @@ set scan_budget 380
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
-# scan_en is held at 0 in this mode, so the scan flops inside every slice take D and nothing that reaches a slice's
-# scan_in is stored. The slice's timing view cannot carry that case analysis, so these paths are cut here; the shift
-# mode times them, and scripts/check_scan_paths.py shows that a slice's scan_in reaches only scan inputs.
-set_false_path -through [get_pins {g_slice*/scan_in[*]}]
+source [file join [file dirname [info script]] scan_cut.sdc]

@@ -11,74 +11,107 @@ ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, as a top (`mfib`) and six
 copies of one hardened slice (`mfib_slice`) of three trie levels and nine
 fakeram_256x64 SRAMs each.
 
-<img src="doc/images/mfib_placed.png" alt="mfib placed: six slices in two columns, the spine between them, the band below; colour is cell density" width="150">
+<img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The picture is the placed top of run R03d (216.6 x 556.2 um; colour is cell
-density, the slices are the blocks).
+The pictures are the routed top of run R08 (216.6 x 556.2 um; the slices are
+shown as their abstracts) and the routed slice of run R06 (101.2 x 164.2 um),
+both written by `make images` from the final databases.
 
-**Status: not signed off.** The design has passed the trial-netlist stage: full
-RTL, testbench, constraints for every mode, and both levels placed on the
-designed floorplan. The slice has a routed database (run R05b) and, from the
-pass just before it, a GDS (R05).
-The top's clock tree and routing, and the full sign-off run at both levels, are
-open.
+**Status: not signed off.** Both levels are routed, filled and streamed to GDS,
+and the whole sign-off has run at both levels in all four modes. The slice
+gives `SIGNOFF OPEN` (26 checks pass; one gate-level run is a listed miss).
+The top gives `SIGNOFF FAIL` on slack, electrical, clocks, IR drop and others,
+each listed with its figure in `signoff/pending`. The RTL is frozen.
+
+## RTL freeze
+
+The RTL is frozen at commit d7e0ba3. The last changes before the freeze were
+made for a failing check: the TAP state keeps its 4-bit code through synthesis
+and Test-Logic-Reset clears the MBIST start toggle (run R07f). From now on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Placement figures come from commit 6d6f0bc, as CI built it from a clean clone
-(runs R02c and R03e), and the routed slice from the same commit (R05b); bench
-and mutant figures come from commit 0c80434 and its CI run. Runs are in
-`runs/runs.rst`.
+Slice figures come from run R06 (the slice built at commit 96a3c08 and signed
+off again with the RTL of d7e0ba3). Top figures come from run R08, the full
+sign-off of the top built with the scripts and RTL of d7e0ba3, and from run R09,
+its logic and timing checks again with the sign-off configuration of the commit
+that adds this README. The project's own checks ran on the same databases (run
+R10). Runs are in `runs/runs.rst`; `runs/r08_top_signoff.rst` says which files
+changed between them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | bench `workload`, signoff bench |
-| latency | at most 108 cycles (LEVELS = 3) | 106 | bench `workload` |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling, up to about 170 cycles long) | bench `mbist` |
-| slice placed WNS at SS, scan flops, 5% OCV, 28 ps | no worse than -47 ps | +6.3 ps, TNS 0 (ideal clock) | R02c |
-| slice routed, extracted | met at SS and FF | setup +11.5 / +92.2 ps, hold +24.7 / +7.0 ps (SS / FF), 0 router violations | R05b |
-| top placed WNS at SS | met | +205.0 ps, TNS 0 (ideal clocks, slice views from placement) | R03e |
-| partition utilization | 53% | 53.0% at floorplan, 54.1% placed | R02c |
-| channels between partitions | at most 12 um | 10.8 um in the columns, 11.97 um spine | R03e, `check_floorplan.py` |
-| SLVT cells | at most 25% | 6.2% of the placed slice | R02c |
-| cells | about 172,000 | 88,712 at first synthesis (6 x 13,702 + 6,500) | R01 |
-| mutants caught | 26 of 30, 14 of 20 control | mfib 28/18, mfib_slice 28/17 | R04 |
-| setup and hold uncertainty, port budgets, derates | as locked | `signoff --early` PASS in all four modes at both levels | CI |
-| core-clock skew | 100 ps across the hierarchy | slice alone: 63.9 ps spread of arrivals (SS); the top has no tree yet | R05b |
-| hold buffers | under 10% of cell area | slice, func mode: 3.34%; other modes and the top not measured | R05b |
-| static IR drop | 3% (0.5% slice, 1.9% top) | not measured | |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice: 16 chains of 213 to 214 flops (0.47%); top not stitched | R05b |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R06 and R08 |
+| latency | at most 108 cycles (LEVELS = 3) | 106 | sign-off bench |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 on the final top netlist (TAP polling included) | `make mbist-gate`, R10 |
+| slice timing, extracted, four modes | met at SS and FF | setup +9.9 ps SS, hold +3.4 ps FF (worst of all modes) | R06 |
+| top timing, extracted, four modes | met at SS and FF | func setup +74.8 ps SS; misses: hold -0.5 ps (TAP, FF), shift scan_en synchronizer -421 ps, shift hold at SE pins -26.7 ps | R08, R09 |
+| flat timing across both levels | met in every mode | setup +9.8 ps SS in func, capture, mbist; hold -8.7 ps FF (slice to spine); shift -421.6 ps setup, -32.7 ps hold | `make flat-timing`, R10 |
+| partition utilization | 53% | 53.0% at floorplan, 55.5% routed (signoff) | R06 |
+| channels between partitions | at most 12 um | 10.8 um in the columns, 11.97 um spine | `make check-final-top`, R10 |
+| core-clock skew across the hierarchy | 100 ps | 90.9 ps at SS, 66.0 ps at FF (22,053 register clock pins, every mode) | `make skew`, R10 |
+| hold buffers | under 10% of cell area | 4.70% of the whole design (slice 4.54%, top 6.27%); flat hold is not met in any mode | `make hold-area`, R10 |
+| SLVT cells | at most 25% | 7.56% of 110,635 standard cells (slice 6.99%, top 13.19%) | `make slvt`, R10 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.283%; top 3.49% VDD, 4.26% VSS (miss) | R06, R08 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | chain reports, `make chain-balance` |
+| cells | about 172,000 | 110,635 standard cells placed in all (6 x 16,736 + 10,219), 13,756 a slice at synthesis | R06, R10 |
+| coverage | 90% of lines and branches | 100% and 100% (430 lines, 206 branches) | CI |
+| mutants caught | 26 of 30, 14 of 20 control | mfib_slice 28/17 (R06); mfib passes in CI and R08 | R06, R08 |
+| DRC, LVS | clean | slice: 0 DRC, LVS pass; top: LVS pass, DRC in R08 | R06, R08 |
 
 The cell count is about half of the specification's estimate. The choice of
 LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
+
+## Outline at RTL freeze
+
+At 53% utilization the slice rests on 2,181.2 um2 of standard cells (the
+synthesized 1,931.9 um2 with every flop priced as its scan twin) and 6,320.2
+um2 of SRAMs (nine fakeram_256x64), which need 16,040 um2 of core. With the
+SRAM columns' height as the floor, the core is 99.036 x 162.000 um (16,043.8
+um2) and the die 101.196 x 164.160 um (16,612.3 um2). The top die follows:
+216.594 x 556.200 um (120,469.6 um2), with two columns of three slices, 10.8 um
+between the slices of a column and an 11.97 um spine, a 39.96 um band below,
+and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 
 ## What is closed and what is open
 
 Closed at this commit:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
   (`doc/design_review.rst`, DR-1 to DR-11), constraints (`doc/constraints.rst`).
-- Reference model with a self-test of the walk against the route-level answer
-  on random tables, and generated vectors (`model/`, `tests/cases/`).
-- RTL of both levels, the testbench (ten runs, all passing) and mutants at
-  both levels.
-- Both levels synthesized, floorplanned, pinned, gridded, scan-swapped and
-  placed, held to the floorplan and scan targets by `scripts/check_floorplan.py`.
+- Reference model, generated vectors, RTL, testbench (ten runs), mutants and
+  coverage at both levels; coverage joins CI.
+- Both levels from synthesis to GDS: `make slice-final`, `make top-final`.
+- The slice's full sign-off: OPEN, with the one gate-level run listed.
+- The project's own checks as make targets, each with a `-fault` target that
+  shows it failing on a bad input: shift simulation, MBIST on the final netlist,
+  four-state start-up, flat timing, skew, hold-cell area, SLVT, chain balance,
+  the clock-controller rule, the floorplan checks on the final databases and the
+  proof behind the top's one false path (`make own-checks`, `make sta-faults`).
 
-Open:
-- The top's scan stitching, clock tree and routing; the GDS of the slice at
-  commit 6d6f0bc and the spread of its clock arrivals (63.9 ps); the full
-  `signoff run` at both levels in all four modes. The crossing entries in
-  `signoff/*.toml` are drafts until that run judges them.
-- The project's own scripts for shift simulation, MBIST on the final netlist,
-  the clock-controller rule, the four-state simulation, flat timing, skew,
-  hold-buffer area and chain balance.
-- Coverage and RTL freeze.
-- Synthesis merges the per-slice reset registers of the top into one register
-  (`top_reset_fanout`) that drives every slice; the plan asks for one beside
-  each slice. Timing met at placement, but the register placement is not what
-  the plan describes.
-- The slice's timing views are written from the placed database with ideal
-  clocks, and they include the 5% derate, which the top applies again.
+Open, each row in `signoff/pending` with its figure:
+- Top timing: hold at FF (0.5 ps, TAP shift register), the shift-mode bound of
+  scan_en into the clock controller's synchronizer (the scan_en tree reaches it
+  last, 1.3 ns from the port), hold at scan-enable pins in shift (up to 26.7 ps
+  at FF). An ECO on the routed top was tried and stopped: its incremental
+  detailed route started over with 145,000 violations (run R08).
+- Top electrical: 26 pins over the 320 ps slew limit, among them the scan_clk
+  net from the west edge to the controller, and two clock pins at 195 ps (TT).
+- Top static IR drop: 3.49% on VDD and 4.26% on VSS against 1.9%, worst over
+  the slices: the top's grid needs more M7 to M9 and vias to the slices' pins.
+- Flat timing across both levels: hold at FF misses by 8.7 ps from slice
+  walk_out registers to spine registers in func, capture and mbist, which the
+  slice's view reads as met; the shift-mode misses above.
+- The gate-level run `test_exit` on the slice's netlist inside the RTL top, and
+  the four-state start-up with TMS alone on the gate netlist (pessimism of
+  unknown state in four-state gates).
+- The clock-tree builder delays the controller's own flops to the core tree's
+  latency (delay buffers in front of them); timing is met, but the tree is
+  deeper than it needs to be.
+- Synthesis merges the per-slice reset registers of the top into one register;
+  the plan puts one beside each slice. Timing is met.
+- The slice and top stage scripts repeat each other (pins, placement, scan,
+  routing stages); make rebuilds stages by file dates, not by content.
 
 ## Use
 
@@ -87,25 +120,33 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs, in order: `signoff lock`; the model self-test; `signoff run --only
-lock,design,bench,mutants` at both levels; the slice flow through detailed
-placement (ORFS synthesis, then the project's floorplan, pins, macros, power
-grid, scan and placement stages, which fail on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply);
-`signoff run --early` on the placed slice; the floorplan check of the slice;
-the top through placement, `--early` and its floorplan check.
+lock,design,bench,coverage,mutants` at both levels; the slice flow through
+detailed placement (ORFS synthesis, then the project's floorplan, pins, macros,
+power grid, scan and placement stages, which fail on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected supply);
+`signoff run --early` on the placed slice; the floorplan check of the slice; the
+top through placement in `build/mfib_early` on the slice's early views (written
+from its placed database), `--early` and its floorplan check.
 
-Other targets: `make model-test`, `make cases` (regenerates `tests/cases`),
-`make slice-place`, `make slice-final` (the slice to GDS), `make slice-views`,
-`make top-place`, `make
-check-floorplan-slice`, `make check-floorplan-top`. Build output goes to
-`build/`, which is best made a link to a cache folder.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff run` at each level and the project's own checks (`make own-checks`),
+and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) to
+`build/handoff` (`make handoff`). It takes about three hours on 15 cores.
+
+Other targets: `make slice-final` and `make top-final` (each level to GDS),
+`make slice-views` (the slice's Liberty views from its routed database, one
+corner a session), `make images`, and each own check alone: `shift-sim-all`,
+`mbist-gate`, `xprop`, `flat-timing`, `skew`, `hold-area`, `slvt`,
+`chain-balance`, `clock-rule`, `check-scan-paths`, `check-final-slice`,
+`check-final-top`. Build output goes to `build/`, which is best made a link to a
+cache folder.
 
 Tools that the project needs, all installed on the build machine:
 - `signoff` 1.6, the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
-- Yosys with `read_slang`
-- Verilator and Icarus Verilog
+- Yosys with `read_slang`, KLayout
+- Verilator, Icarus Verilog and OpenSTA (`sta`)
 - Python 3.11, standard library only
 
 ## Layout of the repository
