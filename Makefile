@@ -128,7 +128,7 @@ handoff: slice-final slice-views top-final
 	cp constraints/mfib_slice/*.sdc $(HANDOFF)/mfib_slice/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/mfib/
 	cp constraints/mfib/*.sdc $(HANDOFF)/mfib/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"
 
 # Layout pictures of the routed levels for the README, written by

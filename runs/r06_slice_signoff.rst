@@ -75,3 +75,26 @@ written from the placed slice, which CI uses, give 1,910.6 ps (max) and
 72.0 ps (min) with ideal clocks; a trial clock tree of the top on them
 inserted 1,140 delay buffers and clocked the top's flops near 15 ns, so only
 the final views serve the top's tree.
+
+Outline at RTL freeze
+---------------------
+
+The floorplan stage sizes the slice from its synthesized netlist, and the
+RTL freeze (commit d7e0ba3) changed only the top's TAP, so this outline
+stands::
+
+  standard cells           13756     1931.9 um2 as synthesized
+  of which flops            3420
+  standard cells                     2181.2 um2 with scan flops
+  SRAMs                        9     6320.2 um2
+  core at 53%                     16040.4 um2
+  height at aspect 1.6              160.202 um
+  height of SRAM column and rows    132.720 um
+  core                    99.036 x 162.000 um (16043.8 um2, aspect 1.64)
+  die                     101.196 x 164.160 um, margin 1.08 um
+  utilization of the core 53.0%
+
+The die is 16,612.3 um2. The top die that follows, with two columns of three
+slices, gaps of 10.8 um in the columns, an 11.97 um spine and a 39.96 um band,
+is 216.594 x 556.200 um (120,469.6 um2). Routed, the slice's core holds 55.5%
+(signoff's utilisation_pct, with the tree and hold cells).

@@ -99,6 +99,20 @@ Diagnosis:
 - exceptions (R08): the files changed during the run; R09 judged the cut in
   ``scan_cut.sdc``.
 
+equiv and rtl stopped in R08 on ``[[inserted]] hold: scan_clk is the design's
+clock or reset``; scan_clk left the hold list, and the rerun (R09b, ``--only
+size,equiv,rtl``) gave::
+
+  FAIL  equiv        5 of 6 items passed
+        fail macros: 96 of 1200 macro inputs differ from the synthesised netlist: g_slice[5].u_slice/scan_in[0], ...
+  FAIL  rtl          4 of 6 items passed
+        error registers: 8 of 2118 registers' next states are undecided, with differences elsewhere: u_request.walk[56], ...
+
+The slices' scan_in pins are tied low in the RTL and joined to the chains by
+stitching. ``[[inserted]] ports`` accepts only the design's ports (``g_slice*/
+scan_in* matches no port of the final netlist``), so these stand as a
+``tool:`` row, with ``scripts/check_scan_paths.py`` as the own check.
+
 An ECO on the routed database was tried: a branch of six buffers from the
 scan_en port to the synchronizer and hold repair in shift mode (a margin of 30
 ps took 2,836 buffers, one of 10 ps took 54). The incremental detailed route

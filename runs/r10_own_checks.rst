@@ -61,3 +61,20 @@ The flat hold miss at FF runs from a slice's walk_out register to a spine
 register; the slice's Liberty view reads it as met, so only the flat run
 shows it, 8.7 ps short. The shift-mode misses are the same ones that sign-off
 gives in R08.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the hand-off views once, from these databases, into
+``build/handoff`` (177 MB): for the slice its GDS, netlist, SPEF, LEF
+abstract, Liberty at SS, TT and FF and its SDC files; for the top its GDS,
+netlist, SPEF and SDC files, with ``SHA256SUMS``. It was run with make's
+``-o`` on the top's stage files, whose dates the constraint changes of this
+commit had made older than their inputs; those changes do not alter the
+flow's result (the scan-hop cut matches no path before stitching and the same
+paths after it). First lines of the checksums::
+
+  6ab8da8920fbdd4c...  ./mfib/6_final.gds
+  1ac49df358e87161...  ./mfib/6_final.v
+  9025f7f5a47895d1...  ./mfib_slice/6_final.gds
+  f18c076e5435ed59...  ./mfib_slice/mfib_slice.lef

@@ -97,6 +97,11 @@ Open, each row in `signoff/pending` with its figure:
   detailed route started over with 145,000 violations (run R08).
 - Top electrical: 26 pins over the 320 ps slew limit, among them the scan_clk
   net from the west edge to the controller, and two clock pins at 195 ps (TT).
+- Top equivalence (equiv, rtl): the slices' scan_in pins, which the RTL ties
+  low and stitching joins to the chains, count as differing macro inputs,
+  since signoff's `[[inserted]]` takes only ports. This row starts with
+  `tool:`, and `scripts/check_scan_paths.py` stands in for it. Eight request
+  registers are left undecided by that difference.
 - Top static IR drop: 3.49% on VDD and 4.26% on VSS against 1.9%, worst over
   the slices: the top's grid needs more M7 to M9 and vias to the slices' pins.
 - Flat timing across both levels: hold at FF misses by 8.7 ps from slice
@@ -131,7 +136,9 @@ from its placed database), `--early` and its floorplan check.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and the project's own checks (`make own-checks`),
 and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) to
-`build/handoff` (`make handoff`). It takes about three hours on 15 cores.
+`build/handoff` (`make handoff`). It has not been run end to end in one go:
+the stages and checks were run one by one (runs R06, R08 and R10), and their
+times add up to about four hours on 15 cores.
 
 Other targets: `make slice-final` and `make top-final` (each level to GDS),
 `make slice-views` (the slice's Liberty views from its routed database, one
