@@ -120,5 +120,22 @@ then started over the whole top and stood at 165,569 violations at 30%, so it
 was stopped and the script left out of the flow. These misses stand in
 ``signoff/pending``.
 
-DRC on the top ran on its windows in R08; its result is in the R08 report
-folder and in ``signoff/pending`` where it failed.
+DRC ran on 247 of the top's 1,232 windows, as signoff draws them, in 4,246 s::
+
+  FAIL  drc          3 of 4 items passed
+        fail rule/V6.S.1-2-3: 19647 of 'Min. spacing between V6 : 45nm' at (105.42, 283.23) in mfib, ...
+        note: 180090 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The markers lie in the core grid's via arrays: ``top_pdn.tcl`` connects M2 to
+M7 with pdngen's default cut pitch, and the V6 cuts stand 34 nm apart. The
+M6 to M7 connection over the slices already has a ``-cut_pitch``; the core
+connection needs one too, which takes a new top build.
+
+R08's last line::
+
+  SIGNOFF FAIL mfib (not signed off): 17 passed; failed: equiv, rtl, structure, crossings, ir, drc, slack,
+  clocks, electrical, sdc, exceptions; open: levels
+
+R09 and R09b cleared structure, crossings, sdc and exceptions and turned equiv
+and rtl from errors into the listed ``tool:`` rows. Mutants in R08: 28 of 30
+and 18 of 20 control mutants caught.

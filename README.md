@@ -20,8 +20,8 @@ both written by `make images` from the final databases.
 **Status: not signed off.** Both levels are routed, filled and streamed to GDS,
 and the whole sign-off has run at both levels in all four modes. The slice
 gives `SIGNOFF OPEN` (26 checks pass; one gate-level run is a listed miss).
-The top gives `SIGNOFF FAIL` on slack, electrical, clocks, IR drop and others,
-each listed with its figure in `signoff/pending`. The RTL is frozen.
+The top gives `SIGNOFF FAIL` on slack, electrical, clocks, IR drop, DRC and
+equivalence, each listed with its figure in `signoff/pending`. The RTL is frozen.
 
 ## RTL freeze
 
@@ -58,7 +58,7 @@ changed between them.
 | cells | about 172,000 | 110,635 standard cells placed in all (6 x 16,736 + 10,219), 13,756 a slice at synthesis | R06, R10 |
 | coverage | 90% of lines and branches | 100% and 100% (430 lines, 206 branches) | CI |
 | mutants caught | 26 of 30, 14 of 20 control | mfib_slice 28/17 (R06); mfib passes in CI and R08 | R06, R08 |
-| DRC, LVS | clean | slice: 0 DRC, LVS pass; top: LVS pass, DRC in R08 | R06, R08 |
+| DRC, LVS | clean | slice: 0 DRC, LVS pass; top: LVS pass, 19,647 V6 spacing markers in the grid (miss) | R06, R08 |
 
 The cell count is about half of the specification's estimate. The choice of
 LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -102,6 +102,9 @@ Open, each row in `signoff/pending` with its figure:
   since signoff's `[[inserted]]` takes only ports. This row starts with
   `tool:`, and `scripts/check_scan_paths.py` stands in for it. Eight request
   registers are left undecided by that difference.
+- Top DRC: 19,647 V6 spacing markers in the core grid's via arrays; the M2
+  to M7 connection in `top_pdn.tcl` needs a cut pitch, as the one over the
+  slices has, and a new top build.
 - Top static IR drop: 3.49% on VDD and 4.26% on VSS against 1.9%, worst over
   the slices: the top's grid needs more M7 to M9 and vias to the slices' pins.
 - Flat timing across both levels: hold at FF misses by 8.7 ps from slice
