@@ -21,7 +21,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 470 [get_ports {walk_in[*] rst}]
 set_input_delay {*}$outside -min 0 [get_ports {walk_in[*] rst}]
 set_output_delay {*}$outside -max 470 [get_ports {walk_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {walk_out[*]}]
+# Hold budget at walk_out: the spine register that takes walk_out must see it
+# stable 20 ps after the mean clock arrival. Flat timing of run R10 read this
+# path 8.7 ps short of hold at FF where the slice view read it as met; the
+# budget puts the margin inside the slice, where it is repaired (see
+# doc/constraints.rst, hold across the slice boundary).
+set_output_delay {*}$outside -min -20 [get_ports {walk_out[*]}]
 
 # The strap is tied at the top and never switches, so it is bounded like a static input and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {cfg_slice_id[*]}]
@@ -34,7 +39,9 @@ set_output_delay {*}$outside -max 600 [get_ports {mbist_fail[*] mbist_fail_addr[
 set_output_delay {*}$outside -min 0 [get_ports {mbist_fail[*] mbist_fail_addr[*]}]
 
 # scan chains
-# The top's lockup latch beside each scan_in opens on the falling edge, so data launches there.
+# Each slice chain ends on its own lockup latch (DLLx1, open while clk is low), and
+# the next slice chain of a top chain takes that latch's output, so data reaches
+# scan_in on the falling edge. The top builds no lockup latch of its own.
 set_input_delay {*}$outside -clock_fall -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -clock_fall -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
