@@ -16,10 +16,7 @@ module mfib
   input  logic        jtag_trst_n,
   input  logic        scan_clk,
   input  logic        scan_en,
-  // Scan inputs are left open here and connected when the flow stitches the chains
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] scan_out
 );
 
@@ -77,10 +74,24 @@ module mfib
   logic [SLICES-1:0][MACROS-1:0]  mbist_fail;
   logic [SLICES-1:0][8*MACROS-1:0] mbist_fail_addr;
 
-  // Slice chains are left open here and joined when the flow stitches the chains
+  // Scan chain links. Top chain c enters at scan_in[c] and runs through slice
+  // chains 3c to 3c+2, counted 16 a slice in walk order; the flow adds the top's
+  // own flops behind the last of them when it stitches the chains.
+  localparam int SLICE_CHAINS = 16;
+  localparam int SEGMENTS     = SLICES * SLICE_CHAINS / 32;
+
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_in;
   // verilator lint_off UNUSEDSIGNAL
-  logic [SLICES-1:0][15:0]        slice_scan_out;
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
   // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar g = 0; g < SLICES * SLICE_CHAINS; g++) begin : g_scan_link
+    if (g % SEGMENTS == 0) begin : g_entry
+      assign slice_scan_in[g] = scan_in[g / SEGMENTS];
+    end else begin : g_hop
+      assign slice_scan_in[g] = slice_scan_out[g - 1];
+    end
+  end
 
   // First spine register
   always_ff @(posedge core_clk) begin
@@ -99,8 +110,8 @@ module mfib
       .walk_out        (slice_walk_out[k]),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
-      .scan_in         (16'h0000),
-      .scan_out        (slice_scan_out[k]),
+      .scan_in         (slice_scan_in[k*SLICE_CHAINS +: SLICE_CHAINS]),
+      .scan_out        (slice_scan_out[k*SLICE_CHAINS +: SLICE_CHAINS]),
       .mbist_en        (mbist_en),
       .mbist_clear     (mbist_clear),
       .mbist_we        (mbist_we),

@@ -54,7 +54,7 @@ model = ["tb/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops before placement and the chains are stitched after it; the RTL ties scan_out low"
+reason = "scan flops replace the flops before placement; the RTL runs each scan_in through its three slice chains and ties scan_out low, and stitching after placement adds the top flops ahead of scan_out"
 
 # asynchronous inputs and clock-domain crossings
 [[crossing]]

@@ -187,10 +187,24 @@ proc place_near {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-# Stitch each chain: scan_in, the slice chains, which each end in the slice's
-# own lockup latch, then the top flops, the last near the west edge, and
-# scan_out. The chain enters a slice only from a port or from another slice's
-# latch, so it never passes from the top's tree into a slice.
+# Net at the start of the buffers that drive a pin
+proc source_net {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Stitch each chain. The RTL already runs scan_in through the slice chains,
+# each closed by the slice's own lockup latch, so the chain enters a slice only
+# from a port or from another slice's latch and never from the top's tree. Check
+# those links, buffer the chain input at its pin, and append the top flops, the
+# last near the west edge, ahead of scan_out.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set c 0} {$c < $chains} {incr c} {
   set scan_in [$block findBTerm "scan_in\[$c\]"]
@@ -199,30 +213,37 @@ for {set c 0} {$c < $chains} {incr c} {
   # buffer the chain input at its pin
   set input_net [$scan_in getNet]
   if {$input_net eq "NULL"} {
-    set input_net [new_net "scan_in\[$c\]"]
-    $scan_in connect $input_net
+    error "scan_in\[$c\] has no net"
   }
-  if {[llength [$input_net getITerms]]} {
-    error "scan_in\[$c\] already drives [llength [$input_net getITerms]] pins"
-  }
+  set loads [$input_net getITerms]
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$c]
   place_near $buffer $scan_in
-  [$buffer findITerm A] connect $input_net
   set link [new_net scan_in_buffered_$c]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $link
+  }
+  [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $link
 
-  # through the slice chains
+  # check the links through the slice chains
+  set expected $input_net
   foreach segment [dict get $segment_chains $c] {
     lassign $segment inst j
     set si [$inst findITerm "scan_in\[$j\]"]
-    release $si
-    $si connect $link
+    if {[source_net $si] ne $expected} {
+      error "[$inst getName] scan_in\[$j\] is not reached from [$expected getName] through buffers"
+    }
     set so [$inst findITerm "scan_out\[$j\]"]
     set link [$so getNet]
     if {$link eq "NULL"} {
       set link [new_net scan_chain_${c}_slice_[string map {\[ _ \] _ . _} [$inst getName]]$j]
       $so connect $link
     }
+    set expected $link
+  }
+  if {[llength [$link getITerms]] > 1} {
+    error "the last slice chain of chain $c already drives [expr {[llength [$link getITerms]] - 1}] pins"
   }
 
   # through the top flops
