@@ -100,7 +100,7 @@ check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
 signoff-slice: slice-final slice-views
 	signoff run signoff/mfib_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
 
-signoff-top: top-final
+signoff-top: top-gds
 	signoff run signoff/mfib.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib
 
 check-final-slice: $(SLICE_BUILD)/6_final.odb

@@ -278,7 +278,7 @@ port with its 4 ns budget, plus 500 ps to spread it over the die.
    * - ``walk_out``
      - all
      - 470 out
-     - 0
+     - -20 (a hold budget of 20 ps)
    * - ``mbist_en``, ``mbist_clear``, ``mbist_we``, ``mbist_re``,
        ``mbist_addr``, ``mbist_inv``
      - all
@@ -309,8 +309,12 @@ port with its 4 ns budget, plus 500 ps to spread it over the die.
      - held in every mode
      -
 
-Every minimum is 0, so the slice takes no hold margin from the top, and the
-top must not let a hop's data change before the slice's mean clock arrival. The
+Every minimum but walk_out's is 0, so the slice takes no hold margin from the
+top there, and the top must not let a hop's data change before the slice's mean
+clock arrival. walk_out keeps its data 20 ps past the slice's mean clock
+arrival. Flat timing in run R10 missed hold at FF by 8.7 ps from slice walk_out
+registers to spine registers that the slice's view read as met, and the budget
+puts the margin inside the slice, where its own repair meets it. The
 earliest clock-to-output and wire of each spine register must therefore cover
 any lead that its clock has over the slice's registers, within the 100 ps of
 skew that the specification allows across the hierarchy.
@@ -383,10 +387,14 @@ scan input also reaches a D pin (``check-scan-paths-fault``).
        high for the whole of test mode. The same paths meet one clk period in
        func.
    * - top, shift
+     - ``scan_en`` to every SE pin and to ``g_slice*/scan_en``
+     - 4000 + 3472, from the port's reference arrival
+     - The capture bound, derived below.
+   * - top, shift
      - ``scan_en`` to ``u_clock_controller.u_sync_scan_en``
-     - 4943
-     - Two-stage synchronizer on clk. The bound is the port's 4 ns plus one
-       clk period.
+     - false path
+     - Two-stage synchronizer on clk. The capture bound holds whenever it sees
+       the fall, so its input needs no bound of its own.
    * - slice, all
      - ``cfg_slice_id``
      - 943
@@ -399,6 +407,35 @@ scan input also reaches a D pin (``check-scan-paths-fault``).
 
 Each exception and each case analysis has its reason written above it in the
 SDC.
+
+Scan enable at the capture
+--------------------------
+
+In capture, scan_en must be low at every SE pin of both levels before the first
+capture pulse reaches the flop. The controller samples scan_en on clk through
+its two-stage synchronizer. Counting clk edges from the first that sees the
+fall in ``sync_stage1``, the synchronized fall appears after the second edge,
+``capture_start`` is high until the third, which loads the pulse count, the
+fourth registers ``clock_enable``, and the gate's latch opens while clk is low,
+so the first capture pulse is the fifth edge. The first edge comes after the
+fall reaches the synchronizer, which is no earlier than the fall at the port, so
+the pulse comes at least four periods (3,772 ps) after the fall at the port,
+wherever the synchronizer is tapped.
+
+The shift mode bounds scan_en from the port to every top SE pin and to the
+slices' scan_en pins by ``set_max_delay -ignore_clock_latency``. The bound is
+four periods less 300 ps, 3,472 ps, counted from the port's reference arrival
+(the 4 ns input budget plus the mean arrival of scan_clk, added back because the
+bound ignores clock latency). The 300 ps cover the spread of the core clock
+between the synchronizer and the flops, within the 100 ps that the
+specification allows, and the slice's own clock insertion, about 180 ps at SS,
+which its view's setup arc on scan_en subtracts. This bound is tighter than the
+shift check on the same pins (6 ns after the 4 ns budget, at a 10 ns
+scan_clk), so it also covers the rise of scan_en before the first shift edge.
+
+The top plans the tree for this: a root buffer at the scan_en pin drives one
+branch for each slice, with the spine flops nearest it, and one for the band,
+which also feeds the synchronizer (``top_stitch.tcl``).
 
 Checks
 ------

@@ -384,3 +384,35 @@ the RPF check, the result formatter and the TAP (at its west end). Request and
 result buses are on the south edge, test pins on the west edge. The top uses
 M1 to M7, and M8 and M9 carry the power mesh from bumps on a 50 um pitch. The die
 size follows from the slice outline and is derived by the floorplan script.
+
+Power grid
+----------
+
+The specification allows 1.9% of static drop on each supply at the top and
+0.5% inside the slice, whose own grid ends in M6 pins. At the 247.5 mW that
+run R08 measured at TT, the die draws about 354 mA, or about 3 uA for each um2
+of the die. The top's grid must bring that current from the M9 straps, which
+are its supply pins, down to the slices' M6 pins and the band's rails.
+
+Nearly all of the current is drawn under the slices, where M7 straps on a
+10.8 um pitch for each net carry it from the M6 pins to the nearest M8 strap of
+their net. A strap that collects a uniform current j along its length and is
+fed at both ends a distance L apart drops j R L^2 / 8, with R its resistance per
+um. Over a slice j is about 36 uA for each um of strap (3.3 uA/um2 across
+10.8 um), and a 0.544 um strap has about 0.7 ohm/um. With the M8 straps 50 um
+apart for each net, as in run R08, the M7 run alone drops about 8 mV, more than
+half of the 13.3 mV that the top may lose. The M8 straps are therefore 2.0 um
+wide (their widest) on a 5.4 um pitch for each net, which brings the M7 run
+under 0.1 mV, and each M8 strap carries its 5.4 um strip's current at most
+25 um to an M9 strap of its net. The M9 straps, 2.0 um wide, stay under the
+bump columns on a 50 um pitch for each net, and the band's M2 rails reach an M7
+strap within 5.4 um. M7 stays as it was, so the spine keeps its vertical
+tracks for the walk.
+
+Every via above M5 has a cut pitch that keeps its cuts 45 nm apart, as the
+rules want: 0.078 um from M2 to M7, from M6 to M7 over the slices and from M7
+to M8, and 0.114 um from M8 to M9.
+
+With this grid rebuilt on the routed top of run R08, sign-off's drop analysis
+gave 1.25% on VDD and 1.46% on VSS (8.8 and 10.3 mV, against 3.49% and 4.26%
+with the old grid), fed over the M9 straps (run R11).

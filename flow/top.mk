@@ -84,16 +84,27 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-fill: $(TOP_BUILD)/6_final.odb
-top-report: $(TOP_BUILD)/reports/8_final_slow.txt $(TOP_BUILD)/reports/8_final_fast.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: top-gds top-report
 
 $(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/3_place.odb $(SLICE_CHAINS) $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_stitch.log $(TOP_SCRIPTS)/top_stitch.tcl
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SDC_FILES) \
-  $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_SCRIPTS)/top_cts.tcl
+# The tree and its repair in the functional mode, then a repair session in
+# each other mode, the functional one last.
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
+  $(TOP_SDC_FILES) $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_cts.log $(TOP_SCRIPTS)/top_cts.tcl
+	rm -f $(TOP_BUILD)/reports/5_modes.txt
+	input=$(TOP_BUILD)/5_1_cts.odb; step=2; \
+	for mode in shift capture mbist func; do \
+	  output=$(TOP_BUILD)/5_$${step}_$$mode.odb; \
+	  REPAIR_MODE=$$mode REPAIR_IN=$$input REPAIR_OUT=$$output $(TOP_ROUTE_ENV) $(TOP_OPENROAD) \
+	    -log $(TOP_BUILD)/logs/5_$${step}_$$mode.log $(TOP_SCRIPTS)/top_mode_repair.tcl || exit 1; \
+	  input=$$output; step=$$((step + 1)); \
+	done
+	cp $(TOP_BUILD)/5_5_func.odb $@
+	cat $(TOP_BUILD)/reports/5_modes.txt
 
 $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SDC_FILES)
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/top_groute.tcl
@@ -106,14 +117,27 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_fill.tcl
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
-# The slow report extracts the wires and writes the SPEF that the fast one reads.
-$(TOP_BUILD)/reports/8_final_slow.txt: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
-	REPORT_CORNER=slow $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_slow.log \
-	  $(TOP_SCRIPTS)/top_final_report.tcl
+# Every mode at both corners, each in a session of its own, the first of
+# which extracts the wires into the SPEF that the others read. The target
+# fails on any miss, once every report is written.
+TOP_MODES = func shift capture mbist
+top-report: $(TOP_BUILD)/reports/8_final.txt
 
-$(TOP_BUILD)/reports/8_final_fast.txt: $(TOP_BUILD)/reports/8_final_slow.txt
-	REPORT_CORNER=fast $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_fast.log \
-	  $(TOP_SCRIPTS)/top_final_report.tcl
+$(TOP_BUILD)/reports/8_final.txt: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
+	rm -f $(TOP_BUILD)/6_final.spef $@
+	REPORT_MODE=func REPORT_CORNER=slow $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_func_slow.log \
+	  $(TOP_SCRIPTS)/top_final_report.tcl; echo $$? > $(TOP_BUILD)/logs/9_report_func_slow.status
+	for mode in $(TOP_MODES); do for corner in slow fast; do \
+	  [ $$mode/$$corner = func/slow ] && continue; \
+	  ( REPORT_MODE=$$mode REPORT_CORNER=$$corner $(TOP_ROUTE_ENV) openroad -exit -no_init -no_splash -threads 2 \
+	      -log $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.log $(TOP_SCRIPTS)/top_final_report.tcl > /dev/null 2>&1; \
+	    echo $$? > $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.status ) & \
+	done; done; wait
+	failed=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
+	  head -1 $(TOP_BUILD)/reports/8_final_$${mode}_$$corner.txt || failed=1; \
+	  [ "$$(cat $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.status)" = 0 ] || failed=1; \
+	done; done > $@.part; cat $@.part; \
+	if [ $$failed = 0 ]; then mv $@.part $@; else echo "the final report shows misses"; exit 1; fi
 
 # Stream the top with the cells' layouts and the slice's GDS. The SRAM inside
 # the slice has no layout in the platform, so its cell stays empty.

@@ -29,8 +29,23 @@ source [file join [file dirname [info script]] crossings.sdc]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
 
-# The scan enable also enters the controller's synchronizer on clk, after its 4 ns at the port. The bound ignores
-# clock latency, while the port's input delay counts from the tree's mean arrival, so that arrival is added back.
-set scan_en_bound [expr {4943 + [mean_clock_arrival scan_clk]}]
-set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
-set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
+# scan_en falls ahead of a capture. The controller samples it on clk through
+# its two-stage synchronizer and gives the first capture pulse on the fifth clk
+# edge after the first stage sees the fall, so every SE pin of both levels must
+# settle within four clk periods of the fall at the port, wherever the
+# synchronizer is tapped (doc/constraints.rst, scan enable). The bound counts
+# from the port's arrival and ignores clock latency, so it keeps 300 ps for the
+# spread of the core clock and the slice's own tree, and the port's mean
+# reference arrival is added back.
+set capture_bound [expr {4 * 943 - 300}]
+if {[catch {mean_clock_arrival scan_clk} reference_arrival]} {
+  # With both of the flow's corners loaded, take the slow one's, the later.
+  set reference_arrival [mean_clock_arrival scan_clk slow]
+}
+set scan_enable_loads [concat [get_pins -quiet {*/SE}] [get_pins {g_slice*/scan_en}]]
+set_max_delay [expr {$scan_budget + $reference_arrival + $capture_bound}] -ignore_clock_latency \
+  -from [get_ports scan_en] -to $scan_enable_loads
+
+# The synchronizer's first stage takes scan_en asynchronously to clk, and the
+# bound above holds whenever it sees the fall.
+set_false_path -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]

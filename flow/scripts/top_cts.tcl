@@ -139,8 +139,8 @@ proc tree_candidate {x y radius wanted skip} {
   return $best
 }
 
-# Move each late leaf buffer onto an earlier tree net nearby, trying a few
-# and keeping the one that brings its registers nearest the target.
+# Move each late leaf buffer onto an earlier tree net within 40 um, trying a
+# few and keeping the one that brings its registers nearest the target.
 set late_margin 20
 set moved 0
 foreach inst [$block getInsts] {
@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
   set tried [list [$original getName] [$out_net getName]]
   set offset [expr {$arrival - $input_arrival}]
   for {set try 0} {$try < 4} {incr try} {
-    set candidate [tree_candidate $x $y 120 [expr {$target - $offset}] $tried]
+    set candidate [tree_candidate $x $y 40 [expr {$target - $offset}] $tried]
     if {![llength $candidate]} {
       break
     }
@@ -188,7 +188,7 @@ puts $report "$moved late leaf buffers moved to earlier tree nets"
 
 # Delay the early slices with a buffer at their clock pin, chosen from a few
 # sizes, until each stands within a few ps of the latest slice.
-set buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 lassign [arrivals slow] top slices
 set latest [tcl::mathfunc::max {*}[dict values $slices]]
 dict for {name arrival} $slices {
@@ -221,6 +221,11 @@ dict for {name arrival} $slices {
   puts [format "slice %s: %.1f ps early, delayed by a %s to %.1f ps from the latest" $name [expr {$latest - $arrival}] \
     [lindex $best 1] [lindex $best 0]]
 }
+detailed_placement -max_displacement {2000 400}
+
+# Repair the clock nets that the moves lengthened.
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 foreach line [clock_summary "balanced"] {
@@ -261,18 +266,18 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 puts $report [summary "setup repair"]
 set area_before_hold [cell_area]
 set instances_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
 unset_case_analysis $test_controls
-set_dont_touch [get_nets scan_clk]
-repair_timing -hold -hold_margin 10
+set_dont_touch [get_nets scan_clk*]
+repair_timing -hold -hold_margin 15
 set hold_area [expr {[cell_area] - $area_before_hold}]
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before_hold}]
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
-unset_dont_touch [get_nets scan_clk]
+unset_dont_touch [get_nets scan_clk*]
 puts $report [summary "hold repair"]
 
 # legalize
@@ -306,4 +311,4 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digi
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build/5_cts.odb
+write_db $build/5_1_cts.odb

@@ -5,8 +5,10 @@ set reports $build/reports
 source $build/views.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-# one corner a session, since a macro view's clock latency mixes corners
+# One corner and one mode a session: a macro view's clock latency mixes
+# corners, and the port budgets' reference pins keep OpenSTA to one mode.
 set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
@@ -14,7 +16,7 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 
 # Extract the routed wires with the platform's rules once, then annotate them.
-if {$corner eq "slow"} {
+if {![file exists $build/6_final.spef]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $build/6_final.spef
@@ -22,20 +24,25 @@ if {$corner eq "slow"} {
 read_spef $build/6_final.spef
 
 # Port delays count from the clock arrival, so the constraints come after the wires.
-read_sdc $::env(TOP_SDC)
+read_sdc constraints/mfib/$mode.sdc
 set_propagated_clock [all_clocks]
+set_max_transition 320 [current_design]
 
-set line [format "extracted, %-4s corner: setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps" \
-  $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+set line [format "extracted, %-7s %-4s: setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps   %d slew, %d load violations" \
+  $mode $corner $setup [total_negative_slack -max] $hold [total_negative_slack -min] $slews $loads]
 puts $line
-set report [open $reports/8_final_$corner.txt w]
+set report [open $reports/8_final_${mode}_$corner.txt w]
 puts $report $line
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/8_timing_setup_$corner.txt
+  -fields {slew cap fanout} -digits 1 > $reports/8_timing_setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/8_timing_hold_$corner.txt
+  -fields {slew cap fanout} -digits 1 > $reports/8_timing_hold_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -64,3 +71,8 @@ set line [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.1f um2 of top ce
 puts $line
 puts $report $line
 close $report
+
+# Fail on any miss in this mode and corner, once the reports are written.
+if {$setup < 0 || $hold < 0 || $slews || $loads} {
+  error "$mode at $corner misses: setup $setup ps, hold $hold ps, $slews slew and $loads load violations"
+}

@@ -51,22 +51,23 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/6_timing_hold_before.txt
 
-# Repair timing with the routed parasitics, setup in the functional mode and
-# hold with the scan enable free as before, and route again what moved. Slew
-# and load were repaired at placement and stitching; repair_design here
-# legalized the die once a net and had not finished after 30 minutes.
+# Repair slew and load, then timing with the routed parasitics, setup in the
+# functional mode and hold with the scan enable free as before, and route
+# again what moved. The slew margin covers the gap to sign-off's extraction.
+# The router follows the nets that repair changes.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
 unset_case_analysis $test_controls
-set_dont_touch [get_nets scan_clk]
-repair_timing -hold -hold_margin 10
+set_dont_touch [get_nets scan_clk*]
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
-unset_dont_touch [get_nets scan_clk]
-global_route -start_incremental
+unset_dont_touch [get_nets scan_clk*]
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {

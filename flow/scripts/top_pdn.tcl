@@ -26,23 +26,30 @@ set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 
 # Place the bumps on a 50 um pitch for each rail, VSS offset from VDD by 25 um
-# in both directions, with a VDD column on the spine axis. The M9 and M8 straps
-# run under the bump columns and rows of their net.
+# in both directions, with a VDD column on the spine axis. The M9 straps run
+# under the bump columns of their net.
 set bump_pitch 50.0
 set vdd_x [expr {$spine_axis - $bump_pitch * floor($spine_axis / $bump_pitch)}]
 set vdd_y 25.0
 set vss_x [expr {$vdd_x - $bump_pitch / 2}]
 set vss_y [expr {$vdd_y + $bump_pitch / 2}]
-set mesh_width 1.6
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
-if {$vss_x - $mesh_width / 2 >= $core_x} {
+set m9_width 2.0
+set m9_spacing [expr {$bump_pitch / 2 - $m9_width}]
+if {$vss_x - $m9_width / 2 >= $core_x} {
   set m9_first GROUND
-  set m9_offset [expr {$vss_x - $mesh_width / 2 - $core_x}]
+  set m9_offset [expr {$vss_x - $m9_width / 2 - $core_x}]
 } else {
   set m9_first POWER
-  set m9_offset [expr {$vdd_x - $mesh_width / 2 - $core_x}]
+  set m9_offset [expr {$vdd_x - $m9_width / 2 - $core_x}]
 }
-set m8_offset [expr {$vdd_y - $mesh_width / 2 - $core_y}]
+
+# M8 straps every 5.4 um for each net, at their widest. The M7 straps collect the slices'
+# current from their M6 pins, and a long run on M7 was the largest part of the
+# drop; the M8 pitch sets that run (doc/plan.rst, power grid).
+set m8_width 2.0
+set m8_pitch 5.4
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
+set m8_offset [expr {fmod($vdd_y - $m8_width / 2 - $core_y, $m8_pitch)}]
 
 # Pair the M7 straps about the spine axis, so that one pair runs down the spine.
 set m7_width 0.544
@@ -55,6 +62,8 @@ puts [format "spine axis %.3f um" $spine_axis]
 puts [format "VDD bumps at x = %.3f + 50i, y = %.3f + 50j um" $vdd_x $vdd_y]
 puts [format "VSS bumps at x = %.3f + 50i, y = %.3f + 50j um" [expr {$vss_x < 0 ? $vss_x + $bump_pitch : $vss_x}] $vss_y]
 puts [format "M7 straps %.3f um wide, pairs on a %.1f um pitch from %.3f um" $m7_width $m7_pitch $m7_left]
+puts [format "M8 straps %.1f um wide, pairs on a %.1f um pitch; M9 straps %.1f um wide under the bumps" \
+  $m8_width $m8_pitch $m9_width]
 
 # Rails on M1 and M2, M7 straps over the whole core, and the M8 and M9 mesh,
 # whose M9 straps are the block's supply pins.
@@ -63,19 +72,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset $m7_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
   -offset $m9_offset -starts_with $m9_first
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
 
-# Space the M8 to M9 cuts, which pdngen puts too close for the GDS.
+# Space the cuts of every via above M5. pdngen's default arrays put V6 cuts
+# 34 nm apart, below the 45 nm that the rules want, and M8 to M9 cuts too close
+# for the GDS.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the M7 straps to the slices' M6 supply pins. The default cut pitch puts
-# V6 cuts 34 nm apart, below the 45 nm that the rules want.
+# Join the M7 straps to the slices' M6 supply pins.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells mfib_slice
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 

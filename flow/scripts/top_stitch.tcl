@@ -317,6 +317,142 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_connect
 
+# Plan the scan enable's tree: a root buffer at the pin and one branch for each
+# slice and one for the band, instead of the chain of load buffers that repair
+# left along the spine. A top flop between the slices joins the nearest slice's
+# branch; the band's branch also takes the controller's synchronizer.
+set enable_net [[$block findBTerm scan_en] getNet]
+set old_buffers {}
+set enable_loads {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_loads $iterm
+    }
+  }
+}
+foreach iterm $enable_loads {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan enable: [llength $old_buffers] buffers removed, [llength $enable_loads] loads"
+
+# sort the loads into branches
+set branch_loads {}
+foreach iterm $enable_loads {
+  set inst [$iterm getInst]
+  lassign [centre [$inst getBBox]] x y
+  set branch band
+  if {[[$inst getMaster] isBlock]} {
+    set branch [$inst getName]
+  } elseif {$y >= $band_top} {
+    set nearest ""
+    foreach slice $slices {
+      lassign [centre [$slice getBBox]] sx sy
+      set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set branch [$slice getName]
+      }
+    }
+  }
+  dict lappend branch_loads $branch $iterm
+}
+
+# root at the pin, then a buffer at the middle of each branch's loads
+set root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] scan_en_root]
+place_near $root [$block findBTerm scan_en]
+[$root findITerm A] connect $enable_net
+set trunk [new_net scan_en_trunk]
+[$root findITerm Y] connect $trunk
+set branch_index 0
+dict for {branch loads} $branch_loads {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - px py
+    incr sum_x $px
+    incr sum_y $py
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_en_branch_$branch_index]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk
+  set net [new_net scan_en_branch_$branch_index]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  puts [format "scan enable branch %d (%s): %d loads" $branch_index $branch [llength $loads]]
+  incr branch_index
+}
+detailed_placement -max_displacement {2000 400}
+if {[catch {check_placement -verbose} message]} {
+  error "placement after the scan enable's tree: $message"
+}
+
+# Distribute the scan clock from its west-edge pin to the clock controller as
+# a clock: repeaters about every 40 um along the way, on clock nets that later
+# repair leaves alone.
+set clock_net [[$block findBTerm scan_clk] getNet]
+set clock_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_loads $iterm
+  }
+}
+lassign [centre [[$block findBTerm scan_clk] getBBox]] from_x from_y
+set to_x 0
+set to_y 0
+foreach iterm $clock_loads {
+  lassign [$iterm getAvgXY] - px py
+  incr to_x $px
+  incr to_y $py
+}
+set to_x [expr {$to_x / [llength $clock_loads]}]
+set to_y [expr {$to_y / [llength $clock_loads]}]
+set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+set repeaters [expr {max(1, int(ceil($span / 40.0)))}]
+foreach iterm $clock_loads {
+  $iterm disconnect
+}
+set driven $clock_net
+for {set k 0} {$k < $repeaters} {incr k} {
+  set fraction [expr {double($k) / $repeaters}]
+  set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_clk_repeater_$k]
+  $repeater setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
+    [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $driven
+  set driven [new_net scan_clk_tree_$k]
+  $driven setSigType CLOCK
+  [$repeater findITerm Y] connect $driven
+}
+foreach iterm $clock_loads {
+  $iterm connect $driven
+}
+$clock_net setSigType CLOCK
+puts [format "scan clock: %d repeaters over %.1f um to %d loads" $repeaters $span [llength $clock_loads]]
+detailed_placement -max_displacement {2000 400}
+if {[catch {check_placement -verbose} message]} {
+  error "placement after the scan clock's repeaters: $message"
+}
+
 # Repair slew and load on the chain nets and on the test controls, with the
 # scan enable, test_mode and the MBIST enable free. In the functional mode
 # they are constant, so placement left test_mode and mbist_en driven by one
@@ -330,12 +466,12 @@ set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
 unset_case_analysis $test_controls
-set_dont_touch [get_nets scan_clk]
+set_dont_touch [get_nets scan_clk*]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
-unset_dont_touch [get_nets scan_clk]
+unset_dont_touch [get_nets scan_clk*]
 detailed_placement -max_displacement {2000 400}
 if {[catch {check_placement -verbose} message]} {
   error "placement after repair: $message"

@@ -1,0 +1,63 @@
+# mfib repair in one mode
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set mode $::env(REPAIR_MODE)
+source $build/views.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+# both corners, then the design with its trees
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(REPAIR_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Port delays count from the clock arrival, so the constraints come after the
+# wires. Each mode is read in a session of its own: the port budgets' reference
+# pins stop OpenSTA from holding several modes at once.
+estimate_parasitics -placement
+read_sdc constraints/mfib/$mode.sdc
+set_propagated_clock [all_clocks]
+set_max_transition 320 [current_design]
+estimate_parasitics -placement
+
+proc summary {stage} {
+  global mode
+  set line [format "%-8s %-10s setup WNS %7.1f ps, TNS %9.1f ps (SS)   hold WNS %7.1f ps, TNS %9.1f ps (FF)" \
+    $mode $stage [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+    [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]]
+  puts $line
+  return $line
+}
+set report [open $reports/5_modes.txt a]
+puts $report [summary "before"]
+
+# Repair slew and load, then setup and hold in this mode. The hold margin
+# covers the gap between the flow's extraction and sign-off's seen in run R08.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+# Legalize the new and resized cells only, close to where repair put them.
+detailed_placement -max_displacement {200 40}
+if {[catch {check_placement -verbose} message]} {
+  write_db $build/5_${mode}_failed.odb
+  error "placement after repair in $mode: $message"
+}
+global_connect
+estimate_parasitics -placement
+puts $report [summary "repaired"]
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(REPAIR_OUT)
