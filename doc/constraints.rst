@@ -278,7 +278,7 @@ port with its 4 ns budget, plus 500 ps to spread it over the die.
    * - ``walk_out``
      - all
      - 470 out
-     - -20 (a hold budget of 20 ps)
+     - -50 (a hold budget of 50 ps)
    * - ``mbist_en``, ``mbist_clear``, ``mbist_we``, ``mbist_re``,
        ``mbist_addr``, ``mbist_inv``
      - all
@@ -311,10 +311,13 @@ port with its 4 ns budget, plus 500 ps to spread it over the die.
 
 Every minimum but walk_out's is 0, so the slice takes no hold margin from the
 top there, and the top must not let a hop's data change before the slice's mean
-clock arrival. walk_out keeps its data 20 ps past the slice's mean clock
+clock arrival. walk_out keeps its data 50 ps past the slice's mean clock
 arrival. Flat timing in run R10 missed hold at FF by 8.7 ps from slice walk_out
-registers to spine registers that the slice's view read as met, and the budget
-puts the margin inside the slice, where its own repair meets it. The
+registers to spine registers that the slice's view read as met. The walk_out
+registers alone give about 20 ps past the mean at FF (run R12: clocked 10 ps
+ahead of the mean, 29.8 ps from clock to QN, and a budget of 20 ps added no
+buffer), so the budget puts about 30 ps more inside the slice, where its own
+repair meets it. The
 earliest clock-to-output and wire of each spine register must therefore cover
 any lead that its clock has over the slice's registers, within the 100 ps of
 skew that the specification allows across the hierarchy.

@@ -112,8 +112,34 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(TOP_SCRIPTS)/top_groute.tcl 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_fill.tcl
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/top_fill.tcl
+# An ECO on the routed database repairs what sign-off's parasitics show: one
+# repair session a mode on sign-off's SPEF of a run on the database before
+# it, kept in eco_parasitics, then one routing session for the changed nets.
+# With TOP_ECO=1 the fill and everything after it take the ECO's database.
+TOP_ECO ?= 0
+ECO_MODES ?= func shift capture mbist
+ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_BUILD)/7_route.odb)
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/7_eco.odb
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SDC_FILES) \
+  $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+	rm -f $(TOP_BUILD)/7_eco_nets.txt $(TOP_BUILD)/reports/7_eco.txt
+	input=$(TOP_BUILD)/7_route.odb; \
+	for mode in $(ECO_MODES); do \
+	  ECO_STEP=repair ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(TOP_BUILD)/7_eco_$$mode.odb \
+	    ECO_SPEF_DIR=$(ECO_PARASITICS) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_$$mode.log \
+	    $(TOP_SCRIPTS)/top_eco.tcl || exit 1; \
+	  input=$(TOP_BUILD)/7_eco_$$mode.odb; \
+	done; \
+	ECO_STEP=route ECO_IN=$$input ECO_OUT=$@ $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_route.log \
+	  $(TOP_SCRIPTS)/top_eco.tcl
+	cat $(TOP_BUILD)/reports/7_eco.txt
+
+$(TOP_BUILD)/6_final.odb: $(TOP_ROUTED) $(TOP_SCRIPTS)/top_fill.tcl
+	FILL_IN=$(TOP_ROUTED) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/top_fill.tcl
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 

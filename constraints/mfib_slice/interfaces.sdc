@@ -21,12 +21,11 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 470 [get_ports {walk_in[*] rst}]
 set_input_delay {*}$outside -min 0 [get_ports {walk_in[*] rst}]
 set_output_delay {*}$outside -max 470 [get_ports {walk_out[*]}]
-# Hold budget at walk_out: the spine register that takes walk_out must see it
-# stable 20 ps after the mean clock arrival. Flat timing of run R10 read this
-# path 8.7 ps short of hold at FF where the slice view read it as met; the
-# budget puts the margin inside the slice, where it is repaired (see
-# doc/constraints.rst, hold across the slice boundary).
-set_output_delay {*}$outside -min -20 [get_ports {walk_out[*]}]
+# Keep walk_out stable 50 ps past the mean clock arrival. Flat timing of run
+# R10 read the hop into the spine 8.7 ps short of hold at FF where the slice's
+# view read it as met, and the registers alone give about 20 ps, so the budget
+# puts the rest inside the slice, where its own repair meets it.
+set_output_delay {*}$outside -min -50 [get_ports {walk_out[*]}]
 
 # The strap is tied at the top and never switches, so it is bounded like a static input and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {cfg_slice_id[*]}]

@@ -1,7 +1,7 @@
 # mfib fill and final database
 
 set build $::env(TOP_BUILD)
-read_db $build/7_route.odb
+read_db $::env(FILL_IN)
 
 # Fill the rows with filler cells of each threshold voltage, without decaps,
 # whose metal can break spacing to the routed wires.

@@ -51,12 +51,22 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/6_timing_hold_before.txt
 
-# Repair slew and load, then timing with the routed parasitics, setup in the
-# functional mode and hold with the scan enable free as before, and route
-# again what moved. The slew margin covers the gap to sign-off's extraction.
-# The router follows the nets that repair changes.
+# Repair slew and load on placement parasitics and route the new nets. In the
+# router's incremental mode, repair_design on routed parasitics routes the die
+# again for every repeater it adds (run R12, stopped after 10 minutes), and
+# repair_timing crashed in the router's pin access on repeaters that were
+# neither legalized nor routed. The margin covers the gap to sign-off's
+# extraction, and the ECO stage repairs slew on sign-off's parasitics.
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental
+estimate_parasitics -global_routing
+summary "slew repaired"
+
+# Repair timing with the routed parasitics, setup in the functional mode and
+# hold with the scan enable free as before, and route again what moved.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 set scan_enable [get_ports scan_en]
@@ -68,6 +78,7 @@ repair_timing -hold -hold_margin 15
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk*]
+global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {
