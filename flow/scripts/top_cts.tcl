@@ -223,6 +223,63 @@ dict for {name arrival} $slices {
 }
 detailed_placement -max_displacement {2000 400}
 
+# Hang each top flop that the builder left on a trunk net or behind a repeater
+# on the leaf net within 60 um whose registers arrive nearest the target.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf*core_clk* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] lx ly
+    lappend leaf_nets [list $net [sink_arrival $net] $lx $ly]
+  }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$clock_net eq "NULL" || $arrival eq "" || [$clock_net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_net getFirstOutput] getInst]
+  set on_leaf [string match clkbuf_leaf* [$driver getName]]
+  set core [expr {[string match *core_clk* [$clock_net getName]] || [string match wire* [$driver getName]]}]
+  if {!$core || $on_leaf} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf $leaf_nets {
+    lassign $leaf net leaf_arrival lx ly
+    if {$leaf_arrival eq "" || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
+      continue
+    }
+    if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $leaf_arrival]
+    }
+  }
+  if {![llength $best]} {
+    puts [format "flop %s: %.1f ps, no leaf net within 60 um" [$inst getName] $arrival]
+    continue
+  }
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+    set repeater [[lindex [$old getITerms] 0] getInst]
+    if {[string match BUF* [[$repeater getMaster] getName]]} {
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $old
+    }
+  }
+  incr rehung
+  puts [format "flop %s: %.1f ps, now on %s (%.1f ps)" [$inst getName] $arrival [[lindex $best 0] getName] [lindex $best 1]]
+}
+puts $report "$rehung top flops hung on a nearer leaf net"
+
 # Repair the clock nets that the moves lengthened.
 estimate_parasitics -placement
 repair_clock_nets
