@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export FLOW_HOME ?= /opt/orfs/flow
+STAGE_KEY = scripts/stage_key.sh
 
 include flow/slice.mk
 include flow/top.mk
@@ -13,7 +14,7 @@ SIGNOFF_CORES ?= 6
 OPENROAD_PY = openroad -python -exit -no_splash
 
 .PHONY: help ci lock ci-steps model-test cases function-slice function-top early-slice early-top \
-  check-floorplan-slice check-floorplan-top top-place-early
+  check-floorplan-slice check-floorplan-top top-place-early keys keys-slice keys-top FORCE
 
 help:
 	@echo "make ci                the checks that CI runs (see README)"
@@ -21,6 +22,7 @@ help:
 	@echo "make cases             regenerate tests/cases from the model"
 	@echo "make slice-place       mfib_slice from synthesis through placement"
 	@echo "make top-place         mfib from synthesis through placement"
+	@echo "make keys              which flow stages are current and which would run again"
 
 # reference model
 model-test:
@@ -136,10 +138,38 @@ handoff: slice-final slice-views top-final
 .PHONY: images
 images: doc/images/mfib_routed.png doc/images/mfib_slice_routed.png
 
-doc/images/mfib_routed.png: $(TOP_BUILD)/6_final.odb flow/scripts/image.tcl
-	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+build/keys/%.key: FORCE
+	+@$(STAGE_KEY) update $@ $* '' $(filter-out FORCE,$^)
+
+build/keys/doc/images/mfib_routed.png.key: $(TOP_KEYS)/6_final.odb.key flow/scripts/image.tcl
+
+build/keys/doc/images/mfib_slice_routed.png.key: $(SLICE_KEYS)/6_final.odb.key flow/scripts/image.tcl
+
+doc/images/mfib_routed.png: build/keys/doc/images/mfib_routed.png.key | $(TOP_BUILD)/6_final.odb
+	IMAGE_ODB=$(TOP_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
 	  > build/image_top.log 2>&1 || { tail -20 build/image_top.log; exit 1; }
 
-doc/images/mfib_slice_routed.png: $(SLICE_BUILD)/6_final.odb flow/scripts/image.tcl
-	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+doc/images/mfib_slice_routed.png: build/keys/doc/images/mfib_slice_routed.png.key | $(SLICE_BUILD)/6_final.odb
+	IMAGE_ODB=$(SLICE_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
 	  > build/image_slice.log 2>&1 || { tail -20 build/image_slice.log; exit 1; }
+
+# Stage keys: update them, then list each stage as current, missing or to be
+# run again with the inputs that changed. The early top has a folder of its own.
+SLICE_STAGES = 1_synth.v 2_floorplan.odb 3_pins.odb 4_macros.odb 5_pdn.odb 6_scan.odb 7_place.odb \
+  $(addprefix views_placed/,$(SLICE_VIEW_LIBS)) 8_stitch.odb 9_cts.odb 10_groute.odb 11_route.odb 6_final.odb \
+  reports/13_final.txt reports/13_clock_slow.txt reports/13_clock_fast.txt klayout.lyt 6_final.gds \
+  $(addprefix views/,$(SLICE_VIEW_LIBS))
+TOP_STAGES = synth/1_synth.v 2_1_floorplan.odb 2_2_pins.odb 2_3_pdn.odb 2_4_scan.odb 3_place.odb 4_stitch.odb \
+  5_cts.odb 6_groute.odb 7_route.odb $(if $(filter 1,$(TOP_ECO)),7_eco.odb) 6_final.odb reports/8_final.txt \
+  klayout.lyt 6_final.gds
+
+keys: keys-slice keys-top
+	@$(MAKE) --no-print-directory keys-top $(TOP_EARLY)
+
+keys-slice: $(SLICE_STAGES:%=$(SLICE_KEYS)/%.key)
+	@for stage in $(SLICE_STAGES); do $(STAGE_KEY) status $(SLICE_KEYS)/$$stage.key $(SLICE_BUILD)/$$stage; done
+
+keys-top: $(TOP_STAGES:%=$(TOP_KEYS)/%.key)
+	@for stage in $(TOP_STAGES); do $(STAGE_KEY) status $(TOP_KEYS)/$$stage.key $(TOP_BUILD)/$$stage; done
+
+FORCE:

@@ -12,6 +12,7 @@ SLICE_RTL ?= $(addprefix rtl/, \
   mfib_slice.sv)
 
 SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_EARLY_VIEWS = $(SLICE_BUILD)/views_placed
 SLICE_ORFS = $(SLICE_BUILD)/orfs
 SLICE_ORFS_RESULTS = $(SLICE_ORFS)/results/asap7/mfib_slice/base
 SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -51,12 +52,25 @@ slice-report: $(SLICE_BUILD)/reports/13_final.txt $(SLICE_BUILD)/reports/13_cloc
   $(SLICE_BUILD)/reports/13_clock_fast.txt
 slice-final: slice-gds slice-report
 
+# Each stage output depends on its key, which lists the SHA-256 of the stage's
+# scripts, constraints, sources and settings and the key of the stage before,
+# and changes date only when that list changes. The stage before is an
+# order-only prerequisite: it must exist, but its date does not count.
+SLICE_KEYS = $(SLICE_BUILD)/keys
+SLICE_KEY_SETTINGS = FLOW_HOME=$(FLOW_HOME) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(SLICE_THREADS)
+SLICE_SDC_FILES = $(wildcard $(dir $(SLICE_SDC))*.sdc)
+
+$(SLICE_KEYS)/%.key: FORCE
+	+@$(STAGE_KEY) update $@ $(SLICE_BUILD)/$* '$(SLICE_KEY_SETTINGS)' $(filter-out FORCE,$^)
+
 # Synthesis by ORFS, with the view lists that the later stages read. The
 # clock period for mapping is set in the configuration, so the constraints
 # matter from placement on. ORFS reads a copy of the SDC, so it gets one that
 # sources the real file by its full path, and the files that file sources are
 # still found.
-$(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) flow/mfib_slice/config.mk
+$(SLICE_KEYS)/1_synth.v.key: $(SLICE_RTL) flow/mfib_slice/config.mk
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_KEYS)/1_synth.v.key
 	rm -rf $(SLICE_ORFS)
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	echo "source $(abspath $(SLICE_SDC))" > $(SLICE_BUILD)/synth.sdc
@@ -75,33 +89,45 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) flow/mfib_slice/config.mk
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
 
 # own stages, each from the database of the one before
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/scripts/floorplan.tcl
+$(SLICE_KEYS)/2_floorplan.odb.key: $(SLICE_KEYS)/1_synth.v.key flow/scripts/floorplan.tcl
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_KEYS)/2_floorplan.odb.key | $(SLICE_BUILD)/1_synth.v
 	$(SLICE_OPENROAD) flow/scripts/floorplan.tcl > $(SLICE_BUILD)/logs/2_floorplan.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/2_floorplan.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/2_floorplan.log
 
-$(SLICE_BUILD)/3_pins.odb: $(SLICE_BUILD)/2_floorplan.odb flow/scripts/pins.tcl flow/pins/mfib_slice.pins
+$(SLICE_KEYS)/3_pins.odb.key: $(SLICE_KEYS)/2_floorplan.odb.key flow/scripts/pins.tcl flow/pins/mfib_slice.pins
+
+$(SLICE_BUILD)/3_pins.odb: $(SLICE_KEYS)/3_pins.odb.key | $(SLICE_BUILD)/2_floorplan.odb
 	$(SLICE_OPENROAD) flow/scripts/pins.tcl > $(SLICE_BUILD)/logs/3_pins.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/3_pins.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/3_pins.log
 
-$(SLICE_BUILD)/4_macros.odb: $(SLICE_BUILD)/3_pins.odb flow/scripts/macros.tcl
+$(SLICE_KEYS)/4_macros.odb.key: $(SLICE_KEYS)/3_pins.odb.key flow/scripts/macros.tcl
+
+$(SLICE_BUILD)/4_macros.odb: $(SLICE_KEYS)/4_macros.odb.key | $(SLICE_BUILD)/3_pins.odb
 	$(SLICE_OPENROAD) flow/scripts/macros.tcl > $(SLICE_BUILD)/logs/4_macros.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/4_macros.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/4_macros.log
 
-$(SLICE_BUILD)/5_pdn.odb: $(SLICE_BUILD)/4_macros.odb flow/scripts/pdn.tcl
+$(SLICE_KEYS)/5_pdn.odb.key: $(SLICE_KEYS)/4_macros.odb.key flow/scripts/pdn.tcl
+
+$(SLICE_BUILD)/5_pdn.odb: $(SLICE_KEYS)/5_pdn.odb.key | $(SLICE_BUILD)/4_macros.odb
 	$(SLICE_OPENROAD) flow/scripts/pdn.tcl > $(SLICE_BUILD)/logs/5_pdn.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/5_pdn.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/5_pdn.log
 
-$(SLICE_BUILD)/6_scan.odb: $(SLICE_BUILD)/5_pdn.odb flow/scripts/scan.tcl
+$(SLICE_KEYS)/6_scan.odb.key: $(SLICE_KEYS)/5_pdn.odb.key flow/scripts/scan.tcl
+
+$(SLICE_BUILD)/6_scan.odb: $(SLICE_KEYS)/6_scan.odb.key | $(SLICE_BUILD)/5_pdn.odb
 	$(SLICE_OPENROAD) flow/scripts/scan.tcl > $(SLICE_BUILD)/logs/6_scan.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/6_scan.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/6_scan.log
 
-$(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_scan.odb flow/scripts/place.tcl flow/scripts/image.tcl \
-  $(wildcard $(dir $(SLICE_SDC))*.sdc)
+$(SLICE_KEYS)/7_place.odb.key: $(SLICE_KEYS)/6_scan.odb.key flow/scripts/place.tcl flow/scripts/image.tcl \
+  $(SLICE_SDC_FILES)
+
+$(SLICE_BUILD)/7_place.odb: $(SLICE_KEYS)/7_place.odb.key | $(SLICE_BUILD)/6_scan.odb
 	$(SLICE_OPENROAD) flow/scripts/place.tcl > $(SLICE_BUILD)/logs/7_place.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/7_place.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/7_place.log
@@ -110,43 +136,56 @@ $(SLICE_BUILD)/7_place.odb: $(SLICE_BUILD)/6_scan.odb flow/scripts/place.tcl flo
 	  || { tail -30 $(SLICE_BUILD)/logs/7_image.log; rm -f $@; exit 1; }
 
 # scan chains, clock tree and routing, each from the database of the one before
-SLICE_SDC_FILES = $(wildcard $(dir $(SLICE_SDC))*.sdc)
+$(SLICE_KEYS)/8_stitch.odb.key: $(SLICE_KEYS)/7_place.odb.key flow/scripts/stitch.tcl $(SLICE_SDC_FILES)
 
-$(SLICE_BUILD)/8_stitch.odb: $(SLICE_BUILD)/7_place.odb flow/scripts/stitch.tcl $(SLICE_SDC_FILES)
+$(SLICE_BUILD)/8_stitch.odb: $(SLICE_KEYS)/8_stitch.odb.key | $(SLICE_BUILD)/7_place.odb
 	$(SLICE_OPENROAD) flow/scripts/stitch.tcl > $(SLICE_BUILD)/logs/8_stitch.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/8_stitch.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/8_stitch.log
 
-$(SLICE_BUILD)/9_cts.odb: $(SLICE_BUILD)/8_stitch.odb flow/scripts/cts.tcl $(SLICE_SDC_FILES)
+$(SLICE_KEYS)/9_cts.odb.key: $(SLICE_KEYS)/8_stitch.odb.key flow/scripts/cts.tcl $(SLICE_SDC_FILES)
+
+$(SLICE_BUILD)/9_cts.odb: $(SLICE_KEYS)/9_cts.odb.key | $(SLICE_BUILD)/8_stitch.odb
 	$(SLICE_OPENROAD) flow/scripts/cts.tcl > $(SLICE_BUILD)/logs/9_cts.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/9_cts.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/9_cts.log
 
-$(SLICE_BUILD)/10_groute.odb: $(SLICE_BUILD)/9_cts.odb flow/scripts/groute.tcl $(SLICE_SDC_FILES)
+$(SLICE_KEYS)/10_groute.odb.key: $(SLICE_KEYS)/9_cts.odb.key flow/scripts/groute.tcl $(SLICE_SDC_FILES)
+
+$(SLICE_BUILD)/10_groute.odb: $(SLICE_KEYS)/10_groute.odb.key | $(SLICE_BUILD)/9_cts.odb
 	$(SLICE_OPENROAD) flow/scripts/groute.tcl > $(SLICE_BUILD)/logs/10_groute.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/10_groute.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/10_groute.log
 
-$(SLICE_BUILD)/11_route.odb: $(SLICE_BUILD)/10_groute.odb flow/scripts/route.tcl
+$(SLICE_KEYS)/11_route.odb.key: $(SLICE_KEYS)/10_groute.odb.key flow/scripts/route.tcl
+
+$(SLICE_BUILD)/11_route.odb: $(SLICE_KEYS)/11_route.odb.key | $(SLICE_BUILD)/10_groute.odb
 	$(SLICE_OPENROAD) flow/scripts/route.tcl > $(SLICE_BUILD)/logs/11_route.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/11_route.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/11_route.log
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/11_route.odb flow/scripts/fill.tcl
+$(SLICE_KEYS)/6_final.odb.key: $(SLICE_KEYS)/11_route.odb.key flow/scripts/fill.tcl
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_KEYS)/6_final.odb.key | $(SLICE_BUILD)/11_route.odb
 	$(SLICE_OPENROAD) flow/scripts/fill.tcl > $(SLICE_BUILD)/logs/12_fill.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/12_fill.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/12_fill.log
 
 $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.odb
 
-$(SLICE_BUILD)/reports/13_final.txt: $(SLICE_BUILD)/6_final.odb flow/scripts/final_report.tcl $(SLICE_SDC_FILES)
+$(SLICE_KEYS)/reports/13_final.txt.key: $(SLICE_KEYS)/6_final.odb.key flow/scripts/final_report.tcl $(SLICE_SDC_FILES)
+
+$(SLICE_BUILD)/reports/13_final.txt: $(SLICE_KEYS)/reports/13_final.txt.key | $(SLICE_BUILD)/6_final.odb
 	$(SLICE_OPENROAD) flow/scripts/final_report.tcl > $(SLICE_BUILD)/logs/13_final_report.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/13_final_report.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/13_final_report.log
 
 # clock arrivals, each corner in a session of its own
+$(SLICE_KEYS)/reports/13_clock_slow.txt.key $(SLICE_KEYS)/reports/13_clock_fast.txt.key: \
+  $(SLICE_KEYS)/reports/13_final.txt.key flow/scripts/clock_report.tcl $(SLICE_SDC_FILES)
+
 $(SLICE_BUILD)/reports/13_clock_slow.txt $(SLICE_BUILD)/reports/13_clock_fast.txt: $(SLICE_BUILD)/reports/13_clock_%.txt: \
-  $(SLICE_BUILD)/reports/13_final.txt flow/scripts/clock_report.tcl
+  $(SLICE_KEYS)/reports/13_clock_%.txt.key | $(SLICE_BUILD)/reports/13_final.txt
 	CLOCK_CORNER=$* $(SLICE_OPENROAD) flow/scripts/clock_report.tcl > $(SLICE_BUILD)/logs/13_clock_$*.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/13_clock_$*.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/13_clock_$*.log
@@ -158,14 +197,18 @@ $(SLICE_BUILD)/reports/13_clock_slow.txt $(SLICE_BUILD)/reports/13_clock_fast.tx
 SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 SLICE_GDS_FILES = $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE_BUILD)/klayout.lyt: $(SLICE_BUILD)/views.tcl
+$(SLICE_KEYS)/klayout.lyt.key: $(SLICE_KEYS)/1_synth.v.key
+
+$(SLICE_BUILD)/klayout.lyt: $(SLICE_KEYS)/klayout.lyt.key | $(SLICE_BUILD)/1_synth.v
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $@ \
-	  --lef-files $$(grep -o '[^ ]*\.lef' $<) \
+	  --lef-files $$(grep -o '[^ ]*\.lef' $(SLICE_BUILD)/views.tcl) \
 	  --reference-dir $(SLICE_BUILD)
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
+$(SLICE_KEYS)/6_final.gds.key: $(SLICE_KEYS)/6_final.odb.key $(SLICE_KEYS)/klayout.lyt.key
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_KEYS)/6_final.gds.key | $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='^fakeram_256x64$$' /usr/bin/time -f 'wall time %e s, peak memory %M kB' \
 	  klayout -zz \
 	  -rd design_name=mfib_slice \
@@ -188,17 +231,26 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.ly
 SLICE_VIEW_SDC_DIR = $(SLICE_BUILD)/view_constraints
 SLICE_VIEW_SDC = $(patsubst constraints/mfib_slice/%,$(SLICE_VIEW_SDC_DIR)/%,$(wildcard constraints/mfib_slice/*.sdc))
 
-$(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC_DIR)/%: constraints/mfib_slice/%
+SLICE_VIEW_SDC_KEYS = $(patsubst $(SLICE_BUILD)/%,$(SLICE_KEYS)/%.key,$(SLICE_VIEW_SDC))
+
+$(SLICE_VIEW_SDC_KEYS): $(SLICE_KEYS)/view_constraints/%.key: constraints/mfib_slice/%
+
+$(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC_DIR)/%: $(SLICE_KEYS)/view_constraints/%.key
 	mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis/d' \
-	  -e '/^[[:space:]]*set_timing_derate.*_delay$$/d' $< > $@
+	  -e '/^[[:space:]]*set_timing_derate.*_delay$$/d' constraints/mfib_slice/$* > $@
 
 # Final views come from the routed slice with its extracted wires and built
 # tree, so the Liberty carries the tree's insertion delay for the top's tree.
 # Each corner is written in a session of its own: with both loaded, the fast
 # view takes the slow clock-to-output. The abstract comes with the slow view.
-$(SLICE_VIEWS)/mfib_slice_slow.lib $(SLICE_VIEWS)/mfib_slice_typical.lib $(SLICE_VIEWS)/mfib_slice_fast.lib: $(SLICE_VIEWS)/mfib_slice_%.lib: \
-  $(SLICE_BUILD)/reports/13_final.txt $(SLICE_VIEW_SDC) flow/scripts/top_slice_views.tcl
+SLICE_VIEW_LIBS = mfib_slice_slow.lib mfib_slice_typical.lib mfib_slice_fast.lib
+
+$(addprefix $(SLICE_KEYS)/views/,$(SLICE_VIEW_LIBS)): $(SLICE_KEYS)/reports/13_final.txt.key $(SLICE_VIEW_SDC_KEYS) \
+  flow/scripts/top_slice_views.tcl
+
+$(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_VIEWS)/mfib_slice_%.lib: $(SLICE_KEYS)/views/mfib_slice_%.lib.key \
+  | $(SLICE_BUILD)/reports/13_final.txt $(SLICE_VIEW_SDC)
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
 	  VIEW_ODB=$(SLICE_BUILD)/6_final.odb VIEW_SPEF=$(SLICE_BUILD)/6_final.spef \
@@ -210,10 +262,11 @@ $(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
 
 # Early views come from the placed slice with ideal clocks, so that the top
 # can be placed before the slice is routed. CI places the top with them.
-SLICE_EARLY_VIEWS = $(SLICE_BUILD)/views_placed
+$(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS)): $(SLICE_KEYS)/7_place.odb.key $(SLICE_VIEW_SDC_KEYS) \
+  flow/scripts/top_slice_views.tcl
 
-$(SLICE_EARLY_VIEWS)/mfib_slice_slow.lib $(SLICE_EARLY_VIEWS)/mfib_slice_typical.lib $(SLICE_EARLY_VIEWS)/mfib_slice_fast.lib: $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \
-  $(SLICE_BUILD)/7_place.odb $(SLICE_VIEW_SDC) flow/scripts/top_slice_views.tcl
+$(addprefix $(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \
+  $(SLICE_KEYS)/views_placed/mfib_slice_%.lib.key | $(SLICE_BUILD)/7_place.odb $(SLICE_VIEW_SDC)
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(SLICE_EARLY_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
 	  VIEW_ODB=$(SLICE_BUILD)/7_place.odb \

@@ -4,6 +4,7 @@ TOP_BUILD := build/mfib
 TOP_VIEWS ?= build/mfib_slice/views
 TOP_SCRIPTS := flow/scripts
 TOP_THREADS ?= 8
+TOP_SDC ?= constraints/mfib/func.sdc
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is given on
 # the command line.
@@ -13,6 +14,19 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_BUILD)/logs/wall.txt
 TOP_OPENROAD = $(TOP_TIME) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+
+# Stage keys as for the slice (flow/slice.mk). The slice's products are keyed
+# by the keys of the slice stages that write them.
+TOP_KEYS = $(TOP_BUILD)/keys
+TOP_KEY_SETTINGS = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_VIEWS=$(TOP_VIEWS) \
+  TOP_DONT_USE=$(TOP_DONT_USE) SLICE_CHAINS=$(SLICE_CHAINS) TOP_SLICE_BUILD=$(TOP_SLICE_BUILD)
+TOP_VIEW_KEYS = $(dir $(TOP_VIEWS))keys/$(notdir $(TOP_VIEWS))
+TOP_SDC_FILES = $(wildcard constraints/mfib/*.sdc)
+TOP_SLICE_BUILD ?= build/mfib_slice
+SLICE_CHAINS ?= $(TOP_SLICE_BUILD)/reports/8_chains.txt
+
+$(TOP_KEYS)/%.key: FORCE
+	+@$(STAGE_KEY) update $@ $(TOP_BUILD)/$* '$(TOP_KEY_SETTINGS)' $(filter-out FORCE,$^)
 
 # The slice's flow writes its abstract and timing views from its placed
 # database (flow/slice.mk).
@@ -25,14 +39,20 @@ top-place: top-views $(TOP_BUILD)/3_place.odb
 
 # Synthesize with the slice as a black box, and list the views that the later
 # stages read. ORFS stops at the netlist, since its database step would read a
-# copy of the constraints that cannot find the files they source.
+# copy of the constraints that cannot find the files they source. The views
+# are named by their real path, which stays valid for a later checkout in
+# another folder over the same build folder. Mapping takes its clock period
+# from the configuration, so the constraints are no input of synthesis.
 TOP_ORFS_SYNTH = $(TOP_ORFS) DESIGN_CONFIG=$(abspath flow/mfib/config.mk) \
   WORK_HOME=$(abspath $(TOP_BUILD)) RESULTS_DIR=$(abspath $(TOP_BUILD)/synth) \
   OBJECTS_DIR=$(abspath $(TOP_BUILD)/objects) LOG_DIR=$(abspath $(TOP_BUILD)/logs) \
-  REPORTS_DIR=$(abspath $(TOP_BUILD)/reports) SLICE_VIEWS=$(abspath $(TOP_VIEWS))
+  REPORTS_DIR=$(abspath $(TOP_BUILD)/reports) SLICE_VIEWS=$$(realpath $(TOP_VIEWS))
 
-$(TOP_BUILD)/synth/1_synth.v: flow/mfib/config.mk $(wildcard rtl/*.sv) $(wildcard constraints/mfib/*.sdc) \
-  $(TOP_VIEWS)/mfib_slice.lef $(TOP_VIEWS)/mfib_slice_slow.lib
+$(TOP_KEYS)/synth/1_synth.v.key: flow/mfib/config.mk $(wildcard rtl/*.sv) \
+  $(TOP_VIEW_KEYS)/mfib_slice_slow.lib.key $(TOP_VIEW_KEYS)/mfib_slice_fast.lib.key
+
+$(TOP_BUILD)/synth/1_synth.v: $(TOP_KEYS)/synth/1_synth.v.key \
+  | $(TOP_VIEWS)/mfib_slice.lef $(TOP_VIEWS)/mfib_slice_slow.lib $(TOP_VIEWS)/mfib_slice_fast.lib
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_TIME) $(TOP_ORFS_SYNTH) $(abspath $(@D))/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
@@ -45,37 +65,43 @@ $(TOP_BUILD)/synth/1_synth.v: flow/mfib/config.mk $(wildcard rtl/*.sv) $(wildcar
 	    -e 's/^LIB_FILES: *\(.*\)/set slow_libs [list \1]/p' \
 	    -e 's/^BC_NLDM_LIB_FILES: *\(.*\)/set fast_libs [list \1]/p' \
 	    -e 's/^DONT_USE_CELLS: *\(.*\)/set dont_use [list \1]/p' > $(TOP_BUILD)/views.tcl
-	echo 'lappend fast_libs $(abspath $(TOP_VIEWS))/mfib_slice_fast.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
+	echo "lappend fast_libs $$(realpath $(TOP_VIEWS))/mfib_slice_fast.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
 	  >> $(TOP_BUILD)/views.tcl
 	cp $(@D)/1_2_yosys.v $@
 
 # floorplan, pins, power grid and scan swap
-TOP_SDC ?= constraints/mfib/func.sdc
 TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) QT_QPA_PLATFORM=offscreen
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_SCRIPTS)/top_floorplan.tcl
+$(TOP_KEYS)/2_1_floorplan.odb.key: $(TOP_KEYS)/synth/1_synth.v.key $(TOP_SCRIPTS)/top_floorplan.tcl
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_KEYS)/2_1_floorplan.odb.key | $(TOP_BUILD)/synth/1_synth.v
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_SCRIPTS)/top_floorplan.tcl
 
-$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/pins/mfib.pins $(TOP_SCRIPTS)/top_pins.tcl
+$(TOP_KEYS)/2_2_pins.odb.key: $(TOP_KEYS)/2_1_floorplan.odb.key flow/pins/mfib.pins $(TOP_SCRIPTS)/top_pins.tcl
+
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_KEYS)/2_2_pins.odb.key | $(TOP_BUILD)/2_1_floorplan.odb
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_pins.log $(TOP_SCRIPTS)/top_pins.tcl
 
-$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SCRIPTS)/top_pdn.tcl
+$(TOP_KEYS)/2_3_pdn.odb.key: $(TOP_KEYS)/2_2_pins.odb.key $(TOP_SCRIPTS)/top_pdn.tcl
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_KEYS)/2_3_pdn.odb.key | $(TOP_BUILD)/2_2_pins.odb
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pdn.log $(TOP_SCRIPTS)/top_pdn.tcl
 
-$(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SCRIPTS)/top_scan.tcl
+$(TOP_KEYS)/2_4_scan.odb.key: $(TOP_KEYS)/2_3_pdn.odb.key $(TOP_SCRIPTS)/top_scan.tcl
+
+$(TOP_BUILD)/2_4_scan.odb: $(TOP_KEYS)/2_4_scan.odb.key | $(TOP_BUILD)/2_3_pdn.odb
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_scan.log $(TOP_SCRIPTS)/top_scan.tcl
 
 # placement, and a picture of it
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_4_scan.odb $(wildcard constraints/mfib/*.sdc) \
-  $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_image.tcl
+$(TOP_KEYS)/3_place.odb.key: $(TOP_KEYS)/2_4_scan.odb.key $(TOP_SDC_FILES) $(TOP_SCRIPTS)/top_place.tcl \
+  $(TOP_SCRIPTS)/top_image.tcl
+
+$(TOP_BUILD)/3_place.odb: $(TOP_KEYS)/3_place.odb.key | $(TOP_BUILD)/2_4_scan.odb
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_SCRIPTS)/top_place.tcl
 	$(TOP_STAGE_ENV) openroad -gui -no_init -no_splash $(TOP_SCRIPTS)/top_image.tcl > $(TOP_BUILD)/logs/3_image.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/3_image.log; exit 1; }
 
 # scan chains, clock trees and routing, each from the database of the one before
-SLICE_CHAINS ?= build/mfib_slice/reports/8_chains.txt
-TOP_SLICE_BUILD ?= build/mfib_slice
-TOP_SDC_FILES = $(wildcard constraints/mfib/*.sdc)
 TOP_ROUTE_ENV = $(TOP_STAGE_ENV) SLICE_CHAINS=$(SLICE_CHAINS) SLICE_BUILD=$(TOP_SLICE_BUILD)
 
 .PHONY: top-stitch top-cts top-groute top-route top-fill top-report top-gds top-final
@@ -87,13 +113,20 @@ top-fill: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: top-gds top-report
 
-$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/3_place.odb $(SLICE_CHAINS) $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
+$(TOP_KEYS)/4_stitch.odb.key: $(TOP_KEYS)/3_place.odb.key $(TOP_SLICE_BUILD)/keys/8_stitch.odb.key \
+  $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/4_stitch.odb: $(TOP_KEYS)/4_stitch.odb.key | $(TOP_BUILD)/3_place.odb $(TOP_SLICE_BUILD)/8_stitch.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_stitch.log $(TOP_SCRIPTS)/top_stitch.tcl
 
 # The tree and its repair in the functional mode, then a repair session in
 # each other mode, the functional one last.
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
-  $(TOP_SDC_FILES) $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
+$(TOP_KEYS)/5_cts.odb.key: $(TOP_KEYS)/4_stitch.odb.key $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
+  $(TOP_SDC_FILES) \
+  $(TOP_SLICE_BUILD)/keys/reports/13_clock_slow.txt.key $(TOP_SLICE_BUILD)/keys/reports/13_clock_fast.txt.key
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_KEYS)/5_cts.odb.key \
+  | $(TOP_BUILD)/4_stitch.odb $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_cts.log $(TOP_SCRIPTS)/top_cts.tcl
 	rm -f $(TOP_BUILD)/reports/5_modes.txt
 	input=$(TOP_BUILD)/5_1_cts.odb; step=2; \
@@ -106,10 +139,14 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_stitch.odb $(TOP_SCRIPTS)/top_cts.tcl $(T
 	cp $(TOP_BUILD)/5_5_func.odb $@
 	cat $(TOP_BUILD)/reports/5_modes.txt
 
-$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SDC_FILES)
+$(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_KEYS)/6_groute.odb.key | $(TOP_BUILD)/5_cts.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/top_groute.tcl
 
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb $(TOP_SCRIPTS)/top_route.tcl
+$(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_route.tcl
+
+$(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
 # An ECO on the routed database repairs what sign-off's parasitics show: one
@@ -124,8 +161,11 @@ TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_BUILD)/7_r
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/7_eco.odb
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SDC_FILES) \
+$(TOP_KEYS)/7_eco.odb.key: private TOP_KEY_SETTINGS += ECO_MODES=$(ECO_MODES)
+$(TOP_KEYS)/7_eco.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SDC_FILES) \
   $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_BUILD)/7_route.odb
 	rm -f $(TOP_BUILD)/7_eco_nets.txt $(TOP_BUILD)/reports/7_eco.txt
 	input=$(TOP_BUILD)/7_route.odb; \
 	for mode in $(ECO_MODES); do \
@@ -138,7 +178,9 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TO
 	  $(TOP_SCRIPTS)/top_eco.tcl
 	cat $(TOP_BUILD)/reports/7_eco.txt
 
-$(TOP_BUILD)/6_final.odb: $(TOP_ROUTED) $(TOP_SCRIPTS)/top_fill.tcl
+$(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/top_fill.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/6_final.odb.key | $(TOP_ROUTED)
 	FILL_IN=$(TOP_ROUTED) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/top_fill.tcl
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
@@ -149,7 +191,9 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 TOP_MODES = func shift capture mbist
 top-report: $(TOP_BUILD)/reports/8_final.txt
 
-$(TOP_BUILD)/reports/8_final.txt: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
+$(TOP_KEYS)/reports/8_final.txt.key: $(TOP_KEYS)/6_final.odb.key $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/reports/8_final.txt: $(TOP_KEYS)/reports/8_final.txt.key | $(TOP_BUILD)/6_final.odb
 	rm -f $(TOP_BUILD)/6_final.spef $@
 	REPORT_MODE=func REPORT_CORNER=slow $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_func_slow.log \
 	  $(TOP_SCRIPTS)/top_final_report.tcl; echo $$? > $(TOP_BUILD)/logs/9_report_func_slow.status
@@ -167,14 +211,19 @@ $(TOP_BUILD)/reports/8_final.txt: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/top_fi
 
 # Stream the top with the cells' layouts and the slice's GDS. The SRAM inside
 # the slice has no layout in the platform, so its cell stays empty.
-$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/views.tcl
+$(TOP_KEYS)/klayout.lyt.key: $(TOP_KEYS)/synth/1_synth.v.key
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_KEYS)/klayout.lyt.key | $(TOP_BUILD)/synth/1_synth.v
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $@ \
-	  --lef-files $$(grep -o '[^ ]*\.lef' $<) \
+	  --lef-files $$(grep -o '[^ ]*\.lef' $(TOP_BUILD)/views.tcl) \
 	  --reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_BUILD)/6_final.gds
+$(TOP_KEYS)/6_final.gds.key: $(TOP_KEYS)/6_final.odb.key $(TOP_KEYS)/klayout.lyt.key $(TOP_SLICE_BUILD)/keys/6_final.gds.key
+
+$(TOP_BUILD)/6_final.gds: $(TOP_KEYS)/6_final.gds.key \
+  | $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_BUILD)/6_final.gds
 	GDS_ALLOW_EMPTY='^fakeram_256x64$$' $(TOP_TIME) \
 	  klayout -zz \
 	  -rd design_name=mfib \

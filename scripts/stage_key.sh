@@ -1,0 +1,67 @@
+#!/bin/bash
+# Flow stage keys
+#
+#   stage_key.sh update KEY OUTPUT SETTINGS [INPUT]...
+#   stage_key.sh status KEY OUTPUT
+#
+# A key lists a stage's settings and the SHA-256 of each input. It is
+# rewritten only when that list changes, so its date moves only with content.
+set -euo pipefail
+
+mode=$1
+key=$2
+output=$3
+built=$key.built
+
+# name the inputs that differ from the output's last build
+changed() {
+  if [ ! -f "$built" ]; then
+    echo "no record of an earlier build"
+    return
+  fi
+  local names
+  names=$(grep -vxF -f "$built" "$key" | sed -e 's/^[0-9a-f]\{64\}  //' -e 's/^settings:.*/settings/') || true
+  echo ${names:-an input was dropped}
+}
+
+case $mode in
+update)
+  settings=$4
+  shift 4
+  manifest=$(echo "settings: $settings"; if [ $# -gt 0 ]; then sha256sum -- "$@"; fi)
+  mkdir -p "$(dirname "$key")"
+
+  # keep the inputs that the current output was built from
+  if [ -f "$key" ] && [ "$output" -nt "$key" ] && ! cmp -s "$key" "$built"; then
+    cp "$key" "$built"
+  fi
+
+  if [ -f "$key" ] && [ "$manifest" = "$(cat "$key")" ]; then
+    exit 0
+  fi
+  echo "$manifest" > "$key"
+
+  # Inputs back to those of the output's last build, for example after a
+  # change was undone: the key takes the output's date, so make keeps it.
+  if [ -e "$output" ] && cmp -s "$key" "$built"; then
+    touch -r "$output" "$key"
+    echo "stage key: $output matches its inputs again"
+  else
+    echo "stage key: $output changed: $(changed)"
+  fi
+  ;;
+status)
+  if [ ! -e "$output" ]; then
+    state="missing"
+  elif [ ! -f "$key" ] || [ "$key" -nt "$output" ]; then
+    state="rerun: $(changed)"
+  else
+    state="current"
+  fi
+  printf '%-48s %s\n' "$output" "$state"
+  ;;
+*)
+  echo "stage_key.sh: unknown mode $mode" >&2
+  exit 2
+  ;;
+esac
