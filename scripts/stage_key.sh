@@ -16,7 +16,7 @@ built=$key.built
 # name the inputs that differ from the output's last build
 changed() {
   if [ ! -f "$built" ]; then
-    echo "no record of an earlier build"
+    echo "no record of the inputs it was built from"
     return
   fi
   local names
@@ -43,7 +43,9 @@ update)
 
   # Inputs back to those of the output's last build, for example after a
   # change was undone: the key takes the output's date, so make keeps it.
-  if [ -e "$output" ] && cmp -s "$key" "$built"; then
+  if [ ! -e "$output" ]; then
+    exit 0
+  elif cmp -s "$key" "$built"; then
     touch -r "$output" "$key"
     echo "stage key: $output matches its inputs again"
   else
@@ -58,7 +60,7 @@ status)
   else
     state="current"
   fi
-  printf '%-48s %s\n' "$output" "$state"
+  printf '%-52s %s\n' "$output" "$state"
   ;;
 *)
   echo "stage_key.sh: unknown mode $mode" >&2
