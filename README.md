@@ -119,7 +119,7 @@ Open, each row in `signoff/pending` with its figure:
 - Synthesis merges the per-slice reset registers of the top into one register;
   the plan puts one beside each slice. Timing is met.
 - The slice and top stage scripts repeat each other (pins, placement, scan,
-  routing stages); make rebuilds stages by file dates, not by content.
+  routing stages).
 
 ## Use
 
@@ -158,6 +158,44 @@ Tools that the project needs, all installed on the build machine:
 - Yosys with `read_slang`, KLayout
 - Verilator, Icarus Verilog and OpenSTA (`sta`)
 - Python 3.11, standard library only
+
+## How rebuilds are decided
+
+Make runs a flow stage again when the content of its inputs changed, not when
+a file date did. A fresh checkout over a kept `build/` folder therefore runs
+no stage that the folder already holds. Each stage output has a key file in
+the `keys` folder of its build folder (for example
+`build/mfib_slice/keys/7_place.odb.key`). The key lists the settings that
+change the stage's result and the SHA-256 of each input:
+
+| Part of the key | Slice | Top |
+|---|---|---|
+| settings | `FLOW_HOME`, `SLICE_SDC`, `SLICE_THREADS` | `FLOW_HOME`, `TOP_SDC`, `TOP_THREADS`, `TOP_VIEWS`, `TOP_DONT_USE`, `SLICE_CHAINS`, `TOP_SLICE_BUILD` |
+| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads |
+| stage before | its key | its key |
+
+On every run `scripts/stage_key.sh` computes each key again and rewrites the
+file only when the list differs, so the key's date moves only with its
+content. A stage output depends on its key, and on the output of the stage
+before only by order. A change to `flow/scripts/route.tcl` thus reruns
+routing and every stage after it, which includes the slice views and so the
+whole top. A change to `constraints/mfib_slice` reruns placement and the
+stages after it and keeps synthesis through scan insertion. Synthesis does
+not read the constraints, since mapping takes its clock period from the
+configuration. Note that the thread counts are part of the key: a build made
+with `SLICE_THREADS=4` is not reused by a run with the default of 8.
+
+Run `make keys` to see each stage of the slice, the top and the early top as
+current, missing, or to be run again, with the inputs that changed since its
+output was built. `make -n TARGET` shows the same stages; the key updates are
+its only commands that run. If you undo a change before building, the key
+returns to the inputs of the existing output, and the stage is current again.
+
+The keys do not cover the tools, the platform files under `$FLOW_HOME`, the
+file that the constraints source from the sign-off installation, or a change
+to a make recipe. After such a change, remove the stage's output to run it
+again. A build folder made before the keys existed has no record of its
+inputs, so its first run rebuilds every stage.
 
 ## Layout of the repository
 
