@@ -15,12 +15,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_BUILD)/logs/wall.txt
 TOP_OPENROAD = $(TOP_TIME) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
-# Stage keys as for the slice (flow/slice.mk). The slice's products are keyed
-# by the keys of the slice stages that write them.
+# Stage keys as for the slice (flow/slice.mk). A slice product is keyed by
+# the key of the slice stage that writes it, or by its content when it comes
+# from a build folder that this make does not run.
 TOP_KEYS = $(TOP_BUILD)/keys
 TOP_KEY_SETTINGS = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_VIEWS=$(TOP_VIEWS) \
   TOP_DONT_USE=$(TOP_DONT_USE) SLICE_CHAINS=$(SLICE_CHAINS) TOP_SLICE_BUILD=$(TOP_SLICE_BUILD)
-TOP_VIEW_KEYS = $(dir $(TOP_VIEWS))keys/$(notdir $(TOP_VIEWS))
+slice_product = $(if $(filter $(SLICE_BUILD)/%,$1),$(SLICE_KEYS)/$2.key,$1)
 TOP_SDC_FILES = $(wildcard constraints/mfib/*.sdc)
 TOP_SLICE_BUILD ?= build/mfib_slice
 SLICE_CHAINS ?= $(TOP_SLICE_BUILD)/reports/8_chains.txt
@@ -49,7 +50,9 @@ TOP_ORFS_SYNTH = $(TOP_ORFS) DESIGN_CONFIG=$(abspath flow/mfib/config.mk) \
   REPORTS_DIR=$(abspath $(TOP_BUILD)/reports) SLICE_VIEWS=$$(realpath $(TOP_VIEWS))
 
 $(TOP_KEYS)/synth/1_synth.v.key: flow/mfib/config.mk $(wildcard rtl/*.sv) \
-  $(TOP_VIEW_KEYS)/mfib_slice_slow.lib.key $(TOP_VIEW_KEYS)/mfib_slice_fast.lib.key
+  $(call slice_product,$(TOP_VIEWS)/mfib_slice.lef,$(notdir $(TOP_VIEWS))/mfib_slice_slow.lib) \
+  $(call slice_product,$(TOP_VIEWS)/mfib_slice_slow.lib,$(notdir $(TOP_VIEWS))/mfib_slice_slow.lib) \
+  $(call slice_product,$(TOP_VIEWS)/mfib_slice_fast.lib,$(notdir $(TOP_VIEWS))/mfib_slice_fast.lib)
 
 $(TOP_BUILD)/synth/1_synth.v: $(TOP_KEYS)/synth/1_synth.v.key \
   | $(TOP_VIEWS)/mfib_slice.lef $(TOP_VIEWS)/mfib_slice_slow.lib $(TOP_VIEWS)/mfib_slice_fast.lib
@@ -113,7 +116,7 @@ top-fill: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: top-gds top-report
 
-$(TOP_KEYS)/4_stitch.odb.key: $(TOP_KEYS)/3_place.odb.key $(TOP_SLICE_BUILD)/keys/8_stitch.odb.key \
+$(TOP_KEYS)/4_stitch.odb.key: $(TOP_KEYS)/3_place.odb.key $(call slice_product,$(SLICE_CHAINS),8_stitch.odb) \
   $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/4_stitch.odb: $(TOP_KEYS)/4_stitch.odb.key | $(TOP_BUILD)/3_place.odb $(TOP_SLICE_BUILD)/8_stitch.odb
@@ -123,7 +126,8 @@ $(TOP_BUILD)/4_stitch.odb: $(TOP_KEYS)/4_stitch.odb.key | $(TOP_BUILD)/3_place.o
 # each other mode, the functional one last.
 $(TOP_KEYS)/5_cts.odb.key: $(TOP_KEYS)/4_stitch.odb.key $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
   $(TOP_SDC_FILES) \
-  $(TOP_SLICE_BUILD)/keys/reports/13_clock_slow.txt.key $(TOP_SLICE_BUILD)/keys/reports/13_clock_fast.txt.key
+  $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_slow.txt,reports/13_clock_slow.txt) \
+  $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_fast.txt,reports/13_clock_fast.txt)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_KEYS)/5_cts.odb.key \
   | $(TOP_BUILD)/4_stitch.odb $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
@@ -220,7 +224,8 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_KEYS)/klayout.lyt.key | $(TOP_BUILD)/synth/1_syn
 	  --lef-files $$(grep -o '[^ ]*\.lef' $(TOP_BUILD)/views.tcl) \
 	  --reference-dir $(TOP_BUILD)
 
-$(TOP_KEYS)/6_final.gds.key: $(TOP_KEYS)/6_final.odb.key $(TOP_KEYS)/klayout.lyt.key $(TOP_SLICE_BUILD)/keys/6_final.gds.key
+$(TOP_KEYS)/6_final.gds.key: $(TOP_KEYS)/6_final.odb.key $(TOP_KEYS)/klayout.lyt.key \
+  $(call slice_product,$(TOP_SLICE_BUILD)/6_final.gds,6_final.gds)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_KEYS)/6_final.gds.key \
   | $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_BUILD)/6_final.gds

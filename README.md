@@ -171,7 +171,7 @@ change the stage's result and the SHA-256 of each input:
 | Part of the key | Slice | Top |
 |---|---|---|
 | settings | `FLOW_HOME`, `SLICE_SDC`, `SLICE_THREADS` | `FLOW_HOME`, `TOP_SDC`, `TOP_THREADS`, `TOP_VIEWS`, `TOP_DONT_USE`, `SLICE_CHAINS`, `TOP_SLICE_BUILD` |
-| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads |
+| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads (the files themselves when they come from another build folder) |
 | stage before | its key | its key |
 
 On every run `scripts/stage_key.sh` computes each key again and rewrites the
