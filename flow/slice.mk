@@ -246,7 +246,7 @@ $(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC_DIR)/%: $(SLICE_KEYS)/view_constraints/%.key
 # view takes the slow clock-to-output. The abstract comes with the slow view.
 SLICE_VIEW_LIBS = mfib_slice_slow.lib mfib_slice_typical.lib mfib_slice_fast.lib
 
-$(addprefix $(SLICE_KEYS)/views/,$(SLICE_VIEW_LIBS)): $(SLICE_KEYS)/reports/13_final.txt.key $(SLICE_VIEW_SDC_KEYS) \
+$(addprefix $(SLICE_KEYS)/views/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/reports/13_final.txt.key $(SLICE_VIEW_SDC_KEYS) \
   flow/scripts/top_slice_views.tcl
 
 $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_VIEWS)/mfib_slice_%.lib: $(SLICE_KEYS)/views/mfib_slice_%.lib.key \
@@ -262,7 +262,7 @@ $(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
 
 # Early views come from the placed slice with ideal clocks, so that the top
 # can be placed before the slice is routed. CI places the top with them.
-$(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS)): $(SLICE_KEYS)/7_place.odb.key $(SLICE_VIEW_SDC_KEYS) \
+$(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/7_place.odb.key $(SLICE_VIEW_SDC_KEYS) \
   flow/scripts/top_slice_views.tcl
 
 $(addprefix $(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \

@@ -28,7 +28,11 @@ case $mode in
 update)
   settings=$4
   shift 4
-  manifest=$(echo "settings: $settings"; if [ $# -gt 0 ]; then sha256sum -- "$@"; fi)
+  if [ $# -eq 0 ]; then
+    echo "stage_key.sh: no input files for $key" >&2
+    exit 1
+  fi
+  manifest=$(echo "settings: $settings"; sha256sum -- "$@")
   mkdir -p "$(dirname "$key")"
 
   # keep the inputs that the current output was built from
