@@ -170,8 +170,8 @@ change the stage's result and the SHA-256 of each input:
 
 | Part of the key | Slice | Top |
 |---|---|---|
-| settings | `FLOW_HOME`, `SLICE_SDC`, `SLICE_THREADS` | `FLOW_HOME`, `TOP_SDC`, `TOP_THREADS`, `TOP_VIEWS`, `TOP_DONT_USE`, `SLICE_CHAINS`, `TOP_SLICE_BUILD` |
-| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads (the files themselves when they come from another build folder) |
+| settings | `FLOW_HOME`, `SLICE_SDC`, `SLICE_THREADS` | `FLOW_HOME`, `TOP_SDC`, `TOP_THREADS`, `TOP_VIEWS`, `TOP_DONT_USE`, `SLICE_CHAINS`, `TOP_SLICE_BUILD`, and `ECO_MODES` for the ECO |
+| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads (the files themselves when they come from another build folder), and the sign-off SPEF files in `eco_parasitics` for the ECO |
 | stage before | its key | its key |
 
 On every run `scripts/stage_key.sh` computes each key again and rewrites the
@@ -182,8 +182,10 @@ routing and every stage after it, which includes the slice views and so the
 whole top. A change to `constraints/mfib_slice` reruns placement and the
 stages after it and keeps synthesis through scan insertion. Synthesis does
 not read the constraints, since mapping takes its clock period from the
-configuration. Note that the thread counts are part of the key: a build made
-with `SLICE_THREADS=4` is not reused by a run with the default of 8.
+configuration. With `TOP_ECO=1` the fill is keyed on the ECO's key instead
+of the route's, so switching it reruns the fill and the stages after it.
+Note that the thread counts are part of the key: a build made with
+`SLICE_THREADS=4` is not reused by a run with the default of 8.
 
 Run `make keys` to see each stage of the slice, the top and the early top as
 current, missing, or to be run again, with the inputs that changed since its
