@@ -395,9 +395,9 @@ scan input also reaches a D pin (``check-scan-paths-fault``).
      - The capture bound, derived below.
    * - top, shift
      - ``scan_en`` to ``u_clock_controller.u_sync_scan_en``
-     - false path
+     - the capture bound, no hold check
      - Two-stage synchronizer on clk. The capture bound holds whenever it sees
-       the fall, so its input needs no bound of its own.
+       the fall; the same bound keeps the crossing bounded.
    * - slice, all
      - ``cfg_slice_id``
      - 943

@@ -260,16 +260,17 @@ $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_VIEWS)/mfib_slice_%.lib
 
 $(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
 
-# Early views come from the placed slice with ideal clocks, so that the top
-# can be placed before the slice is routed. CI places the top with them.
-$(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/7_place.odb.key $(SLICE_VIEW_SDC_KEYS) \
+# Early views come from the placed and stitched slice with ideal clocks, so
+# that the top can be placed before the slice is routed, with the scan pins'
+# arcs of the final slice. CI places the top with them.
+$(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/8_stitch.odb.key $(SLICE_VIEW_SDC_KEYS) \
   flow/scripts/top_slice_views.tcl
 
 $(addprefix $(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \
-  $(SLICE_KEYS)/views_placed/mfib_slice_%.lib.key | $(SLICE_BUILD)/7_place.odb $(SLICE_VIEW_SDC)
+  $(SLICE_KEYS)/views_placed/mfib_slice_%.lib.key | $(SLICE_BUILD)/8_stitch.odb $(SLICE_VIEW_SDC)
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(SLICE_EARLY_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
-	  VIEW_ODB=$(SLICE_BUILD)/7_place.odb \
+	  VIEW_ODB=$(SLICE_BUILD)/8_stitch.odb \
 	  $(SLICE_OPENROAD) flow/scripts/top_slice_views.tcl > $(SLICE_BUILD)/logs/8_views_$*.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/8_views_$*.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/8_views_$*.log

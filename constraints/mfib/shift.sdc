@@ -42,10 +42,12 @@ if {[catch {mean_clock_arrival scan_clk} reference_arrival]} {
   # With both of the flow's corners loaded, take the slow one's, the later.
   set reference_arrival [mean_clock_arrival scan_clk slow]
 }
-set scan_enable_loads [concat [get_pins -quiet {*/SE}] [get_pins {g_slice*/scan_en}]]
+set scan_enable_loads [concat [get_pins -quiet {*/SE}] [get_pins {g_slice*/scan_en}] \
+  [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]]
 set_max_delay [expr {$scan_budget + $reference_arrival + $capture_bound}] -ignore_clock_latency \
   -from [get_ports scan_en] -to $scan_enable_loads
 
-# The synchronizer's first stage takes scan_en asynchronously to clk, and the
-# bound above holds whenever it sees the fall.
-set_false_path -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
+# The synchronizer's first stage takes scan_en asynchronously to clk. The
+# capture bound holds whenever it sees the fall, and the same bound keeps the
+# crossing bounded.
+set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]
