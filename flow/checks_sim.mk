@@ -77,3 +77,20 @@ xprop-fault:
 	grep -q 'XPROP FAIL at .*: rsp_valid is x' $(SIM_FAULTS)/xprop.log
 	grep -q '^XPROP FAIL: rtl, 0 of 2' $(SIM_FAULTS)/xprop.log
 	@echo "xprop-fault: the RTL without the busy reset failed as expected"
+
+# Test-Logic-Reset by TMS alone, proved on the final top netlist
+.PHONY: tap-reset-proof tap-reset-proof-fault
+
+tap-reset-proof:
+	python3 scripts/sim/tap_reset_proof.py $(SIM_NETLISTS) --build $(SIM_BUILD)/tap_reset
+
+# The gate that drives state bit 0 complemented: Test-Logic-Reset no longer
+# holds with TMS high, and the proof must find the counterexample.
+tap-reset-proof-fault:
+	mkdir -p $(SIM_FAULTS)
+	python3 tests/faults/tap_next_state_gate.py $(SIM_TOP_NETLIST) 0 $(SIM_FAULTS)/mfib_tap_gate.v
+	set -o pipefail; ! python3 scripts/sim/tap_reset_proof.py --top-netlist $(SIM_FAULTS)/mfib_tap_gate.v \
+	  --slice-netlist $(SIM_SLICE_NETLIST) --build $(SIM_FAULTS)/tap_reset | tee $(SIM_FAULTS)/tap_reset.log
+	grep -q '^\[tap-reset\] counterexample, TAP state per TCK cycle' $(SIM_FAULTS)/tap_reset.log
+	grep -q '^TAP-RESET FAIL: some value of the state flops does not reach' $(SIM_FAULTS)/tap_reset.log
+	@echo "tap-reset-proof-fault: the complemented next-state gate failed the proof as expected"
