@@ -88,9 +88,51 @@ tap-reset-proof:
 # holds with TMS high, and the proof must find the counterexample.
 tap-reset-proof-fault:
 	mkdir -p $(SIM_FAULTS)
-	python3 tests/faults/tap_next_state_gate.py $(SIM_TOP_NETLIST) 0 $(SIM_FAULTS)/mfib_tap_gate.v
+	python3 tests/faults/complement_gate.py $(SIM_TOP_NETLIST) 'u_tap\.state\[0\]\$$_\w+_' D $(SIM_FAULTS)/mfib_tap_gate.v
 	set -o pipefail; ! python3 scripts/sim/tap_reset_proof.py --top-netlist $(SIM_FAULTS)/mfib_tap_gate.v \
 	  --slice-netlist $(SIM_SLICE_NETLIST) --build $(SIM_FAULTS)/tap_reset | tee $(SIM_FAULTS)/tap_reset.log
 	grep -q '^\[tap-reset\] counterexample, TAP state per TCK cycle' $(SIM_FAULTS)/tap_reset.log
 	grep -q '^TAP-RESET FAIL: some value of the state flops does not reach' $(SIM_FAULTS)/tap_reset.log
 	@echo "tap-reset-proof-fault: the complemented next-state gate failed the proof as expected"
+
+# At-speed capture through the clock controller, final netlist against the RTL
+.PHONY: capture-gate capture-gate-fault mbist-faults mbist-faults-fault
+
+capture-gate:
+	python3 scripts/sim/capture_gate.py $(SIM_NETLISTS) --top-chains $(SIM_TOP_CHAINS) \
+	  --slice-chains $(SIM_SLICE_CHAINS) --build $(SIM_BUILD)/capture
+
+# The SEC-DED correction gate in front of one result register of level B
+# complemented: the captures must differ from the RTL.
+capture-gate-fault:
+	mkdir -p $(SIM_FAULTS)
+	python3 tests/faults/complement_gate.py $(SIM_SLICE_NETLIST) 'g_level\[1\]\.u_level\.s4_result\[20\]\$$_\w+_' D \
+	  $(SIM_FAULTS)/mfib_slice_capture.v
+	set -o pipefail; ! python3 scripts/sim/capture_gate.py --slice-netlist $(SIM_FAULTS)/mfib_slice_capture.v \
+	  --top-netlist $(SIM_TOP_NETLIST) --top-chains $(SIM_TOP_CHAINS) --slice-chains $(SIM_SLICE_CHAINS) \
+	  --build $(SIM_FAULTS)/capture | tee $(SIM_FAULTS)/capture.log
+	grep -q '^\[capture\] pattern 0 .*captured bits differ from the RTL, first .*s4_result\[20\]' $(SIM_FAULTS)/capture.log
+	grep -q '^CAPTURE FAIL' $(SIM_FAULTS)/capture.log
+	@echo "capture-gate-fault: the complemented correction gate failed the capture as expected"
+
+# MBIST with planted SRAM faults, decoded with the test description
+mbist-faults:
+	python3 scripts/sim/mbist_faults.py $(SIM_NETLISTS) --build $(SIM_BUILD)/mbist_faults
+
+# Two bad inputs: a description whose record layout is wrong, judged on the
+# logs of mbist-faults, and a slice netlist in which bit 0 of the first
+# failing address of level A node bank 0 is tied low.
+mbist-faults-fault:
+	mkdir -p $(SIM_FAULTS)
+	test -f $(SIM_BUILD)/mbist_faults/planted.log || { echo "run make mbist-faults first"; exit 1; }
+	python3 tests/faults/mbist_description_layout.py doc/test/mbist.json $(SIM_FAULTS)/mbist_layout.json
+	set -o pipefail; ! python3 scripts/sim/mbist_faults.py --judge $(SIM_BUILD)/mbist_faults \
+	  --description $(SIM_FAULTS)/mbist_layout.json | tee $(SIM_FAULTS)/mbist_layout.log
+	grep -q '^MBIST-FAULTS FAIL' $(SIM_FAULTS)/mbist_layout.log
+	python3 tests/faults/tie_pin.py $(SIM_SLICE_NETLIST) \
+	  'g_level\[0\]\.u_level\.u_node0_check\.fail_addr\[0\]\$$_\w+_' D $(SIM_FAULTS)/mfib_slice_record.v
+	set -o pipefail; ! python3 scripts/sim/mbist_faults.py --slice-netlist $(SIM_FAULTS)/mfib_slice_record.v \
+	  --top-netlist $(SIM_TOP_NETLIST) --build $(SIM_FAULTS)/mbist_faults | tee $(SIM_FAULTS)/mbist_record.log
+	grep -q 'run planted: slice 2 macro 0 reported at 0x20, expected 0x21' $(SIM_FAULTS)/mbist_record.log
+	grep -q '^MBIST-FAULTS FAIL' $(SIM_FAULTS)/mbist_record.log
+	@echo "mbist-faults-fault: the wrong record layout and the broken address bit both failed as expected"
