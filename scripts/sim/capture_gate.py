@@ -294,6 +294,8 @@ def main():
                 valid[q.slice_index] = valid.get(q.slice_index, 0) + 1
         say(TAG, f"load {name}: valid walk words per slice (of 16 stage registers) "
                  + ", ".join(f"{k}: {valid.get(k, 0)}" for k in range(6)))
+        if any(valid.get(k, 0) < 16 for k in range(6)):
+            raise CheckError(f"the {name} load does not fill every stage of every slice; choose another case row")
     rows = []
     for _, bits, _ in patterns:
         for c in range(CHAINS):
