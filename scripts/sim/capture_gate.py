@@ -22,6 +22,7 @@ TAG = "capture"
 CHAINS = 32
 NON_SCAN = ("u_tap.", "u_clock_controller.")
 RANDOM_LOADS = 2
+PERIOD_PS = 943
 
 
 # One entry a chain position: the netlist flop, the RTL registers behind it,
@@ -156,9 +157,9 @@ def read_log(log):
         if match:
             states.setdefault(match[1], {}).setdefault(int(match[2]), {})[int(match[3])] = match[4]
             continue
-        match = re.fullmatch(r"PULSES (\d+) (\d+) (\d+) (\d+)", line)
+        match = re.fullmatch(r"PULSES (\d+) (\d+) (\d+) (\d+) (\d+)", line)
         if match:
-            pulses[int(match[1])] = (int(match[2]), int(match[3]), int(match[4]))
+            pulses[int(match[1])] = (int(match[2]), int(match[3]), int(match[4]), int(match[5]))
             continue
         match = re.fullmatch(r"CAPTURE BENCH DONE ERRORS (\d+) CYCLES (\d+)", line)
         if match:
@@ -345,8 +346,10 @@ def main():
             if wrong:
                 notes.append(f"{wrong} flops of the {side} do not hold the load")
         for side, seen in (("netlist", gate_pulses), ("RTL", rtl_pulses)):
-            if seen.get(p) != (pulses, pulses, pulses):
-                notes.append(f"{side} pulses at a top and a slice flop {seen.get(p, ('none',))[1:]}, expected {pulses}")
+            if p not in seen or seen[p][:3] != (pulses, pulses, pulses):
+                notes.append(f"{side} pulses at a top and a slice flop {seen.get(p, ('none',))[1:3]}, expected {pulses}")
+            elif abs(seen[p][3] - (pulses - 1) * PERIOD_PS) > 1:
+                notes.append(f"{side} pulses {seen[p][3]} ps apart, expected {(pulses - 1) * PERIOD_PS}")
         unload_wrong = capture_wrong = 0
         first = None
         for c in range(CHAINS):
@@ -373,8 +376,9 @@ def main():
                 owner = f"slice {q.slice_index}" if q.slice_index is not None else "top"
                 key = (owner, q.part)
                 by_part.setdefault(key, [0] * len(patterns))[p] += 1
+        seen = gate_pulses.get(p, (0, "-", "-", "-"))
         say(TAG, f"pattern {p} ({name}, {pulses} pulse{'s' if pulses > 1 else ''}): pulses at a top and a slice flop "
-                 f"{gate_pulses.get(p, (0, '-', '-'))[1]} and {gate_pulses.get(p, (0, '-', '-'))[2]}, {changed} flops "
+                 f"{seen[1]} and {seen[2]}" + (f", {seen[3]} ps apart" if pulses > 1 else "") + f", {changed} flops "
                  f"changed by the capture; " + ("; ".join(notes) if notes else "unload equals the RTL in every bit"))
         problems += [f"pattern {p}: {note}" for note in notes]
 

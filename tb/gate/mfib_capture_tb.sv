@@ -95,12 +95,22 @@ module mfib_capture_tb;
     end
   endtask
 
-  // Count core-clock pulses at a top flop and at a slice flop
+  // Count core-clock pulses at a top flop and at a slice flop, and time them at the top flop
   bit counting = 1'b0;
   int top_pulses = 0;
   int slice_pulses = 0;
 
-  always @(posedge pulse_top) if (counting) top_pulses++;
+  realtime first_pulse_ns = 0.0;
+  realtime last_pulse_ns = 0.0;
+
+  always @(posedge pulse_top) begin
+    if (counting) begin
+      top_pulses++;
+      if (top_pulses == 1)
+        first_pulse_ns = $realtime;
+      last_pulse_ns = $realtime;
+    end
+  end
   always @(posedge pulse_slice) if (counting) slice_pulses++;
 
   // Power-up, then MBIST, so that every SRAM output holds a known word
@@ -245,7 +255,8 @@ module mfib_capture_tb;
     repeat (20)
       @(posedge clk);
     counting = 1'b0;
-    $display("PULSES %0d %0d %0d %0d", pattern, pulses[pattern], top_pulses, slice_pulses);
+    $display("PULSES %0d %0d %0d %0d %0d", pattern, pulses[pattern], top_pulses, slice_pulses,
+             $rtoi((last_pulse_ns - first_pulse_ns) * 1000.0 + 0.5));
     read_state(state);
     print_state("CAPTURED", pattern, state);
   endtask
