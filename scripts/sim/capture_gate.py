@@ -348,7 +348,7 @@ def main():
         for side, seen in (("netlist", gate_pulses), ("RTL", rtl_pulses)):
             if p not in seen or seen[p][:3] != (pulses, pulses, pulses):
                 notes.append(f"{side} pulses at a top and a slice flop {seen.get(p, ('none',))[1:3]}, expected {pulses}")
-            elif abs(seen[p][3] - (pulses - 1) * PERIOD_PS) > 1:
+            elif seen[p][3] != (pulses - 1) * PERIOD_PS:
                 notes.append(f"{side} pulses {seen[p][3]} ps apart, expected {(pulses - 1) * PERIOD_PS}")
         unload_wrong = capture_wrong = 0
         first = None

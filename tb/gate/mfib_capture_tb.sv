@@ -3,7 +3,8 @@
 
 module mfib_capture_tb;
 
-  localparam real CLK_HALF_NS = 0.4715;
+  localparam real CLK_LOW_NS = 0.472;
+  localparam real CLK_HIGH_NS = 0.471;
   localparam real TCK_HALF_NS = 10.0;
   localparam int MAX_PATTERNS = 16;
   localparam int MAX_CASE = 16384;
@@ -47,7 +48,11 @@ module mfib_capture_tb;
     .scan_out    (scan_out)
   );
 
-  always #(CLK_HALF_NS) clk = ~clk;
+  // 943 ps in whole picoseconds, since the capture pulses are timed to the picosecond
+  always begin
+    #(CLK_LOW_NS) clk = 1'b1;
+    #(CLK_HIGH_NS) clk = 1'b0;
+  end
 
   initial begin
     #3.7;
