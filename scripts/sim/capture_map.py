@@ -4,7 +4,7 @@ import json
 import os
 import re
 
-from common import CheckError, ROOT, need_file, path, run, say, write_if_changed
+from common import CheckError, need_file, run, say, write_if_changed
 
 SUFFIX = re.compile(r"\$_\w+_$")
 
