@@ -56,11 +56,22 @@ def write_if_changed(target, text):
 
 # The kit ships Verilog models for the RVT cells alone. The L and SL cells have
 # the same function, so the simulated copy of a netlist names the RVT twin.
+# An instance that has the name of a net is illegal in Verilog, and both
+# simulators stop on it, so the copy renames such an instance and says so.
 def copy_netlist(source, target, tag):
     text = open(need_file(source, "netlist")).read()
     text, count = re.subn(r"\b(\w+_ASAP7_75t)_(L|SL)\b", r"\1_R", text)
+    nets = set(re.findall(r"(?m)^\s*(?:wire|input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", text))
+    clashes = [name for name in re.findall(r"(?m)^\s*\w+\s+(\w+)\s*\(", text) if name in nets]
+    for name in clashes:
+        text, renamed = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(name) + r"(\s*\()", r"\g<1>" + name + r"_instance\2", text)
+        if renamed != 1:
+            raise CheckError(f"{source}: instance {name} found {renamed} times")
     write_if_changed(target, text)
     say(tag, f"{source}: {count} LVT and SLVT cells mapped to their RVT models in {os.path.relpath(target, ROOT)}")
+    if clashes:
+        say(tag, f"{source}: WARNING {len(clashes)} instances share their name with a net, which is not legal "
+                 f"Verilog; renamed in the copy, first {clashes[0]}")
     return target
 
 
