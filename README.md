@@ -146,9 +146,9 @@ times add up to about four hours on 15 cores.
 Other targets: `make slice-final` and `make top-final` (each level to GDS),
 `make slice-views` (the slice's Liberty views from its routed database, one
 corner a session), `make images`, and each own check alone: `shift-sim-all`,
-`mbist-gate`, `xprop`, `flat-timing`, `skew`, `hold-area`, `slvt`,
-`chain-balance`, `clock-rule`, `check-scan-paths`, `check-final-slice`,
-`check-final-top`. Build output goes to `build/`, which is best made a link to a
+`mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
+`flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
+`check-scan-paths`, `check-final-slice`, `check-final-top`. Build output goes to `build/`, which is best made a link to a
 cache folder.
 
 Tools that the project needs, all installed on the build machine:
