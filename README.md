@@ -171,6 +171,6 @@ Tools that the project needs, all installed on the build machine:
 | `flow/` | ORFS settings, the project's Tcl stages, pin-order files, make rules |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions for sign-off |
-| `scripts/` | the project's own checks |
-| `doc/` | plan, interface, design review, constraints |
+| `scripts/` | the project's own checks; `mbist_decode.py` decodes an MBIST status with the test description |
+| `doc/` | plan, interface, design review, constraints; `doc/test/mbist.json` describes the TAP and MBIST for the test team |
 | `runs/` | table of runs and a record of each run that decided something |
