@@ -21,6 +21,8 @@ help:
 	@echo "make cases             regenerate tests/cases from the model"
 	@echo "make slice-place       mfib_slice from synthesis through placement"
 	@echo "make top-place         mfib from synthesis through placement"
+	@echo "make test-docs         test and integration descriptions from the final databases"
+	@echo "make handoff           hand-off package of both levels in build/handoff"
 
 # reference model
 model-test:
@@ -118,18 +120,148 @@ signoff:
 	  $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
-# hand-off views of both levels
+# Descriptions for the chip's test and integration teams, generated from the
+# final databases and chain reports as they stand; build those first (make
+# slice-final slice-views top-final). Each generator fails on a missing input.
+HANDOFF_WORK = build/handoff_work
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TEST_DOC_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/4_chains.txt $(SLICE_BUILD)/6_final.odb \
+  $(SLICE_BUILD)/reports/8_chains.txt $(SLICE_VIEWS)/mfib_slice.lef
+
+# generate the descriptions into $(1) (test documents) and $(2) (integration)
+define handoff_docs
+	$(OPENROAD_PY) scripts/handoff/scan_chains.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --top-chains $(TOP_BUILD)/reports/4_chains.txt --slice-odb $(SLICE_BUILD)/6_final.odb \
+	  --slice-chains $(SLICE_BUILD)/reports/8_chains.txt --work $(HANDOFF_WORK)/scan --out $(1)
+	$(OPENROAD_PY) scripts/handoff/mbist.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --work $(HANDOFF_WORK)/mbist --out $(1)
+	$(OPENROAD_PY) scripts/handoff/pins.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --slice-lef $(SLICE_VIEWS)/mfib_slice.lef --out $(1)
+	python3 scripts/handoff/constraints.py --out $(1)
+	$(OPENROAD_PY) scripts/handoff/power.py -- --top-odb $(TOP_BUILD)/6_final.odb --out $(2)
+endef
+
+.PHONY: test-docs test-docs-faults
+test-docs:
+	@missing=""; for file in $(TEST_DOC_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "test-docs: missing$$missing"; exit 1; fi
+	$(call handoff_docs,doc/test,doc)
+
+# Each generator's checks, seen to fail on a bad input from tests/faults.
+HANDOFF_FAULTS = build/handoff_faults
+test-docs-faults:
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/rtl $(HANDOFF_FAULTS)/pins $(HANDOFF_FAULTS)/root
+	python3 tests/faults/handoff_chain_swap.py $(SLICE_BUILD)/reports/8_chains.txt $(HANDOFF_FAULTS)/8_chains.txt
+	! $(OPENROAD_PY) scripts/handoff/scan_chains.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --top-chains $(TOP_BUILD)/reports/4_chains.txt --slice-odb $(SLICE_BUILD)/6_final.odb \
+	  --slice-chains $(HANDOFF_FAULTS)/8_chains.txt --work $(HANDOFF_FAULTS)/work --out $(HANDOFF_FAULTS)/out \
+	  > $(HANDOFF_FAULTS)/chain_swap.log 2>&1
+	grep -q "^SCAN DESCRIPTION FAIL: slice chain 0 in the database differs from the chain report at flop 5" \
+	  $(HANDOFF_FAULTS)/chain_swap.log
+	cp -r rtl $(HANDOFF_FAULTS)/rtl/
+	sed -i 's/two_pulse_sync ? 2.d2 : 2.d1/two_pulse_sync ? 2'"'"'d2 : 2'"'"'d2/' \
+	  $(HANDOFF_FAULTS)/rtl/rtl/mfib_clock_controller.sv
+	! $(OPENROAD_PY) scripts/handoff/scan_chains.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --top-chains $(TOP_BUILD)/reports/4_chains.txt --slice-odb $(SLICE_BUILD)/6_final.odb \
+	  --slice-chains $(SLICE_BUILD)/reports/8_chains.txt --rtl-root $(HANDOFF_FAULTS)/rtl \
+	  --work $(HANDOFF_FAULTS)/work --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/pulses.log 2>&1
+	grep -q "^SCAN DESCRIPTION FAIL: capture pulses" $(HANDOFF_FAULTS)/pulses.log
+	sed -i 's/STATUS_W = 3 + RECORDS \* 9/STATUS_W = 4 + RECORDS * 9/' $(HANDOFF_FAULTS)/rtl/rtl/mfib_pkg.sv
+	! $(OPENROAD_PY) scripts/handoff/mbist.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --rtl-root $(HANDOFF_FAULTS)/rtl --work $(HANDOFF_FAULTS)/work \
+	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/status_length.log 2>&1
+	grep -q "^MBIST DESCRIPTION FAIL: MBIST_STATUS is 490 bits" $(HANDOFF_FAULTS)/status_length.log
+	cp flow/pins/*.pins $(HANDOFF_FAULTS)/pins/
+	sed -i -e 's/^jtag_tck$$/jtag_swap/' -e 's/^jtag_tms$$/jtag_tck/' -e 's/^jtag_swap$$/jtag_tms/' \
+	  $(HANDOFF_FAULTS)/pins/mfib.pins
+	! $(OPENROAD_PY) scripts/handoff/pins.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --slice-lef $(SLICE_VIEWS)/mfib_slice.lef \
+	  --pins-dir $(HANDOFF_FAULTS)/pins --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/pins.log 2>&1
+	grep -q "^PIN ORDER FAIL: mfib: west edge differs from the pin order at pin 2" $(HANDOFF_FAULTS)/pins.log
+	cp -r constraints signoff $(HANDOFF_FAULTS)/root/
+	sed -i 's/-max 380 \[get_ports {req_valid/-max 300 [get_ports {req_valid/' \
+	  $(HANDOFF_FAULTS)/root/constraints/mfib/interfaces.sdc
+	! python3 scripts/handoff/constraints.py --root $(HANDOFF_FAULTS)/root --out $(HANDOFF_FAULTS)/out \
+	  > $(HANDOFF_FAULTS)/budget.log 2>&1
+	grep -q "^CONSTRAINTS FAIL: mfib: func: input delay max 300.0 ps on .*looser than 380 ps" $(HANDOFF_FAULTS)/budget.log
+	$(OPENROAD_PY) tests/faults/handoff_power_strap.py -- $(TOP_BUILD)/6_final.odb $(HANDOFF_FAULTS)/strap.odb
+	! $(OPENROAD_PY) scripts/handoff/power.py -- --top-odb $(HANDOFF_FAULTS)/strap.odb \
+	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/strap.log 2>&1
+	grep -q "^POWER DESCRIPTION FAIL: VDD pins at x .* are not its M9 straps" $(HANDOFF_FAULTS)/strap.log
+	$(HANDOFF_PYTHON) tests/faults/handoff_gds_empty.py $(SLICE_BUILD)/6_final.gds $(HANDOFF_FAULTS)/empty.gds \
+	  mfib_slice
+	! $(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF_FAULTS)/empty.gds --top mfib_slice \
+	  > $(HANDOFF_FAULTS)/empty.log 2>&1
+	grep -q "^GDS CELLS FAIL: .* holds empty cells \['stray_empty_cell'\]" $(HANDOFF_FAULTS)/empty.log
+	@echo "every hand-off generator failed on its bad input, as it must"
+
+# Hand-off package of both levels from the final databases: layout, netlists,
+# abstracts, timing views at three corners, extracted wires, the constraints
+# of each mode resolved on the final database, and the descriptions, which
+# must equal the committed ones.
 HANDOFF = build/handoff
+HANDOFF_LOGS = build/handoff_logs
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_TEST_DOCS = scan.rst scan_chains.json scan_chains.csv mbist.rst mbist_records.csv pins.rst pins_mfib.csv \
+  pins_mfib_slice.csv constraints.rst constraints.json
+HANDOFF_DOCS = integration_power.rst integration_power.csv integration_bumps.csv
+HANDOFF_INPUTS = $(TEST_DOC_INPUTS) $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef \
+  $(SLICE_BUILD)/views.tcl $(addprefix $(SLICE_VIEWS)/mfib_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views.tcl \
+  doc/integration.rst doc/interface.rst doc/test/mbist.json \
+  $(addprefix doc/test/,$(HANDOFF_TEST_DOCS)) $(addprefix doc/,$(HANDOFF_DOCS))
+
 handoff: slice-final slice-views top-final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mfib_slice $(HANDOFF)/mfib
-	cp $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef $(SLICE_VIEWS)/mfib_slice.lef \
-	  $(SLICE_VIEWS)/mfib_slice_*.lib $(HANDOFF)/mfib_slice/
-	cp constraints/mfib_slice/*.sdc $(HANDOFF)/mfib_slice/
-	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/mfib/
-	cp constraints/mfib/*.sdc $(HANDOFF)/mfib/
+	@missing=""; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/mfib_slice/sdc $(HANDOFF)/mfib/sdc $(HANDOFF)/doc/test $(HANDOFF_LOGS)
+
+	# layout, netlists, wires and the slice's views
+	for level in mfib_slice:$(SLICE_BUILD) mfib:$(TOP_BUILD); do \
+	  name=$${level%%:*}; build=$${level#*:}; \
+	  for kind in gds v spef; do cp $$build/6_final.$$kind $(HANDOFF)/$$name/$$name.$$kind || exit 1; done; \
+	done
+	cp $(SLICE_VIEWS)/mfib_slice.lef $(addprefix $(SLICE_VIEWS)/mfib_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	  $(HANDOFF)/mfib_slice/
+
+	# the top's own views, one corner a session
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_LEVEL=mfib HANDOFF_BUILD=$(TOP_BUILD) HANDOFF_OUT=$(HANDOFF)/mfib HANDOFF_CORNER=$$corner HANDOFF_MODEL=1 \
+	    $(HANDOFF_OPENROAD) scripts/handoff/views.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
+	  tail -1 $(HANDOFF_LOGS)/views_$$corner.log; \
+	done
+
+	# each mode's constraints, resolved at SS
+	for level in mfib_slice:$(SLICE_BUILD) mfib:$(TOP_BUILD); do \
+	  name=$${level%%:*}; build=$${level#*:}; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_LEVEL=$$name HANDOFF_BUILD=$$build HANDOFF_OUT=$(HANDOFF)/$$name/sdc HANDOFF_CORNER=slow \
+	      HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) scripts/handoff/views.tcl > $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log 2>&1 \
+	      || { tail -20 $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log; exit 1; }; \
+	    tail -1 $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log; \
+	  done; \
+	done
+
+	# every cell of each GDS has layout but the SRAM's
+	$(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF)/mfib_slice/mfib_slice.gds --top mfib_slice
+	$(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF)/mfib/mfib.gds --top mfib
+
+	# descriptions from the final databases, equal to the committed ones
+	$(call handoff_docs,$(HANDOFF)/doc/test,$(HANDOFF)/doc)
+	stale=""; for file in $(addprefix test/,$(HANDOFF_TEST_DOCS)) $(HANDOFF_DOCS); do \
+	  cmp -s $(HANDOFF)/doc/$$file doc/$$file || stale="$$stale doc/$$file"; done; \
+	if [ -n "$$stale" ]; then echo "handoff: committed descriptions differ from the final databases:$$stale;" \
+	  "run make test-docs and commit them"; exit 1; fi
+	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
+	cp doc/test/mbist.json $(HANDOFF)/doc/test/
+	cp flow/pins/mfib.pins flow/pins/mfib_slice.pins $(HANDOFF)/doc/test/
+
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"
+	@echo "hand-off package in $(HANDOFF): $$(wc -l < $(HANDOFF)/SHA256SUMS) files"
 
 # Layout pictures of the routed levels for the README, written by
 # flow/scripts/image.tcl from the final databases.

@@ -12,6 +12,7 @@ import common  # noqa: E402
 from common import HandoffError, say  # noqa: E402
 
 TAG = "constraints"
+source_root = common.ROOT
 LEVELS = ("mfib", "mfib_slice")
 MODES = ("func", "shift", "capture", "mbist")
 
@@ -57,7 +58,8 @@ def record_mode(sdc):
     commands = []
     for entry in interpreter.splitlist(interpreter.eval("set ::recorded")):
         file, line, words = interpreter.splitlist(entry)
-        commands.append({"file": common.relative(file) if file else "", "line": int(line),
+        commands.append({"file": os.path.relpath(os.path.realpath(file), os.path.realpath(source_root)) if file else "",
+                         "line": int(line),
                          "words": [str(word) for word in interpreter.splitlist(words)]})
     return commands, interpreter
 
@@ -97,7 +99,7 @@ def options(words, flags):
 def comment_above(file, line):
     if not file or not line:
         return ""
-    with open(os.path.join(common.ROOT, file)) as text:
+    with open(os.path.join(source_root, file)) as text:
         lines = text.read().splitlines()
     index = line - 1
     while index > 0 and lines[index - 1].strip():
@@ -119,7 +121,7 @@ def objects_text(kind, patterns):
 
 
 def parse_mode(level, mode):
-    sdc = os.path.join(common.ROOT, "constraints", level, f"{mode}.sdc")
+    sdc = os.path.join(source_root, "constraints", level, f"{mode}.sdc")
     common.need_file(sdc, "mode file")
     commands, interpreter = record_mode(sdc)
     result = {"clocks": [], "uncertainty": [], "case": [], "disabled": [], "delays": [], "exceptions": [],
@@ -194,12 +196,12 @@ def parse_mode(level, mode):
 # sign-off configuration of a level, with its included limits
 
 def signoff_entries(level):
-    configuration = os.path.join(common.ROOT, "signoff", f"{level}.toml")
+    configuration = os.path.join(source_root, "signoff", f"{level}.toml")
     with open(common.need_file(configuration, "sign-off configuration"), "rb") as text:
         main = tomllib.load(text)
     parts = [main]
     if "include" in main:
-        with open(common.need_file(os.path.join(common.ROOT, main["include"]), "limits"), "rb") as text:
+        with open(common.need_file(os.path.join(source_root, main["include"]), "limits"), "rb") as text:
             parts.insert(0, tomllib.load(text))
     clocks, ports, modes = [], [], []
     for part in parts:
@@ -368,9 +370,12 @@ def chip_budgets(top):
 
 def main():
     parser = argparse.ArgumentParser(description="per-mode constraints")
+    parser.add_argument("--root", default=common.ROOT, help="folder holding constraints/ and signoff/")
     parser.add_argument("--out", required=True)
     arguments = common.arguments(parser)
     script = os.path.abspath(__file__)
+    global source_root
+    source_root = os.path.abspath(arguments.root)
     try:
         parsed = {level: {mode: parse_mode(level, mode) for mode in MODES} for level in LEVELS}
         checked = {level: check_level(level, parsed[level]) for level in LEVELS}
@@ -381,7 +386,7 @@ def main():
                 "no budget looser than sign-off")
         inputs = sorted({file for level in LEVELS for mode in MODES for file in parsed[level][mode]["files"]})
         inputs += [f"signoff/{level}.toml" for level in LEVELS] + [f"signoff/{level}.limits.toml" for level in LEVELS]
-        stamps = [{"file": name, "modified": "", "sha256": common.stamp(os.path.join(common.ROOT, name))["sha256"]}
+        stamps = [{"file": name, "modified": "", "sha256": common.stamp(os.path.join(source_root, name))["sha256"]}
                   for name in inputs]
         line = "; ".join(f"{item['file']} (sha256 {item['sha256']})" for item in stamps)
         header = {"generator": common.generator(script), "sources": [{"file": item["file"], "sha256": item["sha256"]}

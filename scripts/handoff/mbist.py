@@ -23,10 +23,11 @@ TCK_NS = 20.0
 
 # TAP and sequencer figures, from a run of their RTL
 
-def measure(work):
+def measure(work, rtl_root):
     os.makedirs(work, exist_ok=True)
     binary = os.path.join(work, "tap_sequence.vvp")
-    sources = [os.path.join(common.ROOT, name) for name in RTL[:1] + [BENCH] + RTL[1:]]
+    sources = [os.path.join(rtl_root, RTL[0]), os.path.join(common.ROOT, BENCH)] + \
+        [os.path.join(rtl_root, name) for name in RTL[1:]]
     for name in sources:
         common.need_file(name, "source")
     common.run(["iverilog", "-g2012", "-o", binary, "-s", "tap_sequence_tb"] + sources,
@@ -47,8 +48,8 @@ def one(values, name, kind=int):
     return int(text, 16) if kind == "hex" else kind(text)
 
 
-def rtl_constants():
-    text = open(os.path.join(common.ROOT, "rtl", "mfib_pkg.sv")).read()
+def rtl_constants(rtl_root):
+    text = open(common.need_file(os.path.join(rtl_root, "rtl", "mfib_pkg.sv"), "package")).read()
     constants = {}
     for match in re.finditer(r"localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*([^;]+);", text):
         constants[match.group(1)] = match.group(2).strip()
@@ -367,14 +368,15 @@ def main():
     parser = argparse.ArgumentParser(description="MBIST and TAP description")
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--slice-odb", required=True)
+    parser.add_argument("--rtl-root", default=common.ROOT)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     arguments = common.arguments(parser)
     try:
         common.need_file(arguments.top_odb, "top database")
         common.need_file(arguments.slice_odb, "slice database")
-        constants = rtl_constants()
-        values = measure(arguments.work)
+        constants = rtl_constants(arguments.rtl_root)
+        values = measure(arguments.work, arguments.rtl_root)
         say(TAG, f"TAP: IDCODE {values['idcode'][0]}, MBIST_STATUS {values['length_MBIST_STATUS'][0]} bits, "
             f"Update-DR to done {values['run_start_to_done_clk'][0]} clk cycles")
         say(TAG, f"reading {arguments.slice_odb}")

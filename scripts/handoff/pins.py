@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--slice-odb", required=True)
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--pins-dir", default=os.path.join(common.ROOT, "flow", "pins"))
     parser.add_argument("--out", required=True)
     arguments = common.arguments(parser)
     script = os.path.abspath(__file__)
@@ -213,7 +214,7 @@ def main():
             if block.getName() != design:
                 raise HandoffError(f"{database} holds {block.getName()}, not {design}")
             pins, width, height = pins_of(block)
-            order = read_order(os.path.join(common.ROOT, "flow", "pins", f"{design}.pins"))
+            order = read_order(common.need_file(os.path.join(arguments.pins_dir, f"{design}.pins"), "pin order"))
             check_level(design, pins, order, read_lef(lef, design) if lef else None)
             say(TAG, f"{design}: {len(pins)} signal pins on {len(order)} edges, in the order of "
                 f"flow/pins/{design}.pins{' and as in its LEF' if lef else ''}")

@@ -257,10 +257,10 @@ def trace_top(block, cells, index, cache):
 
 # clock controller cycle counts, from its RTL
 
-def controller_counts(work):
+def controller_counts(work, rtl_root):
     os.makedirs(work, exist_ok=True)
     binary = os.path.join(work, "controller_timing.vvp")
-    sources = [os.path.join(common.ROOT, name) for name in [CONTROLLER_BENCH] + CONTROLLER_RTL]
+    sources = [os.path.join(common.ROOT, CONTROLLER_BENCH)] + [os.path.join(rtl_root, name) for name in CONTROLLER_RTL]
     for name in sources:
         common.need_file(name, "source")
     common.run(["iverilog", "-g2012", "-o", binary, "-s", "controller_timing_tb"] + sources
@@ -662,6 +662,7 @@ def main():
     parser.add_argument("--slice-odb", required=True)
     parser.add_argument("--slice-chains", required=True)
     parser.add_argument("--signoff", default=os.path.join(common.ROOT, "signoff", "mfib.toml"))
+    parser.add_argument("--rtl-root", default=common.ROOT)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     arguments = common.arguments(parser)
@@ -671,7 +672,7 @@ def main():
                            (arguments.signoff, "sign-off configuration")]:
             common.need_file(name, what)
         settings = scan_settings(arguments.signoff)
-        counts = controller_counts(arguments.work)
+        counts = controller_counts(arguments.work, arguments.rtl_root)
         chains, rows, slice_chains, off_chains = build(arguments)
         write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, settings)
     except HandoffError as error:
