@@ -171,6 +171,12 @@ test-docs-faults:
 	  --slice-odb $(SLICE_BUILD)/6_final.odb --rtl-root $(HANDOFF_FAULTS)/rtl --work $(HANDOFF_FAULTS)/work \
 	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/status_length.log 2>&1
 	grep -q "^MBIST DESCRIPTION FAIL: MBIST_STATUS is 490 bits" $(HANDOFF_FAULTS)/status_length.log
+	python3 tests/faults/handoff_mbist_code.py doc/test/mbist.json $(HANDOFF_FAULTS)/mbist.json
+	! $(OPENROAD_PY) scripts/handoff/mbist.py -- --top-odb $(TOP_BUILD)/6_final.odb \
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --description $(HANDOFF_FAULTS)/mbist.json --work $(HANDOFF_FAULTS)/work \
+	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/mbist_code.log 2>&1
+	grep -q "^MBIST DESCRIPTION FAIL: .* disagrees with the RTL and the databases: the instruction codes:" \
+	  $(HANDOFF_FAULTS)/mbist_code.log
 	cp flow/pins/*.pins $(HANDOFF_FAULTS)/pins/
 	sed -i -e 's/^jtag_tck$$/jtag_swap/' -e 's/^jtag_tms$$/jtag_tck/' -e 's/^jtag_swap$$/jtag_tms/' \
 	  $(HANDOFF_FAULTS)/pins/mfib.pins

@@ -16,7 +16,8 @@ TAG = "mbist"
 BENCH = "scripts/handoff/tap_sequence_tb.sv"
 RTL = ["rtl/mfib_pkg.sv", "rtl/mfib_tap.sv", "rtl/mfib_mbist_sequencer.sv", "rtl/mfib_sync.sv"]
 PASSING = ("BUF", "HB", "INV")
-MEMORIES = {"u_node0": ("node bank 0", 0), "u_node1": ("node bank 1", 256), "u_result": ("result memory", 0)}
+MEMORIES = {"u_node0": ("node memory bank 0", 0), "u_node1": ("node memory bank 1", 256),
+            "u_result": ("result memory", 0)}
 LEVEL_LETTERS = "ABC"
 TCK_NS = 20.0
 
@@ -346,22 +347,53 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
     return rows
 
 
-# A decoding description beside the documents must agree with the RTL.
-def check_description(name, constants, status_w, idcode):
+# The decoding description beside the documents must agree with the RTL and
+# the final databases wherever it names the same thing.
+def check_description(name, constants, values, records, slices):
     with open(name) as text:
         description = json.load(text)
-    flat = json.dumps(description)
     problems = []
-    if f"{idcode:08x}" not in flat.lower() and str(idcode) not in flat:
-        problems.append(f"IDCODE 0x{idcode:08X} is not in it")
-    if str(status_w) not in flat:
-        problems.append(f"the MBIST_STATUS length {status_w} is not in it")
-    for code in constants["codes"].values():
-        if code not in flat and str(int(code, 2)) not in flat:
-            problems.append(f"instruction code {code} is not in it")
+
+    def compare(what, found, expected):
+        if found != expected:
+            problems.append(f"{what}: {found!r} against {expected!r}")
+
+    try:
+        tap = description["tap"]
+        registers = description["registers"]
+        mbist = description["mbist"]
+        compare("tap.ir_length", tap["ir_length"], one(values, "length_IR"))
+        compare("tap.ir_capture", tap["ir_capture"], values["ir_capture"][0])
+        compare("tap.idcode", int(tap["idcode"], 16), one(values, "idcode", "hex"))
+        codes = {entry["name"]: entry["code"] for entry in tap["instructions"]}
+        compare("the instruction codes", codes, constants["codes"])
+        for register in ("IDCODE", "BYPASS", "SCAN_CONFIG", "MBIST_STATUS"):
+            compare(f"registers.{register}.length", registers[register]["length"], one(values, f"length_{register}"))
+        status = registers["MBIST_STATUS"]["records"]
+        compare("MBIST_STATUS records", (status["first_bit"], status["count"], status["width"]),
+                (3, constants["records"], 9))
+        order = mbist["record_order"]
+        compare("record_order", (order["slices"], order["macros_per_slice"]),
+                (constants["slices"], constants["macros"]))
+        compare("mbist.drain_cycles", mbist["drain_cycles"], constants["drain"])
+        compare("mbist.march_cycles", mbist["march_cycles"], one(values, "run_writes") + one(values, "run_reads"))
+        for entry in mbist["slices"]:
+            index = entry["index"]
+            compare(f"slice {index} instance", entry["instance"], common.unescape(slices[index].getName()))
+            compare(f"slice {index} trie levels", entry["trie_levels"],
+                    [constants["levels"] * index + level for level in range(constants["levels"])])
+        compare("the number of slices", len(mbist["slices"]), constants["slices"])
+        for entry, record in zip(mbist["macros"], records):
+            compare(f"macro {entry['index']} instance", entry["instance"], record["ram"])
+            compare(f"macro {entry['index']} level", entry["level"], LEVEL_LETTERS[record["level"]])
+            compare(f"macro {entry['index']} address offset", entry["table_address_offset"],
+                    MEMORIES[record["memory"]][1])
+        compare("the number of macros", len(mbist["macros"]), len(records))
+    except (KeyError, TypeError, ValueError) as error:
+        raise HandoffError(f"{name} lacks an entry that this check reads: {error!r}")
     if problems:
-        raise HandoffError(f"{name} disagrees with the RTL: " + "; ".join(problems))
-    say(TAG, f"{name} names the IDCODE, the instruction codes and the MBIST_STATUS length of the RTL")
+        raise HandoffError(f"{name} disagrees with the RTL and the databases: " + "; ".join(problems[:6]))
+    say(TAG, f"{name} agrees with the RTL and the final databases in every entry compared")
 
 
 def main():
@@ -369,6 +401,7 @@ def main():
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--slice-odb", required=True)
     parser.add_argument("--rtl-root", default=common.ROOT)
+    parser.add_argument("--description", help="decoding description to compare, by default mbist.json in --out")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     arguments = common.arguments(parser)
@@ -386,11 +419,13 @@ def main():
         top_block = load(arguments.top_odb)
         slices = slice_instances(top_block, constants["slices"])
         rows = write_outputs(arguments, values, constants, records, slices, top_block, slice_block)
-        description = os.path.join(arguments.out, "mbist.json")
+        description = arguments.description or os.path.join(arguments.out, "mbist.json")
         if os.path.isfile(description):
-            check_description(description, constants, one(values, "length_MBIST_STATUS"), one(values, "idcode", "hex"))
+            check_description(description, constants, values, records, slices)
+        elif arguments.description:
+            raise HandoffError(f"decoding description {description} is missing")
         else:
-            say(TAG, f"no {description} to compare")
+            say(TAG, f"no decoding description {description} to compare")
     except HandoffError as error:
         print(f"MBIST DESCRIPTION FAIL: {error}", flush=True)
         sys.exit(1)
