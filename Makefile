@@ -125,8 +125,9 @@ signoff:
 # slice-final slice-views top-final). Each generator fails on a missing input.
 HANDOFF_WORK = build/handoff_work
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MBIST_DESCRIPTION ?= doc/test/mbist.json
 TEST_DOC_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/4_chains.txt $(SLICE_BUILD)/6_final.odb \
-  $(SLICE_BUILD)/reports/8_chains.txt $(SLICE_VIEWS)/mfib_slice.lef
+  $(SLICE_BUILD)/reports/8_chains.txt $(SLICE_VIEWS)/mfib_slice.lef $(MBIST_DESCRIPTION)
 
 # generate the descriptions into $(1) (test documents) and $(2) (integration)
 define handoff_docs
@@ -134,7 +135,7 @@ define handoff_docs
 	  --top-chains $(TOP_BUILD)/reports/4_chains.txt --slice-odb $(SLICE_BUILD)/6_final.odb \
 	  --slice-chains $(SLICE_BUILD)/reports/8_chains.txt --work $(HANDOFF_WORK)/scan --out $(1)
 	$(OPENROAD_PY) scripts/handoff/mbist.py -- --top-odb $(TOP_BUILD)/6_final.odb \
-	  --slice-odb $(SLICE_BUILD)/6_final.odb --work $(HANDOFF_WORK)/mbist --out $(1)
+	  --slice-odb $(SLICE_BUILD)/6_final.odb --description $(MBIST_DESCRIPTION) --work $(HANDOFF_WORK)/mbist --out $(1)
 	$(OPENROAD_PY) scripts/handoff/pins.py -- --top-odb $(TOP_BUILD)/6_final.odb \
 	  --slice-odb $(SLICE_BUILD)/6_final.odb --slice-lef $(SLICE_VIEWS)/mfib_slice.lef --out $(1)
 	python3 scripts/handoff/constraints.py --out $(1)
@@ -171,7 +172,7 @@ test-docs-faults:
 	  --slice-odb $(SLICE_BUILD)/6_final.odb --rtl-root $(HANDOFF_FAULTS)/rtl --work $(HANDOFF_FAULTS)/work \
 	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/status_length.log 2>&1
 	grep -q "^MBIST DESCRIPTION FAIL: MBIST_STATUS is 490 bits" $(HANDOFF_FAULTS)/status_length.log
-	python3 tests/faults/handoff_mbist_code.py doc/test/mbist.json $(HANDOFF_FAULTS)/mbist.json
+	python3 tests/faults/handoff_mbist_code.py $(MBIST_DESCRIPTION) $(HANDOFF_FAULTS)/mbist.json
 	! $(OPENROAD_PY) scripts/handoff/mbist.py -- --top-odb $(TOP_BUILD)/6_final.odb \
 	  --slice-odb $(SLICE_BUILD)/6_final.odb --description $(HANDOFF_FAULTS)/mbist.json --work $(HANDOFF_FAULTS)/work \
 	  --out $(HANDOFF_FAULTS)/out > $(HANDOFF_FAULTS)/mbist_code.log 2>&1
@@ -201,6 +202,22 @@ test-docs-faults:
 	grep -q "^GDS CELLS FAIL: .* holds empty cells \['stray_empty_cell'\]" $(HANDOFF_FAULTS)/empty.log
 	@echo "every hand-off generator failed on its bad input, as it must"
 
+# The package check, seen to fail on a package whose func constraints hold
+# only the clock.
+.PHONY: handoff-check-fault
+handoff-check-fault:
+	@missing=""; for file in $(HANDOFF)/mfib/mfib.v $(HANDOFF)/mfib/mfib.spef $(HANDOFF)/mfib_slice/mfib_slice_slow.lib; do \
+	  [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff-check-fault: missing$$missing (run make handoff)"; exit 1; fi
+	rm -rf $(HANDOFF_FAULTS)/package && mkdir -p $(HANDOFF_FAULTS)/package/mfib/sdc
+	ln -s $(abspath $(HANDOFF))/mfib/mfib.v $(abspath $(HANDOFF))/mfib/mfib.spef $(HANDOFF_FAULTS)/package/mfib/
+	ln -s $(abspath $(HANDOFF))/mfib_slice $(HANDOFF_FAULTS)/package/mfib_slice
+	echo "create_clock -name clk -period 943 [get_ports clk]" > $(HANDOFF_FAULTS)/package/mfib/sdc/func.sdc
+	! HANDOFF=$(HANDOFF_FAULTS)/package HANDOFF_LEVEL=mfib HANDOFF_MODE=func sta -no_splash -exit \
+	  scripts/handoff/package_check.tcl > $(HANDOFF_FAULTS)/package.log 2>&1
+	grep -q "the package's constraints leave findings" $(HANDOFF_FAULTS)/package.log
+	@echo "the package check failed on constraints that hold only the clock, as it must"
+
 # Hand-off package of both levels from the final databases: layout, netlists,
 # abstracts, timing views at three corners, extracted wires, the constraints
 # of each mode resolved on the final database, and the descriptions, which
@@ -216,7 +233,7 @@ HANDOFF_DOCS = integration_power.rst integration_power.csv integration_bumps.csv
 HANDOFF_INPUTS = $(TEST_DOC_INPUTS) $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef \
   $(SLICE_BUILD)/views.tcl $(addprefix $(SLICE_VIEWS)/mfib_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
   $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views.tcl \
-  doc/integration.rst doc/interface.rst doc/test/mbist.json \
+  doc/integration.rst doc/interface.rst \
   $(addprefix doc/test/,$(HANDOFF_TEST_DOCS)) $(addprefix doc/,$(HANDOFF_DOCS))
 
 handoff: slice-final slice-views top-final
@@ -252,6 +269,15 @@ handoff: slice-final slice-views top-final
 	  done; \
 	done
 
+	# the package read back on its own in each mode: netlist, views, wires and constraints
+	for level in mfib_slice mfib; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF=$(HANDOFF) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode sta -no_splash -exit scripts/handoff/package_check.tcl \
+	      > $(HANDOFF_LOGS)/check_$${level}_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/check_$${level}_$$mode.log; exit 1; }; \
+	    tail -1 $(HANDOFF_LOGS)/check_$${level}_$$mode.log; \
+	  done; \
+	done
+
 	# every cell of each GDS has layout but the SRAM's
 	$(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF)/mfib_slice/mfib_slice.gds --top mfib_slice
 	$(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF)/mfib/mfib.gds --top mfib
@@ -263,7 +289,7 @@ handoff: slice-final slice-views top-final
 	if [ -n "$$stale" ]; then echo "handoff: committed descriptions differ from the final databases:$$stale;" \
 	  "run make test-docs and commit them"; exit 1; fi
 	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
-	cp doc/test/mbist.json $(HANDOFF)/doc/test/
+	cp $(MBIST_DESCRIPTION) $(HANDOFF)/doc/test/mbist.json
 	cp flow/pins/mfib.pins flow/pins/mfib_slice.pins $(HANDOFF)/doc/test/
 
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
