@@ -115,9 +115,10 @@ Connect the four TAPs in series, with ``jtag_tck``, ``jtag_tms`` and
 ``jtag_trst_n`` to all four in parallel: the chip's TDI drives engine 0's
 ``jtag_tdi``, each ``jtag_tdo`` drives the next engine's ``jtag_tdi``, and the
 last ``jtag_tdo`` drives the chip's TDO. ``jtag_tdo_en`` is high in Shift-IR and
-Shift-DR and can enable the chip's TDO driver. Each engine launches TDO on the
-falling edge of TCK within 2 ns and accepts TDI up to 8 ns after it, so a link
-between two engines has 6 ns for its wire and TCK skew.
+Shift-DR. All four TAPs follow the same TMS, so any engine's ``jtag_tdo_en`` can
+enable the chip's TDO driver. Each engine's budgets leave its TDO path 2 ns
+after the falling edge of TCK and accept TDI until 8 ns after it, so a link
+between two engines has 6 ns for its wire and the TCK skew between them.
 
 Every engine returns the same IDCODE, 0x1F1B0001, and the value is fixed in
 the netlist. Your chip tells the engines apart by their position in the

@@ -536,10 +536,18 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
     # document
     text = common.rst_header(script, stamps)
     text += "Scan chains\n===========\n\n"
-    text += (f"The block holds {flops:,} scan flip-flops on 32 chains, each from ``scan_in[c]`` to ``scan_out[c]`` "
-             f"on the west edge. Chain c first runs through three chains of the slices, and then through flops of "
-             f"the top. The slice chains are taken 16 a slice in walk order, so chain c holds slice chains 3c to "
-             f"3c + 2 (slice chain 16k + j is chain j of slice k). Each slice chain ends in the slice's own lockup "
+    per_chain = {len([segment for segment in chain["segments"] if segment["kind"] == "slice chain"])
+                 for chain in chains}
+    if len(per_chain) != 1:
+        raise HandoffError(f"chains hold {sorted(per_chain)} slice chains")
+    per_chain = per_chain.pop()
+    per_slice = len(slice_chains)
+    words = {1: "one", 2: "two", 3: "three", 4: "four"}
+    text += (f"The block holds {flops:,} scan flip-flops on {len(chains)} chains, each from ``scan_in[c]`` to "
+             f"``scan_out[c]``. Chain c first runs through {words.get(per_chain, per_chain)} chains of the slices, "
+             f"and then through flops of the top. The slice chains are taken {per_slice} a slice in walk order, so "
+             f"chain c holds slice chains {per_chain}c to {per_chain}c + {per_chain - 1} (slice chain "
+             f"{per_slice}k + j is chain j of slice k). Each slice chain ends in the slice's own lockup "
              f"latch. The top flops close every chain, and the last of them stands near the west edge, so every "
              f"``scan_out`` is driven by a top flop through its port buffer. The chains hold {min(lengths)} to "
              f"{max(lengths)} flops.\n\n")
@@ -582,9 +590,9 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
     text += common.rst_table(["Step", "What you do and what the block does", "Ports"], steps, [6, 70, 24]) + "\n"
     text += (f"The scan ports have {settings['scan_input_ns']:g} ns of each {shift_ns:g} ns shift cycle outside the "
              f"block. ``scan_in`` and ``scan_en`` must settle within {settings['scan_input_ns']:g} ns of the "
-             f"``scan_clk`` rising edge, and ``scan_out`` must be sampled within "
-             f"{settings['scan_output_ns']:g} ns before the next one. The block times these budgets from the mean "
-             "clock arrival at its registers, in the shift mode of its constraints.\n\n")
+             f"``scan_clk`` rising edge, and the path from ``scan_out`` to the tester gets the last "
+             f"{settings['scan_output_ns']:g} ns before the next rising edge. The block times these budgets from "
+             "the mean clock arrival at its registers, in the shift mode of its constraints.\n\n")
     text += (f"The number of ``clk`` periods for which ``scan_en`` stays low covers the second pulse at edge "
              f"{second}, a late synchronizer, and the edge that the pulse's flops capture on. One tester cycle of "
              f"{shift_ns:g} ns with ``scan_en`` low is longer than that.\n\n")
@@ -649,7 +657,8 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
         ["x_um, y_um", "centre of the cell in the block's coordinates"],
     ]
     text += common.rst_table(["Column", "Meaning"], files, [20, 80]) + "\n"
-    text += ("The value that a flop holds is the value at its D pin at the capture edge. Instance names are those "
+    text += ("The value that a flop holds is the complement of its QN output, which after a capture is the value "
+             "of its D pin at the capture edge. Instance names are those "
              "of the final netlists, ``mfib`` for the top and ``mfib_slice`` for each slice, without the "
              "backslash of Verilog's escaped names.\n")
     common.write_text(os.path.join(out, "scan.rst"), text, TAG)
