@@ -166,8 +166,9 @@ Memory BIST
 -----------
 
 Each engine tests its 54 SRAMs when its MBIST_CONTROL is written, as described
-in ``doc/test/mbist.rst``. Started together, the four engines run their
-marches in step, so all 216 SRAMs read or write every cycle for about 5 us.
+in ``doc/test/mbist.rst``. Started by one Update-DR, the four engines run their
+marches at the same time, each from the cycle in which its own synchronizer
+sees the start, so all 216 SRAMs read or write every cycle for about 5 us.
 Requests to an engine are dropped while it runs MBIST.
 
 SRAMs
