@@ -490,7 +490,6 @@ def main():
         text += ("``constraints.json`` holds every clock, case analysis, port delay, exception, derate, driver and "
                  "load of each level and mode, with the file and line that sets it.\n")
         common.write_text(os.path.join(arguments.out, "constraints.rst"), text, TAG)
-        del top
     except HandoffError as error:
         print(f"CONSTRAINTS FAIL: {error}", flush=True)
         sys.exit(1)

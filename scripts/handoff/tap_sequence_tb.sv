@@ -148,7 +148,6 @@ module tap_sequence_tb;
     $display("MEASURE length_%s %0d", name, length);
   endtask
 
-  int start_tck;
   int start_clk;
   int done_clk;
   int busy_clk;
@@ -216,7 +215,6 @@ module tap_sequence_tb;
     tck_count = 0;
     load_ir(IR_MBIST_CONTROL, ir_seen);
     scan_dr(1, 1'b1);
-    start_tck = tck_count;
     $display("MEASURE tck_start %0d", tck_count);
     tck_count = 0;
     load_ir(IR_MBIST_STATUS, ir_seen);
