@@ -18,11 +18,11 @@ OPENROAD_PY = openroad -python -exit -no_splash
 help:
 	@echo "make ci                the checks that CI runs (see README)"
 	@echo "make model-test        reference model self-test"
+	@echo "make test-docs         test and integration descriptions from the final databases"
+	@echo "make handoff           hand-off package of both levels in build/handoff"
 	@echo "make cases             regenerate tests/cases from the model"
 	@echo "make slice-place       mfib_slice from synthesis through placement"
 	@echo "make top-place         mfib from synthesis through placement"
-	@echo "make test-docs         test and integration descriptions from the final databases"
-	@echo "make handoff           hand-off package of both levels in build/handoff"
 
 # reference model
 model-test:
