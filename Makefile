@@ -239,6 +239,15 @@ HANDOFF_INPUTS = $(TEST_DOC_INPUTS) $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_
 handoff: slice-final slice-views top-final
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
+	@older() { [ $$(stat -c %Y $$1) -lt $$(( $$(stat -c %Y $$2) - 300 )) ]; }; stale=""; \
+	for file in $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef \
+	  $(SLICE_VIEWS)/mfib_slice.lef $(addprefix $(SLICE_VIEWS)/mfib_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))); do \
+	  older $$file $(SLICE_BUILD)/6_final.odb && stale="$$stale $$file"; done; \
+	for file in $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef; do \
+	  older $$file $(TOP_BUILD)/6_final.odb && stale="$$stale $$file"; done; \
+	older $(TOP_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.gds && stale="$$stale $(TOP_BUILD)/6_final.gds"; \
+	if [ -n "$$stale" ]; then echo "handoff: written more than 5 minutes before the database they come from:$$stale"; \
+	  exit 1; fi
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/mfib_slice/sdc $(HANDOFF)/mfib/sdc $(HANDOFF)/doc/test $(HANDOFF_LOGS)
 
