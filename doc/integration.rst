@@ -54,8 +54,8 @@ are on the west edge. Place the ingress parser and the replication engine south
 of the block. The pin positions are in ``doc/test/pins.rst``.
 
 The supply pins are the block's M9 straps. Bumps go on a 50 um pitch for each
-rail, the VSS array offset from the VDD array by 25 um in both directions, each
-bump over a crossing of an M9 and an M8 strap of its own net. The power grid
+rail, over the M9 straps of their own net, the VSS array offset from the VDD
+array by 25 um in both directions. The power grid
 gives the top a static IR-drop share of 1.9% and each slice 0.5% at full-rate
 lookup power. The measured drop of the final database is listed in
 ``signoff/pending`` where it misses that share.
