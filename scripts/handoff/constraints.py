@@ -22,11 +22,13 @@ MODES = ("func", "shift", "capture", "mbist")
 # clock arrival in any case.
 RECORDER = r"""
 set ::recorded {}
+set ::mean_used {}
 proc record {args} {
   set frame [info frame -2]
   set file [expr {[dict exists $frame file] ? [dict get $frame file] : ""}]
   set line [expr {[dict exists $frame line] ? [dict get $frame line] : 0}]
-  lappend ::recorded [list $file $line $args]
+  lappend ::recorded [list $file $line $args $::mean_used]
+  set ::mean_used {}
 }
 foreach command {create_clock set_clock_uncertainty set_case_analysis unset_case_analysis set_disable_timing
                  set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
@@ -40,7 +42,7 @@ foreach query {all_clocks all_inputs all_outputs all_registers} {
   proc $query {args} "return \[list $query\]"
 }
 proc at_mean_arrival {clock} { return [list -clock $clock -mean_arrival 1] }
-proc mean_clock_arrival {clock {corner ""}} { return 0 }
+proc mean_clock_arrival {clock {corner ""}} { lappend ::mean_used $clock; return 0 }
 rename source original_source
 proc source {name} {
   if {[file tail [file dirname $name]] eq "signoff" && [file tail $name] eq "sdc.tcl"} {
@@ -57,10 +59,11 @@ def record_mode(sdc):
     interpreter.eval(f"source {{{sdc}}}")
     commands = []
     for entry in interpreter.splitlist(interpreter.eval("set ::recorded")):
-        file, line, words = interpreter.splitlist(entry)
+        file, line, words, mean = interpreter.splitlist(entry)
         commands.append({"file": os.path.relpath(os.path.realpath(file), os.path.realpath(source_root)) if file else "",
                          "line": int(line),
-                         "words": [str(word) for word in interpreter.splitlist(words)]})
+                         "words": [str(word) for word in interpreter.splitlist(words)],
+                         "plus_mean_arrival": sorted({str(clock) for clock in interpreter.splitlist(mean)})})
     return commands, interpreter
 
 
@@ -166,6 +169,8 @@ def parse_mode(level, mode):
             entry = {"kind": name[4:], "reason": reason, "where": where}
             if name != "set_false_path":
                 entry["value_ps"] = float(plain[0])
+                if command["plus_mean_arrival"]:
+                    entry["plus_mean_arrival_of"] = command["plus_mean_arrival"]
             if "-hold" in found:
                 entry["kind"] += " (hold)"
             if "-ignore_clock_latency" in found:
@@ -470,6 +475,8 @@ def main():
                 for exception in data[mode]["exceptions"]:
                     key = (exception.get("from", ""), exception.get("through", ""), exception.get("to", ""))
                     kind = exception["kind"] + (f" {exception['value_ps']:g}" if "value_ps" in exception else "")
+                    if "plus_mean_arrival_of" in exception:
+                        kind += " + mean arrival of " + ", ".join(exception["plus_mean_arrival_of"])
                     item = exceptions.setdefault(key, {"kinds": [], "modes": [], "reason": exception["reason"]})
                     if kind not in item["kinds"]:
                         item["kinds"].append(kind)
