@@ -393,7 +393,7 @@ dict for {branch loads} $branch_loads {
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk
-  set net [new_net scan_en_branch_$branch_index]
+  set net [new_net scan_en_branch_net_$branch_index]
   [$buffer findITerm Y] connect $net
   foreach iterm $loads {
     $iterm connect $net
