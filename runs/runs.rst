@@ -206,3 +206,69 @@ the core. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - r10_own_checks
+   * - R11
+     - c532cb6
+     - mfib
+     - grid rebuilt on R08's routed top, ``--only ir``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 120,470 (die)
+     - r11_top_grid
+   * - R12
+     - c532cb6, 2112537
+     - mfib
+     - global route (trial on R06's views)
+     - +18.2 (SS, global route)
+     - 0
+     - +15.0 (FF, global route)
+     - 0
+     - \-
+     - 120,470 (die)
+     - r12_top_flow_trial
+   * - R13
+     - c532cb6
+     - mfib
+     - ECO trial on R08's routed top, stopped in detailed route
+     - +74.8 (SS, sign-off SPEF)
+     - 0
+     - -0.5 (FF, sign-off SPEF)
+     - \-
+     - 2,719 (first iteration)
+     - 120,470 (die)
+     - r13_eco_trial
+   * - R14
+     - 2112537
+     - mfib_slice
+     - GDS, full sign-off: PASS
+     - +7.7 (SS, extracted)
+     - 0
+     - +6.3 (FF, extracted)
+     - 0
+     - 0
+     - 16,612 (die)
+     - r14_slice_signoff
+   * - R15
+     - 14910d0
+     - mfib
+     - global route, stopped (overflow 42,474 in a separate route)
+     - +77.1 (SS, clock tree)
+     - 0
+     - +15.0 (FF, clock tree)
+     - 42,474
+     - \-
+     - 120,470 (die)
+     - r15_top_congestion
+   * - R16
+     - trial of R12, routed at 9472a96
+     - mfib
+     - GDS, full sign-off: FAIL
+     - -15.4 (SS, sign-off)
+     - -15.4
+     - -5.8 (FF, sign-off)
+     - 0
+     - see r16
+     - 120,470 (die)
+     - r16_top_signoff

@@ -42,7 +42,12 @@ if {[catch {mean_clock_arrival scan_clk} reference_arrival]} {
   # With both of the flow's corners loaded, take the slow one's, the later.
   set reference_arrival [mean_clock_arrival scan_clk slow]
 }
-set scan_enable_loads [concat [get_pins -quiet {*/SE}] [get_pins {g_slice*/scan_en}] \
+# Read flat, the slices' own SE pins take the place of their scan_en pins.
+set slice_enable_pins [get_pins -quiet -hierarchical {g_slice*/*/SE}]
+if {![llength $slice_enable_pins]} {
+  set slice_enable_pins [get_pins {g_slice*/scan_en}]
+}
+set scan_enable_loads [concat [get_pins -quiet {*/SE}] $slice_enable_pins \
   [get_pins {u_clock_controller.u_sync_scan_en.sync_stage1*/D}]]
 set_max_delay [expr {$scan_budget + $reference_arrival + $capture_bound}] -ignore_clock_latency \
   -from [get_ports scan_en] -to $scan_enable_loads

@@ -13,55 +13,64 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R08 (216.6 x 556.2 um; the slices are
-shown as their abstracts) and the routed slice of run R06 (101.2 x 164.2 um),
-both written by `make images` from the final databases.
+The pictures are the routed top of run R16 (216.6 x 556.2 um; the slices are
+shown as their abstracts, and the spine between the columns is full of
+vertical wires) and the routed slice of run R14 (101.2 x 164.2 um), drawn by
+`flow/scripts/image.tcl` from the final databases of those runs.
 
-**Status: not signed off.** Both levels are routed, filled and streamed to GDS,
-and the whole sign-off has run at both levels in all four modes. The slice
-gives `SIGNOFF OPEN` (26 checks pass; one gate-level run is a listed miss).
-The top gives `SIGNOFF FAIL` on slack, electrical, clocks, IR drop, DRC and
-equivalence, each listed with its figure in `signoff/pending`. The RTL is frozen.
+**Status: release 1.0 is not made; the top is not signed off.**
 
-## RTL freeze
+- `mfib_slice` gives **SIGNOFF PASS** in one full `signoff run` (run R14: 29
+  checks pass, five not applicable), built with the scripts of commit 2112537.
+- `mfib` is not signed off. The top built on the slice of R14 stopped at
+  global route on congestion in the spine (run R15). A top built on the
+  previous slice views and signed off with the slice of R14 (run R16) passes
+  equivalence, LVS, IR drop, crossings and the gate-level runs, and misses
+  setup by 15.4 ps on one MBIST address wire, hold by 5.8 ps on one scan hop,
+  slew on 14 pins and clock slew on one pin; its DRC result is in the
+  record. Every miss is in `signoff/pending`.
+- No release is made: release 1.0 needs SIGNOFF PASS at both levels from one
+  `make signoff`, which has not run end to end.
 
-The RTL is frozen at commit d7e0ba3. The last changes before the freeze were
-made for a failing check: the TAP state keeps its 4-bit code through synthesis
-and Test-Logic-Reset clears the MBIST start toggle (run R07f). From now on an
-RTL change needs a reason from a report, a review or a failing test.
+## RTL
+
+The RTL was frozen at commit d7e0ba3. One change followed, for a failing check:
+the top RTL now carries the scan links through the slices (top chain c enters
+at `scan_in[c]` and runs through slice chains 3c to 3c+2, 16 a slice in walk
+order), so that stitching adds only the top's own flops. Its reasons were the
+equivalence reports of run R09, which counted the slices' scan inputs as
+differing macro inputs because the RTL tied them low, and the slice's
+gate-level `test_exit` run, which passes since (R14).
 
 ## Targets and results
 
-Slice figures come from run R06 (the slice built at commit 96a3c08 and signed
-off again with the RTL of d7e0ba3). Top figures come from run R08, the full
-sign-off of the top built with the scripts and RTL of d7e0ba3, and from run R09,
-its logic and timing checks again with the sign-off configuration of the commit
-that adds this README. The project's own checks ran on the same databases (run
-R10). Runs are in `runs/runs.rst`; `runs/r08_top_signoff.rst` says which files
-changed between them.
+Slice figures come from run R14 (built at commit 2112537, signed off in one
+run). Top figures come from run R16 (the top of the trial build R12, routed
+and signed off with the slice of R14; see its record for what it was built
+from). The project's own checks ran on the same databases. Runs are in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R06 and R08 |
-| latency | at most 108 cycles (LEVELS = 3) | 106 | sign-off bench |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 on the final top netlist (TAP polling included) | `make mbist-gate`, R10 |
-| slice timing, extracted, four modes | met at SS and FF | setup +9.9 ps SS, hold +3.4 ps FF (worst of all modes) | R06 |
-| top timing, extracted, four modes | met at SS and FF | func setup +74.8 ps SS; misses: hold -0.5 ps (TAP, FF), shift scan_en synchronizer -421 ps, shift hold at SE pins -26.7 ps | R08, R09 |
-| flat timing across both levels | met in every mode | setup +9.8 ps SS in func, capture, mbist; hold -8.7 ps FF (slice to spine); shift -421.6 ps setup, -32.7 ps hold | `make flat-timing`, R10 |
-| partition utilization | 53% | 53.0% at floorplan, 55.5% routed (signoff) | R06 |
-| channels between partitions | at most 12 um | 10.8 um in the columns, 11.97 um spine | `make check-final-top`, R10 |
-| core-clock skew across the hierarchy | 100 ps | 90.9 ps at SS, 66.0 ps at FF (22,053 register clock pins, every mode) | `make skew`, R10 |
-| hold buffers | under 10% of cell area | 4.70% of the whole design (slice 4.54%, top 6.27%); flat hold is not met in any mode | `make hold-area`, R10 |
-| SLVT cells | at most 25% | 7.56% of 110,635 standard cells (slice 6.99%, top 13.19%) | `make slvt`, R10 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.283%; top 3.49% VDD, 4.26% VSS (miss) | R06, R08 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | chain reports, `make chain-balance` |
-| cells | about 172,000 | 110,635 standard cells placed in all (6 x 16,736 + 10,219), 13,756 a slice at synthesis | R06, R10 |
-| coverage | 90% of lines and branches | 100% and 100% (430 lines, 206 branches) | CI |
-| mutants caught | 26 of 30, 14 of 20 control | mfib_slice 28/17 (R06); mfib passes in CI and R08 | R06, R08 |
-| DRC, LVS | clean | slice: 0 DRC, LVS pass; top: LVS pass, 19,647 V6 spacing markers in the grid (miss) | R06, R08 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R14 and R16 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench, R16 |
+| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R14 |
+| top timing, extracted, four modes | met at SS and FF | setup -15.4 ps SS (one MBIST address wire), hold -5.8 ps FF (one scan hop); shift setup +228.0 ps | R16 |
+| flat timing across both levels | met in every mode | setup -46.2 ps SS, hold -5.8 ps FF | `make flat-timing`, R16 |
+| core-clock skew across the hierarchy | 100 ps | 85.4 ps at SS, 64.3 ps at FF (22,053 register clock pins) | `make skew`, R16 |
+| hold buffers | under 10% of cell area | 5.18% of the whole design (slice 5.07%, top 6.24%); flat hold not met | `make hold-area`, R16 |
+| SLVT cells | at most 25% | 7.48% of 112,026 standard cells | `make slvt`, R16 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.284%; top 1.26% VDD, 1.47% VSS | R14, R16 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R16 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R14, R16 |
+| cells | about 172,000; slice at most 56,000 | 112,026 standard cells placed in all, 13,756 a slice at synthesis | R14, R16 |
+| coverage | 90% of lines and branches | 100% and 100% (slice 166 lines, 63 branches) | R14 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 17 of 20 | R14 |
+| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, DRC in the R16 record | R14, R16 |
 
-The cell count is about half of the specification's estimate. The choice of
-LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
+The cell count is about two thirds of the specification's estimate. The choice
+of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
 
 ## Outline at RTL freeze
 
@@ -76,50 +85,56 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 
 ## What is closed and what is open
 
-Closed at this commit:
-- Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`, DR-1 to DR-11), constraints (`doc/constraints.rst`).
-- Reference model, generated vectors, RTL, testbench (ten runs), mutants and
-  coverage at both levels; coverage joins CI.
-- Both levels from synthesis to GDS: `make slice-final`, `make top-final`.
-- The slice's full sign-off: OPEN, with the one gate-level run listed.
-- The project's own checks as make targets, each with a `-fault` target that
-  shows it failing on a bad input: shift simulation, MBIST on the final netlist,
-  four-state start-up, flat timing, skew, hold-cell area, SLVT, chain balance,
-  the clock-controller rule, the floorplan checks on the final databases and the
-  proof behind the top's one false path (`make own-checks`, `make sta-faults`).
+Closed:
+- `mfib_slice`: SIGNOFF PASS in one full run (R14).
+- Top power grid: M8 straps at their widest on a 5.4 um pitch and a cut pitch
+  on every via above M5, derived in `doc/plan.rst` (power grid); IR drop
+  1.26% and 1.47% against 1.9% (R11, R16).
+- Equivalence of the top: the RTL carries the scan links, and equiv and rtl
+  prove every register (R16).
+- The scan enable: the capture bound derived from the controller's cycle
+  count in `doc/constraints.rst` (scan enable at the capture), a planned tree
+  with one branch a slice and one for the band, and the scan clock
+  distributed as a clock from its pin; shift setup +228 ps (R16).
+- Every mode in the flow: a repair session in each mode after the clock tree
+  and a final report in each mode and corner that fails on any miss. OpenSTA
+  cannot hold the four modes in one session with these constraints (R12).
+- Rebuilds keyed on the content of each stage's inputs (`make keys`), an ECO
+  stage in the flow (`make top-eco TOP_ECO=1`), and the early views from the
+  stitched slice.
+- Test work: shift simulation, MBIST through the TAP, at-speed capture
+  through the controller against the RTL (`make capture-gate`), MBIST failure
+  reporting with planted faults decoded by `doc/test/mbist.json`
+  (`make mbist-faults`), and a proof that TMS alone resets the TAP within five
+  TCK cycles from every state (`make tap-reset-proof`); the test team's
+  descriptions in `doc/test/` and the integration notes in
+  `doc/integration.rst`, generated by `make test-docs`; the hand-off package
+  (`make handoff`). These ran on the stitched top of R15 and on the final
+  netlists of R06 and R08 (listed in `tb/gate/README.rst`); the
+  descriptions were generated from the databases of R06 and R08.
 
-Open, each row in `signoff/pending` with its figure:
-- Top timing: hold at FF (0.5 ps, TAP shift register), the shift-mode bound of
-  scan_en into the clock controller's synchronizer (the scan_en tree reaches it
-  last, 1.3 ns from the port), hold at scan-enable pins in shift (up to 26.7 ps
-  at FF). An ECO on the routed top was tried and stopped: its incremental
-  detailed route started over with 145,000 violations (run R08).
-- Top electrical: 26 pins over the 320 ps slew limit, among them the scan_clk
-  net from the west edge to the controller, and two clock pins at 195 ps (TT).
-- Top equivalence (equiv, rtl): the slices' scan_in pins, which the RTL ties
-  low and stitching joins to the chains, count as differing macro inputs,
-  since signoff's `[[inserted]]` takes only ports. This row starts with
-  `tool:`, and `scripts/check_scan_paths.py` stands in for it. Eight request
-  registers are left undecided by that difference.
-- Top DRC: 19,647 V6 spacing markers in the core grid's via arrays; the M2
-  to M7 connection in `top_pdn.tcl` needs a cut pitch, as the one over the
-  slices has, and a new top build.
-- Top static IR drop: 3.49% on VDD and 4.26% on VSS against 1.9%, worst over
-  the slices: the top's grid needs more M7 to M9 and vias to the slices' pins.
-- Flat timing across both levels: hold at FF misses by 8.7 ps from slice
-  walk_out registers to spine registers in func, capture and mbist, which the
-  slice's view reads as met; the shift-mode misses above.
-- The gate-level run `test_exit` on the slice's netlist inside the RTL top, and
-  the four-state start-up with TMS alone on the gate netlist (pessimism of
-  unknown state in four-state gates).
-- The clock-tree builder delays the controller's own flops to the core tree's
-  latency (delay buffers in front of them); timing is met, but the tree is
-  deeper than it needs to be.
-- Synthesis merges the per-slice reset registers of the top into one register;
-  the plan puts one beside each slice. Timing is met.
-- The slice and top stage scripts repeat each other (pins, placement, scan,
-  routing stages).
+Open, each in `signoff/pending` with its figure:
+- Top timing: setup -15.4 ps at SS on the MBIST address to g_slice[5], and
+  hold -5.8 ps at FF on one scan hop (R16). The ECO stage, which repairs on
+  sign-off's parasitics, was not run on this database.
+- Top electrical: 14 pins over the 320 ps slew limit (660 ps worst), on
+  long-wire repeaters of placement's repair; one clock pin at 127 ps against
+  60 ps, on a trunk net that the clock-tree stage now avoids.
+- The top built on the slice of R14 stopped at global route: the spine is the
+  only vertical channel between the columns and carries the MBIST records of
+  every slice to the TAP at the band's west end (R15). A change of floorplan
+  (registering the records at the spine edge) or of repair's repeaters is
+  needed.
+- Flat timing and the hold-area check, which asks for flat hold, miss with
+  the same paths.
+- The four-state start-up with TMS alone on the gate netlist (`xprop`):
+  unknown state stays unknown in four-state gates; the proof above shows the
+  two-state behaviour, and the integration notes ask for jtag_trst_n at
+  power-up.
+- `make signoff` has not run end to end from an empty build folder, so
+  release 1.0 is not made.
+- The slice and top stage scripts still repeat each other (pins, placement,
+  scan, routing stages); they were not merged into one script a stage.
 
 ## Use
 
@@ -134,14 +149,23 @@ power grid, scan and placement stages, which fail on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply);
 `signoff run --early` on the placed slice; the floorplan check of the slice; the
 top through placement in `build/mfib_early` on the slice's early views (written
-from its placed database), `--early` and its floorplan check.
+from its placed and stitched database), `--early` and its floorplan check. A
+clean clone of commit 63bead9 passed all ten steps in 1,840 s with 4 threads.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and the project's own checks (`make own-checks`),
-and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) to
-`build/handoff` (`make handoff`). It has not been run end to end in one go:
-the stages and checks were run one by one (runs R06, R08 and R10), and their
-times add up to about four hours on 15 cores.
+and writes the hand-off package to `build/handoff` (`make handoff`,
+described in `doc/integration.rst`). It has not been run end to end in one go:
+the stages and checks were run one by one (runs R14 to R16), and the top's
+full build on the slice of R14 stopped at global route (R15).
+
+The top's stages after detailed route: `make top-eco TOP_ECO=1` repairs slew,
+setup and hold in every mode on sign-off's parasitics of a run on the routed
+database (copied to `build/mfib/eco_parasitics`), one mode a session, and
+routes the changed nets again; the fill and everything after it then take the
+ECO's database. It was tried once (R13) and is not part of any result here.
+`make top-report` times every mode at SS and FF on the extracted top, one
+session each, and fails on any miss.
 
 Other targets: `make slice-final` and `make top-final` (each level to GDS),
 `make slice-views` (the slice's Liberty views from its routed database, one
