@@ -542,14 +542,20 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
         raise HandoffError(f"chains hold {sorted(per_chain)} slice chains")
     per_chain = per_chain.pop()
     per_slice = len(slice_chains)
+    last_rows = {}
+    for row in rows:
+        if row["position"] != "":
+            last_rows[row["chain"]] = row
+    tail_x = max(row["x_um"] for row in last_rows.values())
     words = {1: "one", 2: "two", 3: "three", 4: "four"}
     text += (f"The block holds {flops:,} scan flip-flops on {len(chains)} chains, each from ``scan_in[c]`` to "
              f"``scan_out[c]``. Chain c first runs through {words.get(per_chain, per_chain)} chains of the slices, "
              f"and then through flops of the top. The slice chains are taken {per_slice} a slice in walk order, so "
              f"chain c holds slice chains {per_chain}c to {per_chain}c + {per_chain - 1} (slice chain "
              f"{per_slice}k + j is chain j of slice k). Each slice chain ends in the slice's own lockup "
-             f"latch. The top flops close every chain, and the last of them stands near the west edge, so every "
-             f"``scan_out`` is driven by a top flop through its port buffer. The chains hold {min(lengths)} to "
+             f"latch. The top flops close every chain, and the last of them stands within {tail_x:.0f} um of the west "
+             f"edge, so every ``scan_out`` is driven by a top flop through its port buffer. The chains hold "
+             f"{min(lengths)} to "
              f"{max(lengths)} flops.\n\n")
     text += ("Every element of a chain is clocked by the core clock ``core_clk``, which leaves the clock "
              f"controller at ``{CORE_ROOT}/Y``. In shift it carries ``scan_clk``, and in capture it carries "
