@@ -87,6 +87,9 @@ of both final databases (PASS), scan paths into the slices (PASS), slice shift
 simulation (PASS). Flat timing failed: setup -46.2 ps at SS on the same MBIST
 address path read through the slice's own wires, hold -5.8 ps at FF on the
 scan hop, and in shift the capture bound named the slices' scan_en pins, which
-are not endpoints in a flat netlist (the constraint now takes the slices' SE
-pins when read flat). shift.sdc was changed for that while the sign-off's DRC
+are not endpoints in a flat netlist. The constraint now takes the slices' SE
+pins when it is read flat and their scan_en pins otherwise; a rerun of the
+flat shift session at SS gave no warning and setup +228.0 ps, and a session
+with the slice as a macro found 6 slice pins among 1,446 loads and the same
++228.0 ps. shift.sdc was changed for that while the sign-off's DRC
 and mutant checks were still running, after its timing checks had ended.

@@ -43,7 +43,12 @@ if {[catch {mean_clock_arrival scan_clk} reference_arrival]} {
   set reference_arrival [mean_clock_arrival scan_clk slow]
 }
 # Read flat, the slices' own SE pins take the place of their scan_en pins.
-set slice_enable_pins [get_pins -quiet -hierarchical {g_slice*/*/SE}]
+set slice_enable_pins {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+  if {[string match g_slice* [get_full_name $pin]]} {
+    lappend slice_enable_pins $pin
+  }
+}
 if {![llength $slice_enable_pins]} {
   set slice_enable_pins [get_pins {g_slice*/scan_en}]
 }
