@@ -60,3 +60,7 @@ the scan links, the slices' scan inputs are no longer tied low, and the
 pending row was removed (the run before its removal reported "nothing fails
 under the pending row"). The DRC deck ran on 38 of the die's 187 windows, as
 signoff draws them.
+
+The figures of this run are in ``runs/signoff.csv``, taken from its
+``report.json``; the top's rows of R08 were removed from that file, since
+only a passing run's figures belong there.

@@ -47,7 +47,9 @@ Sign-off
         fail slew/func/SS: 14 pins over; worst wire4220/A 0.6599 ns (at most 0.32), wire4215/A 0.4615 ns (at most 0.32)
   PASS  crossings 15/15, sdc 40/40, exceptions, constrained, gatesim 20/20, lvs, routing, placement, grid, power, coverage, bench
 
-VDD dropped 1.26% and VSS 1.47% (8.8 and 10.3 mV) against 1.9%.
+VDD dropped 1.26% and VSS 1.47% (8.8 and 10.3 mV) against 1.9%. The DRC deck
+and the mutants were still running when this record was written, so the
+top's DRC result and its verdict are not recorded here.
 
 .. list-table::
    :header-rows: 1
