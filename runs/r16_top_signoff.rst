@@ -82,7 +82,20 @@ top's DRC result and its verdict are not recorded here.
      - 2 (194.9 ps)
      - 1 (127.0 ps)
 
-Own checks on this database (``make ... TOP_BUILD=build/mfib_try``): skew
+Gate-level checks on the final netlists of this top and the slice of R14
+(``make ... TOP_BUILD=build/mfib_try``)::
+
+  SHIFT PASS: top, 32 of 32 chains as in 4_chains.txt (686 to 687 flops), 0011, 1100 and 32 walking-one loads, 27113 shift cycles
+  MBIST PASS: 5345 core-clock cycles from Update-DR to the status read that showed done
+  CAPTURE PASS: 8 patterns through 32 chains of 686 to 687 flops (21957 in all), one and two pulses, netlist equals RTL; zero-delay
+  TAP-RESET PASS: every value of the 4 TAP state flops reaches Test-Logic-Reset within 5 TCK cycles with TMS high and stays for 3 more; 4 cycles are not enough from some state; yosys sat, 16 s
+  MBIST-FAULTS PASS: good passes as expected (5466 cycles); planted fails as expected with 4 macro records (5466 cycles); records decoded with mbist.json
+
+The capture ran without delays (neither simulator here reads the routed
+SDF). The four-state run of the gate netlist was still running when this
+record was written; on R08's netlist it failed with TMS alone (listed).
+
+Static own checks on this database: skew
 85.4 ps at SS and 64.3 ps at FF across 22,053 register clock pins (PASS),
 SLVT 7.48% (PASS), chain balance (PASS), clock rule (PASS), floorplan checks
 of both final databases (PASS), scan paths into the slices (PASS), slice shift
