@@ -28,8 +28,9 @@ databases of both levels and lists a SHA-256 checksum of every file in
    * - ``mfib/mfib.lef``, ``mfib_slice/mfib_slice.lef``
      - abstracts
    * - ``mfib/mfib_{slow,typical,fast}.lib``, and the same for the slice
-     - timing views at SS, TT and FF, in the functional mode, with extracted
-       wires
+     - timing views at SS, TT and FF with extracted wires. The top's views hold
+       the functional mode, so the scan ports have no arcs in them and are
+       bounded by their budgets
    * - ``mfib/mfib.spef``, ``mfib_slice/mfib_slice.spef``
      - extracted wires of each level
    * - ``mfib/sdc/MODE.sdc``, ``mfib_slice/sdc/MODE.sdc``
@@ -55,9 +56,8 @@ of the block. The pin positions are in ``doc/test/pins.rst``.
 
 The supply pins are the block's M9 straps. Bumps go on a 50 um pitch for each
 rail, over the M9 straps of their own net, the VSS array offset from the VDD
-array by 25 um in both directions. The power grid
-gives the top a static IR-drop share of 1.9% and each slice 0.5% at full-rate
-lookup power. The measured drop of the final database is listed in
+array by 25 um in both directions. The power grid gives the top a static
+IR-drop share of 1.9% and each slice 0.5% at full-rate lookup power. The measured drop of the final database is listed in
 ``signoff/pending`` where it misses that share.
 
 .. include:: integration_power.rst
