@@ -41,6 +41,8 @@ foreach query {get_ports get_pins get_clocks get_cells get_lib_cells get_nets} {
 foreach query {all_clocks all_inputs all_outputs all_registers} {
   proc $query {args} "return \[list $query\]"
 }
+proc get_full_name {object} { return $object }
+proc get_name {object} { return $object }
 proc at_mean_arrival {clock} { return [list -clock $clock -mean_arrival 1] }
 proc mean_clock_arrival {clock {corner ""}} { lappend ::mean_used $clock; return 0 }
 rename source original_source
