@@ -92,8 +92,15 @@ Gate-level checks on the final netlists of this top and the slice of R14
   MBIST-FAULTS PASS: good passes as expected (5466 cycles); planted fails as expected with 4 macro records (5466 cycles); records decoded with mbist.json
 
 The capture ran without delays (neither simulator here reads the routed
-SDF). The four-state run of the gate netlist was still running when this
-record was written; on R08's netlist it failed with TMS alone (listed).
+SDF). The four-state run of the gate netlist passed with jtag_trst_n and
+failed with TMS alone, as on R08's netlist (listed)::
+
+  [xprop] tms: XPROP FAIL at 178.416 ns, cycle 189: rsp_valid is x
+  XPROP FAIL: gate, 1 of 2 power-up scenarios ...; failed: tms; 243 s
+
+``make handoff`` wrote the package from this top and the slice of R14 (40
+files, checksums in SHA256SUMS), and read it back in every mode: top setup
+-15.4 ps in func, capture and mbist, +228.0 ps in shift at SS.
 
 Static own checks on this database: skew
 85.4 ps at SS and 64.3 ps at FF across 22,053 register clock pins (PASS),
