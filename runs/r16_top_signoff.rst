@@ -5,7 +5,7 @@ Command: the trial top of R12 (``build/mfib_try``: synthesis to global route
 at commits c532cb6 and 2112537, on a copy of R06's slice views), then
 ``flow/scripts/top_route.tcl`` (8 threads), the seven scan-enable branch nets
 renamed (an instance and a net of one name stop both simulators; stitching
-names them apart since commit 9472a96), ``top_fill.tcl``, the GDS with the
+names them apart since commit 4418703), ``top_fill.tcl``, the GDS with the
 slice of R14, and ``top_final_report.tcl`` in every mode and corner on the
 views of R14. Sign-off: ``signoff run`` with a copy of ``signoff/mfib.toml``
 whose ``[files]`` name this build, on the slice of R14, ``-j 6``.

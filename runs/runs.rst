@@ -262,7 +262,7 @@ the core. A dash means that the stage did not produce the figure.
      - 120,470 (die)
      - r15_top_congestion
    * - R16
-     - trial of R12, routed at 9472a96
+     - trial of R12, routed at 4418703
      - mfib
      - GDS, full sign-off: FAIL
      - -15.4 (SS, sign-off)

@@ -151,7 +151,8 @@ a constraint that matches nothing, an illegal macro or an unconnected supply);
 `signoff run --early` on the placed slice; the floorplan check of the slice; the
 top through placement in `build/mfib_early` on the slice's early views (written
 from its placed and stitched database), `--early` and its floorplan check. A
-clean clone of commit 63bead9 passed all ten steps in 1,840 s with 4 threads.
+clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
+commit b596ffc in 1,659 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and the project's own checks (`make own-checks`),
