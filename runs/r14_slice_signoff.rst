@@ -62,5 +62,6 @@ under the pending row"). The DRC deck ran on 38 of the die's 187 windows, as
 signoff draws them.
 
 The figures of this run are in ``runs/signoff.csv``, taken from its
-``report.json``; the top's rows of R08 were removed from that file, since
-only a passing run's figures belong there.
+``report.json``. The top's rows there are still those that R08 recorded
+(``--record``); sign-off's record check needs a row for each level, and no
+passing top run has replaced them.

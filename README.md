@@ -27,9 +27,8 @@ vertical wires) and the routed slice of run R14 (101.2 x 164.2 um), drawn by
   previous slice views and signed off with the slice of R14 (run R16) passes
   equivalence, LVS, IR drop, crossings and the gate-level runs, and misses
   setup by 15.4 ps on one MBIST address wire, hold by 5.8 ps on one scan hop,
-  slew on 14 pins and clock slew on one pin. Its DRC deck was still running
-  when this commit was made, so the top's DRC result is not known. Every
-  known miss is in `signoff/pending`.
+  slew on 14 pins and clock slew on one pin, and its DRC deck finds no judged
+  marker (247 of 1,232 windows). Every miss is in `signoff/pending`.
 - No release is made: release 1.0 needs SIGNOFF PASS at both levels from one
   `make signoff`, which has not run end to end.
 
@@ -68,7 +67,7 @@ from). The project's own checks ran on the same databases. Runs are in
 | cells | about 172,000; slice at most 56,000 | 112,026 standard cells placed in all, 13,756 a slice at synthesis | R14, R16 |
 | coverage | 90% of lines and branches | 100% and 100% (slice 166 lines, 63 branches) | R14 |
 | mutants caught | 85% of all, 70% of control | slice 28 of 30, 17 of 20 | R14 |
-| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, DRC not finished | R14, R16 |
+| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, 0 judged DRC markers (247 of 1,232 windows) | R14, R16 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
