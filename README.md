@@ -151,7 +151,7 @@ a constraint that matches nothing, an illegal macro or an unconnected supply);
 top through placement in `build/mfib_early` on the slice's early views (written
 from its placed and stitched database), `--early` and its floorplan check. A
 clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
-commit b596ffc in 1,659 s.
+commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` at each level and the project's own checks (`make own-checks`),
