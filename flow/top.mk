@@ -143,7 +143,8 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_KEYS)/5_cts.odb.key \
 	cp $(TOP_BUILD)/5_5_func.odb $@
 	cat $(TOP_BUILD)/reports/5_modes.txt
 
-$(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SDC_FILES)
+$(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SCRIPTS)/top_layers.tcl \
+  $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/6_groute.odb: $(TOP_KEYS)/6_groute.odb.key | $(TOP_BUILD)/5_cts.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/top_groute.tcl
@@ -166,7 +167,7 @@ TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_BUILD)/7_r
 top-eco: $(TOP_BUILD)/7_eco.odb
 
 $(TOP_KEYS)/7_eco.odb.key: private TOP_KEY_SETTINGS += ECO_MODES=$(ECO_MODES)
-$(TOP_KEYS)/7_eco.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SDC_FILES) \
+$(TOP_KEYS)/7_eco.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_layers.tcl $(TOP_SDC_FILES) \
   $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_BUILD)/7_route.odb

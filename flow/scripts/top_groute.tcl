@@ -24,10 +24,7 @@ set_max_transition 320 [current_design]
 
 # Signals run on M2 to M7 and the trees on M4 to M7. Over a slice, whose
 # abstract blocks M1 to M6, only M7 is free.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+source [file join [file dirname [info script]] top_layers.tcl]
 
 # timing summary at both corners
 proc summary {stage} {

@@ -130,6 +130,78 @@ foreach inst [dict keys $control_cells] {
 puts [format "control fence from %.2f to %.2f um" [expr {$control_bottom / double($dbu)}] \
   [expr {$control_top / double($dbu)}]]
 
+# Capture each slice's MBIST records beside the slice. The records (a fail bit
+# and a first failing address for each of its nine SRAMs, 81 pins on the
+# slice's south edge) go to the TAP's status register. Placed freely, the
+# register and its capture gates gathered in the band, and the records of the
+# slices above the lower row ran down the spine, the only vertical channel
+# beside M7 over the slices, which the walk buses fill (runs R15 and R17). Each
+# slice's share of the register, with the gates between its record pins and
+# those register bits, is fenced into the rows just below the record pins:
+# the gap under the slice, or the band for the lower row. Only the register's
+# shift path, TCK and a few controls then run between the slices.
+set record_regions {}
+set record_groups {}
+set record_cells 0
+set core_box [$block getCoreArea]
+for {set k 0} {$k < $count} {incr k} {
+  set slice [$block findInst "g_slice\\\[$k\\\].u_slice"]
+  set pins [get_pins -quiet "g_slice\\\[$k\\\].u_slice/mbist_fail*"]
+  if {![llength $pins]} {
+    error "slice $k has no MBIST record pins"
+  }
+  set flops {}
+  foreach cell [get_fanout -from $pins -flat -endpoints_only -only_cells] {
+    if {[string match {u_tap.dr_shift*} [get_full_name $cell]]} {
+      lappend flops $cell
+    }
+  }
+  if {![llength $flops]} {
+    error "no status register bit of the TAP captures the records of slice $k"
+  }
+  set cone {}
+  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells] {
+    dict set cone [get_full_name $cell] 1
+  }
+  set members {}
+  foreach cell [concat [get_fanout -from $pins -flat -only_cells] $flops] {
+    set name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $control_cells $inst]
+        || [dict exists $spine_cells $inst] || ![dict exists $cone $name]} {
+      continue
+    }
+    dict set members $inst 1
+  }
+  # the rows below the record pins, clear of the slice's halo
+  set x_min [$core_box xMax]
+  set x_max [$core_box xMin]
+  foreach iterm [$slice getITerms] {
+    if {[string match {mbist_fail*} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+    }
+  }
+  set slice_box [$slice getBBox]
+  set top [expr {[$slice_box yMin] - round(1.08 * $dbu)}]
+  set bottom [expr {max([$core_box yMin], [$slice_box yMin] - round(10.8 * $dbu) + round(1.08 * $dbu))}]
+  set left [expr {max([$core_box xMin], $x_min - round(5.4 * $dbu))}]
+  set right [expr {min([$core_box xMax], $x_max + round(5.4 * $dbu))}]
+  set region [odb::dbRegion_create $block records_$k]
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region records_$k]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  lappend record_regions $region
+  lappend record_groups $group
+  incr record_cells [dict size $members]
+  puts [format "records of slice %d: %d register bits, %d cells fenced in %.2f %.2f %.2f %.2f um" $k \
+    [llength $flops] [dict size $members] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+}
+
 # Place timing-driven. Global placement keeps every other cell out of a fence,
 # so the buffers of its timing repair are dropped rather than kept, or the spine
 # nets would detour around the spine.
@@ -137,10 +209,18 @@ global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
 # Drop the fences once their cells stand in the spine. Detailed placement would
 # keep every other cell out of them, the repair buffers among them.
-foreach group [list $spine_group $control_group] region [list $spine_region $control_region] {
+foreach group [concat [list $spine_group $control_group] $record_groups] \
+  region [concat [list $spine_region $control_region] $record_regions] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# Give every load its own tie cell beside it. The tie cells made at the
+# floorplan stand where global placement left them, kept out of the spine's
+# fence: in run R15, 77 of 139 ties stood more than 20 um from the slice pin
+# that they drive, 10 mm of wire in all, much of it along the spine.
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # Free the scan enable while the ports are buffered and the nets repaired.
 # Under case analysis its net counts as constant, yet it reaches every scan
@@ -178,6 +258,34 @@ foreach inst $spine_registers {
 puts "$outside of [llength $spine_registers] spine registers lie outside the spine"
 if {$outside} {
   lappend problems "$outside spine registers lie outside the spine"
+}
+
+# Every tie cell must stand within 20 um of each of its loads.
+set far_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        set pin [$load getBBox]
+        set distance [expr {(abs([$pin xMin] - [$box xMin]) + abs([$pin yMin] - [$box yMin])) / double($dbu)}]
+        if {$distance > 20} {
+          incr far_ties
+          puts [format "tie %s stands %.1f um from its load %s/%s" [$inst getName] $distance \
+            [[$load getInst] getName] [[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+}
+if {$far_ties} {
+  lappend problems "$far_ties tie cells stand more than 20 um from a load"
 }
 
 # unconstrained endpoints, unclocked registers and loops
