@@ -132,7 +132,8 @@ if {$step eq "repair"} {
   puts "[llength $names] nets changed, $destroyed of them had wires"
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/7_eco_drc.rpt -verbose 1
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
   set count [violations $reports/7_eco_drc.rpt]
   set report [open $reports/7_eco.txt a]
   puts $report "routed again: [llength $names] nets, $count violations left"

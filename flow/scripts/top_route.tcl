@@ -11,7 +11,8 @@ read_db $build/6_groute.odb
 
 # route on the global guides
 # on M2 to M7; M8 was named to the global router only (top_layers.tcl)
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -verbose 1
 
