@@ -117,9 +117,22 @@ own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
+# Both levels are built first, one stage after another; then the two
+# sign-off runs, the own checks and the hand-off package run side by side,
+# each with its log and exit status in build/signoff.
+SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
+
 signoff:
-	failed=""; for step in signoff-slice signoff-top own-checks handoff; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) -k slice-final slice-views top-gds top-report; echo $$? > $(SIGNOFF_OUT).build.status
+	mkdir -p $(SIGNOFF_OUT)
+	for step in $(SIGNOFF_STEPS); do \
+	  ( $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status ) & \
+	done; wait
+	failed=""; [ "$$(cat $(SIGNOFF_OUT).build.status)" = 0 ] || failed=" build"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step: exit $$(cat $(SIGNOFF_OUT)/$$step.status)"; tail -3 $(SIGNOFF_OUT)/$$step.log; \
+	  [ "$$(cat $(SIGNOFF_OUT)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 # Descriptions for the chip's test and integration teams, generated from the

@@ -272,3 +272,14 @@ the core. A dash means that the stage did not produce the figure.
      - see r16
      - 120,470 (die)
      - r16_top_signoff
+   * - R17
+     - 08209d0, e150753
+     - mfib (global route), mfib_slice (rebuilt)
+     - global-route experiments; slice from an empty build: PASS
+     - \-
+     - \-
+     - \-
+     - 0 (placed top, 8 iterations)
+     - \-
+     - 16,612 (slice die)
+     - r17_top_routing
