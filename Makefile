@@ -251,7 +251,11 @@ HANDOFF_INPUTS = $(TEST_DOC_INPUTS) $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_
   doc/integration.rst doc/interface.rst \
   $(addprefix doc/test/,$(HANDOFF_TEST_DOCS)) $(addprefix doc/,$(HANDOFF_DOCS))
 
-handoff: slice-final slice-views top-final
+# The package needs the top's final report to have passed. The report is not
+# made here, so that the hand-off, run beside the sign-off and the own
+# checks, never rewrites the SPEF that they read.
+handoff: slice-final slice-views top-gds
+	@[ -f $(TOP_BUILD)/reports/8_final.txt ] || { echo "handoff: the top's final report has not passed (make top-report)"; exit 1; }
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
 	@older() { [ $$(stat -c %Y $$1) -lt $$(( $$(stat -c %Y $$2) - 300 )) ]; }; stale=""; \

@@ -283,3 +283,25 @@ the core. A dash means that the stage did not produce the figure.
      - \-
      - 16,612 (slice die)
      - r17_top_routing
+   * - R18
+     - 08209d0 to d32ee0c
+     - both, from an empty build folder
+     - GDS, full sign-off: slice PASS, top FAIL (slew)
+     - met (SS, sign-off); +34.5 (flow)
+     - 0
+     - met (FF, sign-off); +0.5 (flow)
+     - 0
+     - see r18
+     - 120,470 (die)
+     - r18_top_clean_build
+   * - R19
+     - 6e703c5
+     - mfib
+     - ECO on R18's routed top, by its scripts
+     - +66.6 (SS, flow, repaired)
+     - 0
+     - +15.1 (FF, flow, repaired)
+     - \-
+     - see r19
+     - 120,470 (die)
+     - r19_eco_trial

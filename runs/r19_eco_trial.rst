@@ -1,0 +1,28 @@
+R19: the ECO stage on the routed top of R18
+===========================================
+
+Command: ``flow/scripts/top_eco.tcl`` at commit 6e703c5, run by hand (not by
+make) on a copy of R18's ``7_route.odb`` in a folder of its own, 4 threads,
+with sign-off's SPEF of R18 (``parasitics/SS.spef`` and ``FF.spef``, one set
+of RC rules for both) as ``eco_parasitics``: one repair session a mode, then
+one routing session for the changed nets. Run beside R18's sign-off.
+
+Repair, one mode a session on sign-off's parasitics (slew margin 20 ps, setup
+margin 10 ps, hold margin 15 ps; legalization of new and resized cells only,
+within 20 sites and 4 rows)::
+
+  func     routed    setup WNS    34.5 ps (SS)   hold WNS     3.8 ps (FF)   8 slew, 0 load violations
+  func     repaired  setup WNS    66.6 ps (SS)   hold WNS    15.1 ps (FF)   0 slew, 0 load violations
+  func: 131 cells added or resized, 239 nets to route again
+  shift    repaired  setup WNS   229.7 ps (SS)   hold WNS    15.1 ps (FF)   0 slew, 0 load violations
+  shift: 8 cells added or resized, 16 nets to route again
+  capture, mbist: nothing to repair
+
+In func the repair inserted 58 buffers in 39 nets for slew and 72 hold
+buffers; the hold margin covers the walk_out hop that flat timing reads
+6.5 ps worse than the slice's view (R18: +3.8 ps in sign-off, -2.7 ps flat).
+
+Routing: 254 nets changed, 116 of them had wires, which were destroyed; the
+incremental global route and then ``detailed_route`` ran. The detailed router
+worked over the whole die again, as in R13: its first pass took about 45
+minutes at 4 threads and left 256 violations.

@@ -13,24 +13,37 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R16 (216.6 x 556.2 um; the slices are
-shown as their abstracts, and the spine between the columns is full of
-vertical wires) and the routed slice of run R14 (101.2 x 164.2 um), drawn by
-`flow/scripts/image.tcl` from the final databases of those runs.
+The pictures are the routed top of run R18 (216.6 x 556.2 um; the slices are
+shown as their abstracts, the walk buses fill the spine, and the M7 wires
+over the two lower slices carry the scan inputs and the status register's
+shift path) and the routed slice of runs R14 and R18 (101.2 x 164.2 um, the
+same layout), drawn by `flow/scripts/image.tcl` from the final databases of
+those runs.
 
 **Status: release 1.0 is not made; the top is not signed off.**
 
-- `mfib_slice` gives **SIGNOFF PASS** in one full `signoff run` (run R14: 29
-  checks pass, five not applicable), built with the scripts of commit 2112537.
-- `mfib` is not signed off. The top built on the slice of R14 stopped at
-  global route on congestion in the spine (run R15). A top built on the
-  previous slice views and signed off with the slice of R14 (run R16) passes
-  equivalence, LVS, IR drop, crossings and the gate-level runs, and misses
-  setup by 15.4 ps on one MBIST address wire, hold by 5.8 ps on one scan hop,
-  slew on 14 pins and clock slew on one pin, and its DRC deck finds no judged
-  marker (247 of 1,232 windows). Every miss is in `signoff/pending`.
-- No release is made: release 1.0 needs SIGNOFF PASS at both levels from one
-  `make signoff`, which has not run end to end.
+- Both levels were built from an empty build folder by make and signed off
+  by `make signoff` (run R18, figures from commit d32ee0c; see its record for
+  the commits at which each stage ran).
+- `mfib_slice` gives **SIGNOFF PASS** (R18: 29 checks pass, five not
+  applicable), byte for byte the layout of R14.
+- `mfib` gives SIGNOFF FAIL in R18. Setup and hold are met in every mode at
+  SS and FF in sign-off, and equivalence, LVS, IR drop, the gate-level runs,
+  coverage, mutants and the clock checks pass. It misses the slew limit on 6
+  pins (508 ps worst, the scan inputs to the chains of slices 1 and 2, which
+  cross slice 0 unbuffered), and three checks failed only on bookkeeping that
+  R18 made stale: pending rows for slack and clock slew that nothing failed
+  under (removed since), and one chain-end register missing from the list of
+  shift-mode crossings (added since); run again on the same database, slack,
+  clocks and crossings pass. The DRC deck finds no judged marker (247 of 1,232
+  windows). Every miss is in `signoff/pending`.
+- The project's flat timing meets setup in every mode and misses hold by
+  2.7 ps at FF (a walk_out hop that the slice's view reads as +3.8 ps) and by
+  5.5 ps in shift; so does the hold-area check, which asks for flat hold.
+- The ECO stage, which repairs on sign-off's parasitics, removes the slew and
+  the hold misses in its repair sessions, but its detailed route ran over the
+  whole die; it is not part of R18 (run R19).
+- No release is made.
 
 ## RTL
 
@@ -44,30 +57,29 @@ gate-level `test_exit` run, which passes since (R14).
 
 ## Targets and results
 
-Slice figures come from run R14 (built at commit 2112537, signed off in one
-run). Top figures come from run R16 (the top of the trial build R12, routed
-and signed off with the slice of R14; see its record for what it was built
-from). The project's own checks ran on the same databases. Runs are in
-`runs/runs.rst`.
+Figures of both levels come from run R18: both levels built by make from an
+empty build folder, `make signoff` at commit d32ee0c, the own checks on the
+same databases. Runs are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R14 and R16 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench, R16 |
-| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R14 |
-| top timing, extracted, four modes | met at SS and FF | setup -15.4 ps SS (one MBIST address wire), hold -5.8 ps FF (one scan hop); shift setup +228.0 ps | R16 |
-| flat timing across both levels | met in every mode | setup -46.2 ps SS, hold -5.8 ps FF | `make flat-timing`, R16 |
-| core-clock skew across the hierarchy | 100 ps | 85.4 ps at SS, 64.3 ps at FF (22,053 register clock pins) | `make skew`, R16 |
-| hold buffers | under 10% of cell area | 5.18% of the whole design (slice 5.07%, top 6.24%); flat hold not met | `make hold-area`, R16 |
-| SLVT cells | at most 25% | 7.48% of 112,026 standard cells | `make slvt`, R16 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.284%; top 1.26% VDD, 1.47% VSS | R14, R16 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R16 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R14, R16 |
-| cells | about 172,000; slice at most 56,000 | 112,026 standard cells placed in all, 13,756 a slice at synthesis | R14, R16 |
-| coverage | 90% of lines and branches | 100% and 100% (slice 166 lines, 63 branches) | R14 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 17 of 20 | R14 |
-| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, 0 judged DRC markers (247 of 1,232 windows) | R14, R16 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R18 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R18 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R18 |
+| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R18 (as R14) |
+| top timing, extracted, four modes | met at SS and FF | setup +34.5 ps SS, hold +0.5 ps (sign-off's worst over all modes and corners) | R18 |
+| flat timing across both levels | met in every mode | setup +7.7 ps SS; hold -2.7 ps FF, -5.5 ps SS in shift | `make flat-timing`, R18 |
+| core-clock skew across the hierarchy | 100 ps | 87.0 ps at SS, 53.5 ps at FF (22,053 register clock pins) | `make skew`, R18 |
+| hold buffers | under 10% of cell area | 4.96% of the whole design (slice 5.07%, top 4.00%); flat hold not met | `make hold-area`, R18 |
+| SLVT cells | at most 25% | 7.54% of 111,191 standard cells | `make slvt`, R18 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.284%; top 1.33% VDD, 1.47% VSS | R14, R18 |
+| slew | 320 ps | slice met; top 6 pins over at SS, 508 ps worst | R18 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R18 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R18 |
+| cells | about 172,000; slice at most 56,000 | 111,191 standard cells placed in all, 13,756 a slice at synthesis | R18 |
+| coverage | 90% of lines and branches | 100% and 100% (top 432 lines, 207 branches) | R18 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 17 of 20; top 28 of 30, 18 of 20 | R18 |
+| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, no judged DRC marker (247 of 1,232 windows) | R18 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -86,55 +98,57 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 ## What is closed and what is open
 
 Closed:
-- `mfib_slice`: SIGNOFF PASS in one full run (R14).
-- Top power grid: M8 straps at their widest on a 5.4 um pitch and a cut pitch
-  on every via above M5, derived in `doc/plan.rst` (power grid); IR drop
-  1.26% and 1.47% against 1.9% (R11, R16).
+- `mfib_slice`: SIGNOFF PASS from an empty build folder (R17, R18), the same
+  layout as R14.
+- Top global route: M7 over the slices now counts for the global router,
+  each slice's MBIST records are captured beside it, and tie cells stand by
+  their loads; the top routes with no overflow and no detailed-routing
+  violation (R17, R18). The analysis is in `runs/r17_top_routing.rst`.
+- Top timing in sign-off: setup and hold met in every mode at SS and FF (R18).
+- Top power grid: IR drop 1.33% and 1.47% against 1.9% (R18), grid derived
+  in `doc/plan.rst` (power grid).
 - Equivalence of the top: the RTL carries the scan links, and equiv and rtl
-  prove every register (R16).
+  prove every register (R16, R18).
 - The scan enable: the capture bound derived from the controller's cycle
   count in `doc/constraints.rst` (scan enable at the capture), a planned tree
   with one branch a slice and one for the band, and the scan clock
-  distributed as a clock from its pin; shift setup +228 ps (R16).
+  distributed as a clock from its pin; shift setup +229.7 ps (R18).
 - Every mode in the flow: a repair session in each mode after the clock tree
   and a final report in each mode and corner that fails on any miss. OpenSTA
   cannot hold the four modes in one session with these constraints (R12).
-- Rebuilds keyed on the content of each stage's inputs (`make keys`), an ECO
-  stage in the flow (`make top-eco TOP_ECO=1`), and the early views from the
-  stitched slice.
+- Clock trees: spread 52.7 ps at SS and 57.7 ps at FF at the tree stage, flat
+  skew 87.0 ps and 53.5 ps (R18).
+- Rebuilds keyed on the content of each stage's inputs (`make keys`); the
+  slice rebuilt from an empty folder equals R14 byte for byte (R17).
 - Test work: shift simulation, MBIST through the TAP, at-speed capture
   through the controller against the RTL (`make capture-gate`), MBIST failure
   reporting with planted faults decoded by `doc/test/mbist.json`
   (`make mbist-faults`), and a proof that TMS alone resets the TAP within five
-  TCK cycles from every state (`make tap-reset-proof`); the test team's
-  descriptions in `doc/test/` and the integration notes in
-  `doc/integration.rst`, generated by `make test-docs`; the hand-off package
-  (`make handoff`). Shift, MBIST, capture, MBIST failure reporting and the
-  TAP proof pass on the final netlists of R14 and R16; the descriptions were
-  generated from the same databases.
+  TCK cycles from every state (`make tap-reset-proof`) pass on the final
+  netlists of R18; the test team's descriptions in `doc/test/` and the
+  integration notes in `doc/integration.rst` (`make test-docs`).
 
 Open, each in `signoff/pending` with its figure:
-- Top timing: setup -15.4 ps at SS on the MBIST address to g_slice[5], and
-  hold -5.8 ps at FF on one scan hop (R16). The ECO stage, which repairs on
-  sign-off's parasitics, was not run on this database.
-- Top electrical: 14 pins over the 320 ps slew limit (660 ps worst), on
-  long-wire repeaters of placement's repair; one clock pin at 127 ps against
-  60 ps, on a trunk net that the clock-tree stage now avoids.
-- The top built on the slice of R14 stopped at global route: the spine is the
-  only vertical channel between the columns and carries the MBIST records of
-  every slice to the TAP at the band's west end (R15). A change of floorplan
-  (registering the records at the spine edge) or of repair's repeaters is
-  needed.
-- Flat timing and the hold-area check, which asks for flat hold, miss with
-  the same paths.
+- Top slew: 6 pins over 320 ps at SS (508 ps worst) on the scan inputs that
+  cross slice 0 to the chains of slices 1 and 2 (R18). The ECO stage's repair
+  removes them on sign-off's parasitics; its detailed route reruns the router
+  over the whole die (R13, R19), and no ECO'd database was signed off.
+- Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
+  view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
+  fails with it (R18). The ECO's hold margin of 15 ps covers the first.
 - The four-state start-up with TMS alone on the gate netlist (`xprop`):
   unknown state stays unknown in four-state gates; the proof above shows the
   two-state behaviour, and the integration notes ask for jtag_trst_n at
   power-up.
-- `make signoff` has not run end to end from an empty build folder, so
-  release 1.0 is not made.
+- The hand-off package: `make handoff` needs the flow's final report of the
+  top, which fails on the slew pins above, so R18 wrote no package; the
+  package of R16 was the last one built.
+- Release 1.0 is not made.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
+- Mutants that survive at each level (slice 5, top 4 in R18) are those of
+  `runs/r04_mutants.rst`, with the reasons given there; none is proved
+  equivalent, and no test was added for them.
 
 ## Use
 
@@ -153,18 +167,23 @@ from its placed and stitched database), `--early` and its floorplan check. A
 clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
 commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs
-`signoff run` at each level and the project's own checks (`make own-checks`),
-and writes the hand-off package to `build/handoff` (`make handoff`,
-described in `doc/integration.rst`). It has not been run end to end in one go:
-the stages and checks were run one by one (runs R14 to R16), and the top's
-full build on the slice of R14 stopped at global route (R15).
+`make signoff` builds both levels to GDS (each stage only when its key
+changed), then runs `signoff run` at each level, the project's own checks
+(`make own-checks`) and the hand-off package (`make handoff`, written to
+`build/handoff` and described in `doc/integration.rst`) side by side, with
+each step's log and exit status in `build/signoff`, and fails if any step
+did. In run R18 a build folder that started empty was filled by make at
+commits 08209d0 (the slice), e150753, 29995fd and 92426b1 (the top), and
+`make signoff` at d32ee0c found every stage current: both sign-offs and the
+own checks ran; the hand-off failed because the top's final report shows the
+slew pins.
 
 The top's stages after detailed route: `make top-eco TOP_ECO=1` repairs slew,
 setup and hold in every mode on sign-off's parasitics of a run on the routed
 database (copied to `build/mfib/eco_parasitics`), one mode a session, and
 routes the changed nets again; the fill and everything after it then take the
-ECO's database. It was tried once (R13) and is not part of any result here.
+ECO's database. It was tried on R08's top (R13) and, by its scripts, on R18's
+(R19); no ECO'd database is part of a result here.
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
@@ -177,7 +196,7 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 cache folder.
 
 Tools that the project needs, all installed on the build machine:
-- `signoff` 1.6, the project's sign-off command
+- `signoff` 1.6 (1.6d used in R18), the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
 - Yosys with `read_slang`, KLayout
