@@ -25,4 +25,28 @@ buffers; the hold margin covers the walk_out hop that flat timing reads
 Routing: 254 nets changed, 116 of them had wires, which were destroyed; the
 incremental global route and then ``detailed_route`` ran. The detailed router
 worked over the whole die again, as in R13: its first pass took about 45
-minutes at 4 threads and left 256 violations.
+minutes at 4 threads and left 256 violations, then 136, then none::
+
+  routed again: 254 nets, 0 violations left
+
+Then ``top_fill.tcl`` and ``top_final_report.tcl`` in every mode and corner
+(the flow's own extraction)::
+
+  extracted, func    slow: setup WNS  122.4 ps   hold WNS   12.3 ps   0 slew, 0 load violations
+  extracted, func    fast: setup WNS  244.9 ps   hold WNS  -10.2 ps, TNS -10.2 ps   0 slew, 0 load violations
+  extracted, shift   slow: setup WNS  228.0 ps   hold WNS   12.3 ps   0 slew, 0 load violations
+  extracted, shift   fast: setup WNS  522.5 ps   hold WNS  -10.2 ps, TNS -10.2 ps   0 slew, 0 load violations
+  (capture and mbist read as func)
+
+The slew misses are gone and setup gained 88 ps, but one hold path that R18
+met now misses: the scan hop ``spine[1026]`` to ``spine[66]/SI`` at FF, whose
+capture clock arrives 38 ps after the launch. The rerouting of the whole die
+moved wires that the repair had not touched, clock leaves among them, so a
+repair on one set of parasitics is judged on another. A second round would
+repair this path and route the die again. This database was neither routed
+again nor signed off; it is not part of any result.
+
+What would keep the router local, as the closing notes of the flow's tools
+suggest, is to destroy every wire and keep the global guides (reported there
+at about 20 minutes), or to route the changed nets in a scratch session with
+the others held as special wires; neither was tried here.

@@ -40,9 +40,10 @@ those runs.
 - The project's flat timing meets setup in every mode and misses hold by
   2.7 ps at FF (a walk_out hop that the slice's view reads as +3.8 ps) and by
   5.5 ps in shift; so does the hold-area check, which asks for flat hold.
-- The ECO stage, which repairs on sign-off's parasitics, removes the slew and
-  the hold misses in its repair sessions, but its detailed route ran over the
-  whole die; it is not part of R18 (run R19).
+- The ECO stage, run on R18's routed top (R19), removed the slew misses and
+  routed clean, but its detailed route reran the whole die and left one scan
+  hop at -10.2 ps hold at FF in the flow's report; it is not part of R18 and
+  was not signed off.
 - No release is made.
 
 ## RTL
@@ -131,8 +132,9 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 - Top slew: 6 pins over 320 ps at SS (508 ps worst) on the scan inputs that
   cross slice 0 to the chains of slices 1 and 2 (R18). The ECO stage's repair
-  removes them on sign-off's parasitics; its detailed route reruns the router
-  over the whole die (R13, R19), and no ECO'd database was signed off.
+  removes them on sign-off's parasitics, but its detailed route reruns the
+  router over the whole die, and in R19 that left one scan hop 10.2 ps short
+  of hold at FF; no ECO'd database was signed off.
 - Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
   view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
   fails with it (R18). The ECO's hold margin of 15 ps covers the first.
