@@ -46,7 +46,8 @@ repair on one set of parasitics is judged on another. A second round would
 repair this path and route the die again. This database was neither routed
 again nor signed off; it is not part of any result.
 
-What would keep the router local, as the closing notes of the flow's tools
-suggest, is to destroy every wire and keep the global guides (reported there
-at about 20 minutes), or to route the changed nets in a scratch session with
-the others held as special wires; neither was tried here.
+Two ways that ``signoff help closing`` describes (sections "asap7, at 20,000
+cells and more" and "ECOs") would be tried next: destroying every wire and
+keeping the global guides (about 20 minutes there), or routing the changed
+nets in a scratch session with the others held as special wires. Neither was
+tried here.
