@@ -73,7 +73,7 @@ same databases. Runs are in `runs/runs.rst`.
 | core-clock skew across the hierarchy | 100 ps | 87.0 ps at SS, 53.5 ps at FF (22,053 register clock pins) | `make skew`, R18 |
 | hold buffers | under 10% of cell area | 4.96% of the whole design (slice 5.07%, top 4.00%); flat hold not met | `make hold-area`, R18 |
 | SLVT cells | at most 25% | 7.54% of 111,191 standard cells | `make slvt`, R18 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.284%; top 1.33% VDD, 1.47% VSS | R14, R18 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.247% VDD, 0.284% VSS; top 1.33% VDD, 1.47% VSS | R18 |
 | slew | 320 ps | slice met; top 6 pins over at SS, 508 ps worst | R18 |
 | scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R18 |
 | die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R18 |
@@ -148,6 +148,9 @@ Open, each in `signoff/pending` with its figure:
 - Release 1.0 is not made.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
+- The placement stage's new check on tie cells (none more than 20 um from a
+  load) has not been seen to fail on a bad input; the same measure, taken by
+  hand on R15's placement, found 77 such ties (R17).
 - Mutants that survive at each level (slice 5, top 4 in R18) are those of
   `runs/r04_mutants.rst`, with the reasons given there; none is proved
   equivalent, and no test was added for them.
