@@ -170,7 +170,8 @@ a constraint that matches nothing, an illegal macro or an unconnected supply);
 top through placement in `build/mfib_early` on the slice's early views (written
 from its placed and stitched database), `--early` and its floorplan check. A
 clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
-commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads.
+commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads, and one of
+f8557b6 (the top's placement with the record fences and the tie check) in 1,374 s.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
