@@ -28,15 +28,16 @@ those runs.
 - `mfib_slice` gives **SIGNOFF PASS** (R18: 29 checks pass, five not
   applicable), byte for byte the layout of R14.
 - `mfib` gives SIGNOFF FAIL in R18. Setup and hold are met in every mode at
-  SS and FF in sign-off, and equivalence, LVS, IR drop, the gate-level runs,
-  coverage, mutants and the clock checks pass. It misses the slew limit on 6
-  pins (508 ps worst, the scan inputs to the chains of slices 1 and 2, which
-  cross slice 0 unbuffered), and three checks failed only on bookkeeping that
-  R18 made stale: pending rows for slack and clock slew that nothing failed
-  under (removed since), and one chain-end register missing from the list of
-  shift-mode crossings (added since); run again on the same database, slack,
-  clocks and crossings pass. The DRC deck finds no judged marker (247 of 1,232
-  windows). Every miss is in `signoff/pending`.
+  SS and FF in sign-off, and equivalence, LVS, IR drop, DRC (no judged
+  marker, 247 of 1,232 windows), the gate-level runs, coverage and mutants
+  pass. It misses the slew limit on 6 pins (508 ps worst, the scan inputs to
+  the chains of slices 1 and 2, which cross slice 0 unbuffered). Four checks
+  failed only on bookkeeping that R18 made stale: pending rows for slack and
+  clock slew that nothing failed under (removed since), one chain-end
+  register missing from the list of shift-mode crossings (added since), and
+  the top's row of `runs/signoff.csv`, which was R08's (recorded again from
+  R18). Run again on the same database, slack, clocks and crossings pass.
+  Every miss is in `signoff/pending`.
 - The project's flat timing meets setup in every mode and misses hold by
   2.7 ps at FF (a walk_out hop that the slice's view reads as +3.8 ps) and by
   5.5 ps in shift; so does the hold-area check, which asks for flat hold.
