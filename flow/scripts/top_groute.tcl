@@ -33,6 +33,83 @@ proc summary {stage} {
     [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]]
 }
 
+# Close the slices' unobstructed margins. A slice's abstract blocks M1 to M6
+# from 1.08 um inside its west edge (in the slice's own frame), so a strip
+# 1.08 um wide along each column's outer edge, with the die margin beside it,
+# was open on M1 to M6 for the whole height of the slices. The router ran
+# long scan inputs up it on M3 (31 ohm/um): scan_in[10] to scan_in[13] crossed
+# slice 0 there for 166 um and broke the slew limit at sign-off (run R18,
+# 508 ps). No pin, cell or power strap stands in those strips beside a slice
+# (checked on R18's database), so they are closed on M1 to M6 from the die
+# edge to the abstract's obstruction, and such nets cross on M7. The strips
+# along the slices' other edges lie on the gaps and the spine, where repeaters
+# can stand.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strip_layers {}
+foreach name {M1 M2 M3 M4 M5 M6} {
+  lappend strip_layers [[$block getTech] findLayer $name]
+}
+set strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  # the abstract's obstruction on M1 to M6, in the die's frame
+  set obs_xmin {}
+  set obs_xmax {}
+  foreach obs [$master getObstructions] {
+    if {[lsearch -exact {M1 M2 M3 M4 M5 M6} [[$obs getTechLayer] getName]] < 0} continue
+    set x0 [[$inst getBBox] xMin]
+    switch [$inst getOrient] {
+      R0 - MX { set x1 [expr {$x0 + [$obs xMin]}]; set x2 [expr {$x0 + [$obs xMax]}] }
+      MY - R180 {
+        set x1 [expr {$x0 + [$master getWidth] - [$obs xMax]}]
+        set x2 [expr {$x0 + [$master getWidth] - [$obs xMin]}]
+      }
+      default { error "[$inst getName]: orientation [$inst getOrient] not handled" }
+    }
+    if {$obs_xmin eq {} || $x1 < $obs_xmin} { set obs_xmin $x1 }
+    if {$obs_xmax eq {} || $x2 > $obs_xmax} { set obs_xmax $x2 }
+  }
+  if {$obs_xmin eq {}} {
+    error "[$inst getName]: its abstract has no obstruction on M1 to M6"
+  }
+  set bbox [$inst getBBox]
+  set edges {}
+  # a margin beside the die edge runs to the die edge
+  if {$obs_xmin > [$bbox xMin]} {
+    set left [expr {[$bbox xMin] - [$die xMin] < 2 * $dbu ? [$die xMin] : [$bbox xMin]}]
+    lappend edges [list $left $obs_xmin]
+  }
+  if {$obs_xmax < [$bbox xMax]} {
+    set right [expr {[$die xMax] - [$bbox xMax] < 2 * $dbu ? [$die xMax] : [$bbox xMax]}]
+    lappend edges [list $obs_xmax $right]
+  }
+  foreach edge $edges {
+    lassign $edge x1 x2
+    # nothing of the top may stand in a strip
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > [$bbox yMin] && [$box yMin] < [$bbox yMax]} {
+            error "pin [$bterm getName] stands in the margin strip of [$inst getName]"
+          }
+        }
+      }
+    }
+    foreach layer $strip_layers {
+      odb::dbObstruction_create $block $layer $x1 [$bbox yMin] $x2 [$bbox yMax]
+    }
+    incr strips
+    puts [format "margin strip of %s closed on M1 to M6: x %.3f to %.3f um, y %.3f to %.3f um" \
+      [$inst getName] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+      [expr {[$bbox yMin] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]
+  }
+}
+if {$strips == 0} {
+  error "no slice margin strip found to close"
+}
+
 # Route, and keep the congestion report and the database when it fails.
 pin_access
 if {[catch {global_route -congestion_report_file $reports/6_congestion.rpt -verbose} message]} {
@@ -63,15 +140,19 @@ estimate_parasitics -global_routing
 summary "slew repaired"
 
 # Repair timing with the routed parasitics, setup in the functional mode and
-# hold with the scan enable free as before, and route again what moved.
+# hold with the scan enable free as before, and route again what moved. Hold
+# repaired to 15 ps here ended at +3.8 ps at FF at sign-off, read through the
+# slice's view, and at -2.7 ps in flat timing (run R18: slice walk_out to the
+# spine registers), so the margin is 25 ps.
+set hold_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
 unset_case_analysis $test_controls
 set_dont_touch [get_nets scan_clk*]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk*]

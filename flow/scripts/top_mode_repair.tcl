@@ -44,9 +44,13 @@ puts $report [summary "before"]
 
 # Repair slew and load, then setup and hold in this mode. The hold margin
 # covers the gap between the flow's extraction and sign-off's seen in run R08.
+# Shift mode is repaired here only, and its hold at the scan-enable pins fell
+# from 14.6 ps at this stage to 0.5 ps at sign-off and -5.5 ps in flat timing
+# (run R18), so shift keeps 30 ps; it has over 200 ps of setup to spare.
+set hold_margin [expr {$mode eq "shift" ? 30 : 15}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells only, close to where repair put them.
 detailed_placement -max_displacement {200 40}
