@@ -93,6 +93,15 @@ OWN_CHECKS = check-scan-paths shift-sim-all mbist-gate mbist-faults capture-gate
 check-scan-paths: $(SLICE_BUILD)/6_final.odb
 	$(OPENROAD_PY) scripts/check_scan_paths.py -- $<
 
+# The placement stage's tie-cell check, seen to pass on the placed top and to
+# fail once one tie cell stands 40 um from its load.
+.PHONY: tie-check-fault
+tie-check-fault: $(TOP_BUILD)/3_place.odb
+	mkdir -p build/checks
+	TIE_DB=$< openroad -exit -no_init -no_splash -threads 1 tests/faults/tie_far.tcl \
+	  > build/checks/tie_check_fault.log 2>&1 || { tail -20 build/checks/tie_check_fault.log; exit 1; }
+	tail -1 build/checks/tie_check_fault.log
+
 check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
 	mkdir -p build/checks/scan_paths
 	$(OPENROAD_PY) tests/faults/scan_path_leak.py -- $< build/checks/scan_paths/leak.odb

@@ -125,12 +125,10 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/6_timing_hold_before.txt
 
-# Repair slew and load on placement parasitics and route the new nets. In the
-# router's incremental mode, repair_design on routed parasitics routes the die
-# again for every repeater it adds (run R12, stopped after 10 minutes), and
+# Repair slew and load on placement parasitics and route the new nets.
 # repair_timing crashed in the router's pin access on repeaters that were
-# neither legalized nor routed. The margin covers the gap to sign-off's
-# extraction, and the ECO stage repairs slew on sign-off's parasitics.
+# neither legalized nor routed, so each repair is legalized and routed before
+# the next. The margin covers the gap to sign-off's extraction.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
@@ -138,6 +136,20 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
 summary "slew repaired"
+
+# Repair slew again on the routed parasitics. Placement's repeaters cannot
+# stand over a slice, and over a slice only M7 runs north and south, so a net
+# can route far around them on thin layers: 7 pins stayed over the limit on
+# the routes (run R20, up to 485 ps). On the routes this pass took 27 buffers
+# in 17 nets and left none, where R12 had seen it reroute the die for each
+# repeater.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental
+estimate_parasitics -global_routing
+summary "slew on routes"
 
 # Repair timing with the routed parasitics, setup in the functional mode and
 # hold with the scan enable free as before, and route again what moved. Hold
