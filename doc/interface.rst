@@ -490,3 +490,9 @@ again. The table is overwritten: rewrite it before lookups.
 
 A core reset during a run aborts it: done stays 0, aborted is set, and the run
 does not restart. A TAP reset stops a run and clears the status.
+
+A core reset after a run clears done, pass and the records. Pass and the
+records read as zero in every status captured from edge k + 5 of that reset
+(see Latency and reset). Done reaches the TAP through a two-stage synchronizer
+on TCK, so a status captured at either of the next two rising edges of TCK can
+still show done set, with pass and the records already zero.

@@ -325,7 +325,8 @@ and once in each slice. Each slice compares its own reads one cycle later and
 keeps a sticky fail bit and the first failing address for each of its macros, so
 that failures in several macros of one slice in one cycle are all kept. The run
 takes 2 x 10 x 256 = 5,120 cycles of operations, plus 128 cycles of drain and a
-few cycles of flush.
+few cycles of flush. Each SRAM is enabled once for each march operation, so 5,120
+times in a run, and never in the drain or the flush.
 
 .. list-table:: Slice MBIST ports
    :header-rows: 1

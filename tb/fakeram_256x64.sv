@@ -8,10 +8,21 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
+  import mfib_fault_pkg::count_enable;
+
   logic [63:0] mem [0:255];
   string path;
+  int slot;
 
-  initial path = $sformatf("%m");
+  initial begin
+    path = $sformatf("%m");
+    slot = mfib_fault_pkg::register_macro(path);
+  end
+
+  // Count the enabled cycles
+  always @(posedge clk)
+    if (ce_in === 1'b1 && slot >= 0)
+      count_enable(slot);
 
   // Write replaces the word; the output holds while disabled. With coupling
   // or address faults planted, an access may reach another word and a write

@@ -1,7 +1,8 @@
-// SRAM faults planted by the testbench
+// SRAM faults and accesses for the testbench
 package mfib_fault_pkg;
 
   localparam int MAX_FAULTS = 256;
+  localparam int MAX_MACROS = 64;
 
   // fault kinds
   localparam int unsigned STUCK_AT = 0;
@@ -27,6 +28,14 @@ package mfib_fault_pkg;
   // skips their lookups, which would double the time of a run with many
   // stuck-at cells.
   bit other_kinds = 1'b0;
+
+  // Each SRAM model takes a slot at start-up and counts the cycles in which
+  // its chip enable is high, so that the bench can hold the design to the
+  // rule that a memory is enabled only for an access that a packet or the
+  // march makes.
+  int unsigned macro_count = 0;
+  string macro_path[MAX_MACROS];
+  int unsigned enables[MAX_MACROS];
 
   function automatic bit contains(string text, string part);
     if (part.len() == 0)
@@ -89,6 +98,29 @@ package mfib_fault_pkg;
         if (contains(path, fault_slice[f]) && contains(path, fault_macro[f]))
           return {1'b1, fault_value[f], 6'(fault_other_bit[f]), 8'(fault_other_addr[f])};
     return '0;
+  endfunction
+
+  function automatic int register_macro(string path);
+    int slot;
+    slot = int'(macro_count);
+    if (slot >= MAX_MACROS)
+      return -1;
+    macro_path[slot] = path;
+    enables[slot] = 0;
+    macro_count = macro_count + 1;
+    return slot;
+  endfunction
+
+  function automatic void count_enable(int slot);
+    enables[slot] = enables[slot] + 1;
+  endfunction
+
+  // the slot of the macro whose path holds both parts, or -1
+  function automatic int find_macro(string slice, string macro);
+    for (int slot = 0; slot < int'(macro_count) && slot < MAX_MACROS; slot++)
+      if (contains(macro_path[slot], slice) && contains(macro_path[slot], macro))
+        return slot;
+    return -1;
   endfunction
 
 endpackage

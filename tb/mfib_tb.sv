@@ -223,11 +223,15 @@ module mfib_tb;
     end
   end
 
-  // TCK runs freely, offset from clk
+  // TCK runs freely, offset from clk, and skips its rising edges while parked low
+  bit tck_parked = 1'b0;
+
   initial begin
     #3.7;
     forever begin
-      #(TCK_HALF_NS) jtag_tck = 1'b1;
+      #(TCK_HALF_NS);
+      if (!tck_parked)
+        jtag_tck = 1'b1;
       #(TCK_HALF_NS) jtag_tck = 1'b0;
     end
   end
@@ -1215,6 +1219,44 @@ module mfib_tb;
     return $sformatf("g_level[%0d].u_level.%s", macro / 3, names[macro % 3]);
   endfunction
 
+  // SRAM enables of every macro in record order, counted by the SRAM model
+  int unsigned enable_mark[RECORDS];
+
+  function automatic int macro_slot(input int record);
+    int slot;
+    slot = mfib_fault_pkg::find_macro(slice_part(record / MACROS), macro_part(record % MACROS));
+    if (slot < 0)
+      fail($sformatf("no SRAM model counts the enables of record %0d", record));
+    return slot;
+  endfunction
+
+  task automatic mark_enables();
+    int slot;
+    for (int r = 0; r < RECORDS; r++) begin
+      slot = macro_slot(r);
+      enable_mark[r] = slot >= 0 ? mfib_fault_pkg::enables[slot] : 0;
+    end
+  endtask
+
+  // Each macro must have been enabled exactly as often as the accesses that name it since the mark
+  task automatic check_enables(input int unsigned expected[RECORDS], input string what);
+    int slot;
+    int unsigned seen;
+    int wrong;
+    wrong = 0;
+    for (int r = 0; r < RECORDS; r++) begin
+      slot = macro_slot(r);
+      seen = slot >= 0 ? mfib_fault_pkg::enables[slot] - enable_mark[r] : 0;
+      if (slot >= 0 && seen != expected[r]) begin
+        wrong++;
+        fail($sformatf("%s: macro %0d of slice %0d enabled in %0d cycles, expected %0d", what, r % MACROS,
+                       r / MACROS, seen, expected[r]));
+      end
+    end
+    if (wrong == 0)
+      note($sformatf("%s: every macro enabled as often as it was accessed", what));
+  endtask
+
   function automatic void plant_fault(input string slice, input string macro, input int address, input int bit_index, input bit value);
     int f;
     f = mfib_fault_pkg::fault_count;
@@ -1229,6 +1271,43 @@ module mfib_tb;
     mfib_fault_pkg::fault_value[f] = value;
     mfib_fault_pkg::fault_count = f + 1;
   endfunction
+
+  // A core reset after a finished run clears pass and the records at once, while done crosses into TCK
+  // through a synchronizer. TCK is parked in Capture-DR across the reset, so the status captured at its
+  // next edge, after every stage is in reset, must read pass 0 and no record, with done 0 or still 1.
+  task automatic mbist_status_at_reset();
+    logic unused;
+    logic [DR_MAX-1:0] value;
+    int records_set;
+
+    tap_instruction(IR_MBIST_STATUS);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tck_parked = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (!reset_seen || cycle < reset_edge + 8)
+      @(negedge clk);
+    tck_parked = 1'b0;
+    tap_clock(1'b0, 1'b0, unused);
+    rst_n = 1'b1;
+    for (int i = 0; i < STATUS_W; i++)
+      tap_clock(i == STATUS_W - 1, 1'b0, value[i]);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    while (reset_seen || cycle + 1 < open_edge)
+      @(negedge clk);
+
+    records_set = 0;
+    for (int r = 0; r < RECORDS; r++)
+      records_set += int'(value[3 + RECORD_W * r +: RECORD_W] != '0);
+    note($sformatf("status captured in the core reset: done %b pass %b aborted %b, %0d records set",
+                   value[0], value[1], value[2], records_set));
+    if (value[1] !== 1'b0 || value[2] !== 1'b0 || records_set != 0)
+      fail($sformatf("MBIST_STATUS in a core reset after a finished run: pass %b aborted %b and %0d records set, expected 0",
+                     value[1], value[2], records_set));
+    mbist_check(1'b0, 1'b0, 1'b0, '0);
+  endtask
 
   task automatic mbist_run_good(input bit with_table);
     int run_cycles;
@@ -1279,10 +1358,15 @@ module mfib_tb;
       plant_fault(slice_part(slice), macro_part(macro), first + 128, bit_index, checkerboard(first + 128, bit_index));
       records = with_record(records, slice, macro, 8'(first));
     end
+    mark_enables();
     mbist_start(1'b0);
     mbist_wait(1'b1, 1'b0, run_cycles);
+    check_enables('{default: MARCH_CYCLES}, "MBIST run");
     mbist_check(1'b1, 1'b0, 1'b0, records);
     mfib_fault_pkg::fault_count = 0;
+
+    note("core reset after the run");
+    mbist_status_at_reset();
 
     note("table rewritten after MBIST");
     write_table();
@@ -1817,6 +1901,7 @@ module mfib_tb;
 
   task automatic run_levels();
     read_t reads[$];
+    int unsigned accesses[RECORDS];
     logic [63:0] word;
     logic [63:0] response;
     int key;
@@ -1825,9 +1910,10 @@ module mfib_tb;
     make_columns();
     start_up();
 
-    // Node bank 0 is written earlier_changes bank 1 at the same offsets, so that a write leaking into the
-    // other bank shows on the read back.
+    // Node bank 0 is written before bank 1 at the same offsets, so that a write leaking into the other
+    // bank shows on the read back. Each memory must be enabled for its own packets and for nothing else.
     note("SEC-DED outcomes in every memory of every level");
+    mark_enables();
     for (int part = 0; part < 3; part++)
       for (int level = 0; level < TRIE_LEVELS; level++)
         for (int x = 0; x < CODE_PATTERNS; x++) begin
@@ -1839,6 +1925,9 @@ module mfib_tb;
     foreach (reads[i])
       send(1'b1, config_request(REQ_READ, reads[i].key, '0), 1'b1, reads[i].response);
     drain();
+    for (int r = 0; r < RECORDS; r++)
+      accesses[r] = (r / MACROS) * LEVELS + (r % MACROS) / 3 < TRIE_LEVELS ? 2 * CODE_PATTERNS : 0;
+    check_enables(accesses, "configuration packets alone");
 
     note("empty nodes with full bitmaps at every level");
     empty_walks();
