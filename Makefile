@@ -13,7 +13,8 @@ include flow/checks_sta.mk
 SIGNOFF_CORES ?= 6
 OPENROAD_PY = openroad -python -exit -no_splash
 
-.PHONY: help ci lock ci-steps model-test cases function-slice function-top early-slice early-top \
+.PHONY: help ci lock ci-steps model-test cases function-slice function-top mutant-proofs mutant-proofs-fault \
+  early-slice early-top \
   check-floorplan-slice check-floorplan-top top-place-early keys keys-slice keys-top FORCE
 
 help:
@@ -41,6 +42,14 @@ function-slice:
 function-top:
 	signoff run signoff/mfib.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mfib.function
+
+# Equivalence proofs of the mutants that no input reaches, and the twins that
+# are not equivalent, which the same harness must fail
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --build build/mutant_proofs
+
+mutant-proofs-fault:
+	python3 scripts/mutant_proofs.py --faults --build build/mutant_proofs
 
 # constraints and taps before routing
 early-slice: $(SLICE_BUILD)/7_place.odb
