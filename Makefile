@@ -23,6 +23,7 @@ help:
 	@echo "make test-docs         test and integration descriptions from the final databases"
 	@echo "make handoff           hand-off package of both levels in build/handoff"
 	@echo "make cases             regenerate tests/cases from the model"
+	@echo "make mutant-proofs     equivalence proofs of the mutants that no test can reach"
 	@echo "make slice-place       mfib_slice from synthesis through placement"
 	@echo "make top-place         mfib from synthesis through placement"
 	@echo "make keys              which flow stages are current and which would run again"

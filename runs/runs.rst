@@ -305,3 +305,14 @@ the core. A dash means that the stage did not produce the figure.
      - see r19
      - 120,470 (die)
      - r19_eco_trial
+   * - R20
+     - 9f9017f
+     - both
+     - testbench mutants and proofs of the survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r20_mutants

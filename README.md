@@ -80,7 +80,7 @@ same databases. Runs are in `runs/runs.rst`.
 | die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R18 |
 | cells | about 172,000; slice at most 56,000 | 111,191 standard cells placed in all, 13,756 a slice at synthesis | R18 |
 | coverage | 90% of lines and branches | 100% and 100% (top 432 lines, 207 branches) | R18 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 17 of 20; top 28 of 30, 18 of 20 | R18 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`) | R20 |
 | DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, no judged DRC marker (247 of 1,232 windows) | R18 |
 
 The cell count is about two thirds of the specification's estimate. The choice
@@ -129,6 +129,13 @@ Closed:
   TCK cycles from every state (`make tap-reset-proof`) pass on the final
   netlists of R18; the test team's descriptions in `doc/test/` and the
   integration notes in `doc/integration.rst` (`make test-docs`).
+- Mutant survivors (R20): the bench now counts each SRAM's enabled cycles
+  and reads the MBIST status across a core reset, which catches four of the
+  nine survivors of R18. The other five (slice 22, 28 and 105, top 19 and
+  105) are proved by `make mutant-proofs` to change no response, and
+  `make mutant-proofs-fault` shows the same harnesses failing on seven
+  non-equivalent cases. Slice 22 and 28 still change `rsp_data` while
+  `rsp_valid` is low, so the check keeps counting them.
 
 Open, each in `signoff/pending` with its figure:
 - Top slew: 6 pins over 320 ps at SS (508 ps worst) on the scan inputs that
@@ -152,9 +159,6 @@ Open, each in `signoff/pending` with its figure:
 - The placement stage's new check on tie cells (none more than 20 um from a
   load) has not been seen to fail on a bad input; the same measure, taken by
   hand on R15's placement, found 77 such ties (R17).
-- Mutants that survive at each level (slice 5, top 4 in R18) are those of
-  `runs/r04_mutants.rst`, with the reasons given there; none is proved
-  equivalent, and no test was added for them.
 
 ## Use
 
@@ -199,14 +203,16 @@ Other targets: `make slice-final` and `make top-final` (each level to GDS),
 corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
-`check-scan-paths`, `check-final-slice`, `check-final-top`. Build output goes to `build/`, which is best made a link to a
+`check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
+(4 minutes, not in CI) and `mutant-proofs-fault`. Build output goes to `build/`, which is best made a link to a
 cache folder.
 
 Tools that the project needs, all installed on the build machine:
 - `signoff` 1.6 (1.6d used in R18), the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
-- Yosys with `read_slang`, KLayout
+- Yosys with `read_slang`, KLayout, and SymbiYosys (`sby`) for
+  `make mutant-proofs`
 - Verilator, Icarus Verilog and OpenSTA (`sta`)
 - Python 3.11, standard library only
 
