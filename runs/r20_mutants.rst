@@ -219,9 +219,18 @@ SRAM model with Icarus, passes in both power-up scenarios.
 What was not run
 ----------------
 
-The gate-level runs of the bench (``gatesim``) were not run with the new
-checks, because they need the netlists of a build. The SRAM model and its
-enable counts are the same there, but no netlist was simulated with them. The
+The sign-off command's gate-level runs of the bench (``gatesim``) were not run
+with the new checks, because its configuration reads the netlists of this
+worktree's build folder, which holds none. ``make mbist-gate`` was run on the
+final netlists of R18's clean build (``SIM_TOP_NETLIST`` and
+``SIM_SLICE_NETLIST`` given), and the bench's ``mbist`` run passed there with
+the new checks::
+
+  [mbist] [cycle 35950] MBIST run: every macro enabled as often as it was accessed
+  [mbist] [cycle 57321] status captured in the core reset: done 1 pass 0 aborted 0, 0 records set
+  MBIST PASS: 5345 core-clock cycles from Update-DR to the status read that showed done; build 699 s, run 174 s
+
+The ``levels`` run and its enable counts were not simulated on a netlist. The
 proofs take 4 minutes and the fault cases 30 s (one core). They are make targets and
 are not in the CI steps, whose clean-clone runs already take 21 to 31 minutes.
 The proofs start from a state of zeros, like the check's own, and not from an
