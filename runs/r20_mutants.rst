@@ -214,7 +214,10 @@ latency of 106 cycles and 5,345 MBIST cycles. The ``mbist`` run now ends at
 and took 2.7 s of wall time, so the ten runs together take about 7.4 s. Coverage
 with the new bench is 100% of lines and branches at both levels (slice 166
 lines and 63 branches, top 432 and 207). ``make xprop-rtl``, which compiles the
-SRAM model with Icarus, passes in both power-up scenarios.
+SRAM model with Icarus, passes in both power-up scenarios. The CI steps that run the
+bench, ``make function-slice`` and ``make function-top`` (``SIGNOFF_CORES=4``),
+pass lock, design, bench, coverage and mutants at both levels with the same
+survivors, in 341 s and 633 s.
 
 What was not run
 ----------------
