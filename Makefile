@@ -13,7 +13,8 @@ include flow/checks_sta.mk
 SIGNOFF_CORES ?= 6
 OPENROAD_PY = openroad -python -exit -no_splash
 
-.PHONY: help ci lock ci-steps model-test cases function-slice function-top early-slice early-top \
+.PHONY: help ci lock ci-steps model-test cases function-slice function-top mutant-proofs mutant-proofs-fault \
+  early-slice early-top \
   check-floorplan-slice check-floorplan-top top-place-early keys keys-slice keys-top FORCE
 
 help:
@@ -22,6 +23,7 @@ help:
 	@echo "make test-docs         test and integration descriptions from the final databases"
 	@echo "make handoff           hand-off package of both levels in build/handoff"
 	@echo "make cases             regenerate tests/cases from the model"
+	@echo "make mutant-proofs     equivalence proofs of the mutants that no test can reach"
 	@echo "make slice-place       mfib_slice from synthesis through placement"
 	@echo "make top-place         mfib from synthesis through placement"
 	@echo "make keys              which flow stages are current and which would run again"
@@ -41,6 +43,14 @@ function-slice:
 function-top:
 	signoff run signoff/mfib.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mfib.function
+
+# Equivalence proofs of the mutants that no input reaches, and the twins that
+# are not equivalent, which the same harness must fail
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --build build/mutant_proofs
+
+mutant-proofs-fault:
+	python3 scripts/mutant_proofs.py --faults --build build/mutant_proofs
 
 # constraints and taps before routing
 early-slice: $(SLICE_BUILD)/7_place.odb
