@@ -305,7 +305,7 @@ the core. A dash means that the stage did not produce the figure.
      - see r19
      - 120,470 (die)
      - r19_eco_trial
-   * - R20
+   * - R21
      - 9f9017f
      - both
      - testbench mutants and proofs of the survivors
@@ -315,4 +315,4 @@ the core. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - \-
-     - r20_mutants
+     - r21_mutants

@@ -1,4 +1,4 @@
-R20: mutant survivors
+R21: mutant survivors
 =====================
 
 The ``mutants`` check of R18 left five survivors in the slice and four in the

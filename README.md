@@ -80,7 +80,7 @@ same databases. Runs are in `runs/runs.rst`.
 | die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R18 |
 | cells | about 172,000; slice at most 56,000 | 111,191 standard cells placed in all, 13,756 a slice at synthesis | R18 |
 | coverage | 90% of lines and branches | 100% and 100% (top 432 lines, 207 branches) | R18 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`) | R20 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`) | R21 |
 | DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, no judged DRC marker (247 of 1,232 windows) | R18 |
 
 The cell count is about two thirds of the specification's estimate. The choice
@@ -129,7 +129,7 @@ Closed:
   TCK cycles from every state (`make tap-reset-proof`) pass on the final
   netlists of R18; the test team's descriptions in `doc/test/` and the
   integration notes in `doc/integration.rst` (`make test-docs`).
-- Mutant survivors (R20): the bench now counts each SRAM's enabled cycles
+- Mutant survivors (R21): the bench now counts each SRAM's enabled cycles
   and reads the MBIST status across a core reset, which catches four of the
   nine survivors of R18. The other five (slice 22, 28 and 105, top 19 and
   105) are proved by `make mutant-proofs` to change no response, and
