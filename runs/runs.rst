@@ -305,6 +305,17 @@ the core. A dash means that the stage did not produce the figure.
      - see r19
      - 120,470 (die)
      - r19_eco_trial
+   * - R20
+     - b9cf339, f8d15d3
+     - mfib (slice signed off again at 779aa58)
+     - global route; detailed route not converged (2 violations at the 40th iteration, stopped); slice PASS
+     - +66.6 (SS, flow, global route)
+     - 0
+     - +25.0 (FF, flow, global route)
+     - 0
+     - 2 (router, not finished)
+     - 120,470 (die)
+     - r20_top_margins
    * - R21
      - 9f9017f
      - both

@@ -45,6 +45,16 @@ those runs.
   routed clean, but its detailed route reran the whole die and left one scan
   hop at -10.2 ps hold at FF in the flow's report; it is not part of R18 and
   was not signed off.
+- Run R20 put the causes of the slew and hold misses right in the top's
+  flow (the slices' open margin strips, hold margins, a slew repair on the
+  global routes): global route gives no overflow and no pin over the slew
+  limit, with setup +66.6 ps and hold +25.0 ps in the flow. Its detailed
+  route did not converge within the session (2 violations still left at the
+  40th iteration, where R18 reached 0 after 12), so no R20 top was routed or
+  signed off; R18 stays the top's signed-off figure. See
+  `runs/r20_top_margins.rst`.
+- The slice gives SIGNOFF PASS again with the bench of R21 (commit 779aa58,
+  run R20 on R18's slice).
 - No release is made.
 
 ## RTL
@@ -129,6 +139,8 @@ Closed:
   TCK cycles from every state (`make tap-reset-proof`) pass on the final
   netlists of R18; the test team's descriptions in `doc/test/` and the
   integration notes in `doc/integration.rst` (`make test-docs`).
+- The placement stage's tie-cell check passes on the placed top and fails
+  when one tie stands 40 um from its load (`make tie-check-fault`, R20).
 - Mutant survivors (R21): the bench now counts each SRAM's enabled cycles
   and reads the MBIST status across a core reset, which catches four of the
   nine survivors of R18. The other five (slice 22, 28 and 105, top 19 and
@@ -156,9 +168,11 @@ Open, each in `signoff/pending` with its figure:
 - Release 1.0 is not made.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
-- The placement stage's new check on tie cells (none more than 20 um from a
-  load) has not been seen to fail on a bad input; the same measure, taken by
-  hand on R15's placement, found 77 such ties (R17).
+- The top's detailed route of R20 (the flow at f8d15d3) did not converge:
+  2 violations were left from the 30th to the 40th iteration, and
+  the router writes no report before its end, so the stubborn shorts are not
+  located. The suspects, the 1,668 hold buffers of the shift-mode repair and
+  the closed margin strips, are to be judged one at a time at global route.
 
 ## Use
 
@@ -176,7 +190,8 @@ top through placement in `build/mfib_early` on the slice's early views (written
 from its placed and stitched database), `--early` and its floorplan check. A
 clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
 commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads, and one of
-f8557b6 (the top's placement with the record fences and the tie check) in 1,374 s.
+f8557b6 (the top's placement with the record fences and the tie check) in 1,374 s,
+and one of 779aa58 (R21's bench and proofs) in 1,861 s.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
