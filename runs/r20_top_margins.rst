@@ -113,3 +113,6 @@ Slice
 779aa58: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and
 faults not applicable); bench 13 of 13, mutants 28 of 30 and 19 of 20,
 coverage 100%, setup +7.7 ps, hold +6.3 ps.
+
+The same slice, commit and bench with ``--release`` (the release bars, nothing
+open): SIGNOFF PASS, 29 checks pass, the same figures.

@@ -53,8 +53,8 @@ those runs.
   40th iteration, where R18 reached 0 after 12), so no R20 top was routed or
   signed off; R18 stays the top's signed-off figure. See
   `runs/r20_top_margins.rst`.
-- The slice gives SIGNOFF PASS again with the bench of R21 (commit 779aa58,
-  run R20 on R18's slice).
+- The slice gives SIGNOFF PASS again with the bench of R21, in a full run
+  and in a run with `--release` (commit 779aa58, run R20 on R18's slice).
 - No release is made.
 
 ## RTL
