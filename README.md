@@ -45,14 +45,15 @@ those runs.
   routed clean, but its detailed route reran the whole die and left one scan
   hop at -10.2 ps hold at FF in the flow's report; it is not part of R18 and
   was not signed off.
-- Run R20 put the causes of the slew and hold misses right in the top's
+- Run R20 fixes the causes of the slew and hold misses in the top's
   flow (the slices' open margin strips, hold margins, a slew repair on the
   global routes): global route gives no overflow and no pin over the slew
   limit, with setup +66.6 ps and hold +25.0 ps in the flow. Its detailed
   route did not converge within the session (2 violations still left at the
   40th iteration, where R18 reached 0 after 12), so no R20 top was routed or
-  signed off; R18 stays the top's signed-off figure. See
-  `runs/r20_top_margins.rst`.
+  signed off; R18 stays the top's best sign-off run. The committed flow is
+  R20's, so `make signoff` from these files rebuilds R20's top, not R18's.
+  See `runs/r20_top_margins.rst`.
 - The slice gives SIGNOFF PASS again with the bench of R21, in a full run
   and in a run with `--release` (commit 779aa58, run R20 on R18's slice).
 - No release is made.
