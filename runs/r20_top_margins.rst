@@ -95,7 +95,7 @@ violations to 0 in 12 iterations (71 minutes). R20 went 3,874, 886, 736, 133,
 100, 80, 49 (shorts on M2 to M6 and 3 end-of-line spacing on M4), and then
 fell slowly, at four to ten minutes an iteration until the twentieth: 11
 violations after 21 iterations, 10 after 27, and 2 from the 30th iteration
-on, still 2 at the 40th, three hours in. The router writes its violation
+on, still 2 after the 57th, four hours in, with the 58th running. The router writes its violation
 report and database only at its end, so the places of the stubborn shorts
 were not seen. The run was stopped with the session; no routed R20 database
 exists, and nothing of R20 was signed off at the top.

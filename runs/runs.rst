@@ -308,7 +308,7 @@ the core. A dash means that the stage did not produce the figure.
    * - R20
      - b9cf339, f8d15d3
      - mfib (slice signed off again at 779aa58)
-     - global route; detailed route not converged (2 violations at the 40th iteration, stopped); slice PASS
+     - global route; detailed route not converged (2 violations after the 57th iteration, stopped); slice PASS
      - +66.6 (SS, flow, global route)
      - 0
      - +25.0 (FF, flow, global route)

@@ -49,8 +49,8 @@ those runs.
   flow (the slices' open margin strips, hold margins, a slew repair on the
   global routes): global route gives no overflow and no pin over the slew
   limit, with setup +66.6 ps and hold +25.0 ps in the flow. Its detailed
-  route did not converge within the session (2 violations still left at the
-  40th iteration, where R18 reached 0 after 12), so no R20 top was routed or
+  route did not converge within the session (2 violations still left after
+  the 57th iteration, where R18 reached 0 after 12), so no R20 top was routed or
   signed off; R18 stays the top's best sign-off run. The committed flow is
   R20's, so `make signoff` from these files rebuilds R20's top, not R18's.
   See `runs/r20_top_margins.rst`.
@@ -170,7 +170,7 @@ Open, each in `signoff/pending` with its figure:
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
 - The top's detailed route of R20 (the flow at f8d15d3) did not converge:
-  2 violations were left from the 30th to the 40th iteration, and
+  2 violations were left from the 30th to the 57th iteration, and
   the router writes no report before its end, so the stubborn shorts are not
   located. The suspects, the 1,668 hold buffers of the shift-mode repair and
   the closed margin strips, are to be judged one at a time at global route.
