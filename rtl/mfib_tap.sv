@@ -69,12 +69,30 @@ module mfib_tap
     endcase
   end
 
+  // The last four TMS samples. Five TCK edges with TMS high reach
+  // Test-Logic-Reset from every state of the diagram, so the fifth edge can
+  // load it outright. That changes nothing for a known state, and it lets a
+  // four-state gate netlist leave an unknown power-up state on TMS alone: the
+  // history is a plain shift, known after four edges, and Test-Logic-Reset is
+  // all ones, so the load is an OR that dominates the unknown next state.
+  logic [3:0] tms_history;
+  logic       tms_reset;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tms_history <= 4'b0000;
+    else
+      tms_history <= {tms_history[2:0], tms};
+  end
+
+  assign tms_reset = tms & (&tms_history);
+
   // State register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       state <= TEST_LOGIC_RESET;
     else
-      state <= next_state;
+      state <= tms_reset ? TEST_LOGIC_RESET : next_state;
   end
 
   // Hold the reset level one TCK cycle past Test-Logic-Reset, so that the core clock always sees it

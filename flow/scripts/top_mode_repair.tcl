@@ -44,13 +44,33 @@ puts $report [summary "before"]
 
 # Repair slew and load, then setup and hold in this mode. The hold margin
 # covers the gap between the flow's extraction and sign-off's seen in run R08.
-# Shift mode is repaired here only, and its hold at the scan-enable pins fell
-# from 14.6 ps at this stage to 0.5 ps at sign-off and -5.5 ps in flat timing
-# (run R18), so shift keeps 30 ps; it has over 200 ps of setup to spare.
-set hold_margin [expr {$mode eq "shift" ? 30 : 15}]
+set hold_margin 15
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode is repaired here only, and its hold at the scan-enable pins fell
+# from 14.6 ps at this stage to 0.5 ps at sign-off and -5.5 ps in flat timing
+# (run R18), so the shift paths keep 30 ps. Shift also times every functional
+# path, on scan_clk: 30 ps on all of them took 1,668 hold buffers where 15 ps
+# took 122 (run R20), and func and capture repair those paths in their own
+# sessions. So the second pass leaves out the D pins and the slices' functional
+# inputs, and reaches the scan-enable and scan-in pins, the slices' scan inputs
+# and the ports.
+if {$mode eq "shift"} {
+  set functional_ends [get_pins -quiet -hierarchical */D]
+  foreach pin [get_pins -quiet g_slice*/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[string match {scan_*} [get_property $pin lib_pin_name]]} continue
+    lappend functional_ends $pin
+  }
+  if {[llength $functional_ends] < 1000} {
+    error "shift repair: only [llength $functional_ends] functional ends found to leave out"
+  }
+  puts "shift repair: [llength $functional_ends] functional ends left out of the 30 ps pass"
+  set_false_path -hold -to $functional_ends
+  repair_timing -hold -hold_margin 30
+}
 
 # Legalize the new and resized cells only, close to where repair put them.
 detailed_placement -max_displacement {200 40}
