@@ -13,6 +13,7 @@ from netlist import drivers, is_sequential, read_module
 
 TAG = "tap-reset"
 STATE = re.compile(r"u_tap\.state\[(\d+)\]\$\w*")
+HISTORY = re.compile(r"u_tap\.tms_history\[(\d+)\]\$\w*")
 FORMAL_FLOP = "tb/formal/asap7_async_flop.v"
 TEST_LOGIC_RESET = 0xF
 
@@ -105,10 +106,16 @@ def main():
     # find the four state flops
     ports, instances = read_module(top, "mfib")
     state = {}
+    history = {}
     for name, instance in instances.items():
         match = STATE.fullmatch(name)
         if match and is_sequential(instance.master):
             state[int(match[1])] = instance
+        match = HISTORY.fullmatch(name)
+        if match and is_sequential(instance.master):
+            history[int(match[1])] = instance
+    if sorted(history) != [0, 1, 2, 3]:
+        raise CheckError(f"{args.top_netlist}: TMS history flops found for bits {sorted(history)}, expected 0 to 3")
     if sorted(state) != [0, 1, 2, 3]:
         raise CheckError(f"{args.top_netlist}: TAP state flops found for bits {sorted(state)}, expected 0 to 3")
     for bit, instance in sorted(state.items()):
@@ -117,23 +124,28 @@ def main():
         say(TAG, f"state bit {bit}: {instance.name} ({instance.master}), D {instance.pins['D']}, QN {instance.pins['QN']}")
 
     # The proof steps every register once a step, so the next-state logic must
-    # read nothing but the state flops, TMS and the TAP reset, and the flops
-    # must all take the rising edge of TCK.
+    # read nothing but the state flops, the TMS history, TMS and the TAP reset,
+    # the history nothing but TMS, its own flops and the reset, and all these
+    # flops must take the rising edge of TCK.
+    for bit, instance in sorted(history.items()):
+        if not {"D", "CLK"} <= set(instance.pins) or not ({"Q", "QN"} & set(instance.pins)):
+            raise CheckError(f"{instance.name} ({instance.master}) lacks a D, Q or QN, or CLK connection")
     driven = drivers(instances)
-    state_outputs = {f"{instance.name}.QN" for instance in state.values()}
+    flop_outputs = {f"{instance.name}.{pin}" for instance in list(state.values()) + list(history.values())
+                    for pin in ("Q", "QN") if pin in instance.pins}
+    allowed = {("port", "jtag_tms"), ("port", "jtag_trst_n")} | {("flop", name) for name in flop_outputs}
     leaves = set()
-    for instance in state.values():
+    for instance in list(state.values()) + list(history.values()):
         leaves |= cone(instance.pins["D"], driven, ports)
-    allowed = {("port", "jtag_tms"), ("port", "jtag_trst_n")} | {("flop", name) for name in state_outputs}
     stray = sorted(leave for leave in leaves if leave not in allowed and leave[0] != "tie")
     if stray:
-        raise CheckError(f"the next-state logic reads more than the state, TMS and TRST: {stray[:6]}")
+        raise CheckError(f"the next-state logic reads more than the state, the TMS history, TMS and TRST: {stray[:6]}")
     say(TAG, f"next-state logic reads {', '.join(sorted(n for kind, n in leaves if kind != 'tie'))}")
-    for instance in state.values():
+    for instance in list(state.values()) + list(history.values()):
         source, inversions = clock_source(instance.pins["CLK"], driven, ports)
         if source != "jtag_tck" or inversions % 2:
             raise CheckError(f"{instance.name} is not clocked by the rising edge of jtag_tck through buffers")
-    say(TAG, "all four state flops take the rising edge of jtag_tck through the clock tree")
+    say(TAG, "the four state flops and the four TMS history flops take the rising edge of jtag_tck through the clock tree")
 
     # the proof
     steps = args.cycles + 1 + args.hold
