@@ -51,24 +51,25 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode is repaired here only, and its hold at the scan-enable pins fell
 # from 14.6 ps at this stage to 0.5 ps at sign-off and -5.5 ps in flat timing
-# (run R18), so the shift paths keep 30 ps. Shift also times every functional
-# path, on scan_clk: 30 ps on all of them took 1,668 hold buffers where 15 ps
-# took 122 (run R20), and func and capture repair those paths in their own
-# sessions. So the second pass leaves out the D pins and the slices' functional
-# inputs, and reaches the scan-enable and scan-in pins, the slices' scan inputs
-# and the ports.
+# (run R18), so the scan-enable paths keep 30 ps. Shift also times every
+# functional path and every scan hop, on scan_clk: 30 ps on all of them took
+# 1,668 hold buffers where 15 ps took 122 (run R20), and 30 ps on the scan hops
+# alone still took 1,305 (run R22's first try). R18's hops met hold at
+# sign-off with 15 ps here and at global route. So the second pass reaches the
+# SE pins and the ports only: it leaves out the D and SI pins and the slices'
+# inputs other than scan_en.
 if {$mode eq "shift"} {
-  set functional_ends [get_pins -quiet -hierarchical */D]
+  set other_ends [concat [get_pins -quiet -hierarchical */D] [get_pins -quiet -hierarchical */SI]]
   foreach pin [get_pins -quiet g_slice*/*] {
     if {[get_property $pin direction] ne "input"} continue
-    if {[string match {scan_*} [get_property $pin lib_pin_name]]} continue
-    lappend functional_ends $pin
+    if {[get_property $pin lib_pin_name] eq "scan_en"} continue
+    lappend other_ends $pin
   }
-  if {[llength $functional_ends] < 1000} {
-    error "shift repair: only [llength $functional_ends] functional ends found to leave out"
+  if {[llength $other_ends] < 1000} {
+    error "shift repair: only [llength $other_ends] D, SI and slice input pins found to leave out"
   }
-  puts "shift repair: [llength $functional_ends] functional ends left out of the 30 ps pass"
-  set_false_path -hold -to $functional_ends
+  puts "shift repair: [llength $other_ends] D, SI and slice input pins left out of the 30 ps pass"
+  set_false_path -hold -to $other_ends
   repair_timing -hold -hold_margin 30
 }
 

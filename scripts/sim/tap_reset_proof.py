@@ -191,7 +191,7 @@ sat -seq {args.cycles} -prove-skip {args.cycles - 1} -set jtag_tms 1 -set jtag_t
                          f"cycles, or leaves it")
     if code != 0 or results != ["no model found", "model found"]:
         raise CheckError(f"the proof did not finish as required (exit {code}):\n{tail(log, 30)}")
-    finish(TAG, True, f"every value of the 4 TAP state flops reaches Test-Logic-Reset within {args.cycles} TCK cycles "
+    finish(TAG, True, f"every value of the 4 TAP state flops and the 4 TMS history flops reaches Test-Logic-Reset within {args.cycles} TCK cycles "
                       f"with TMS high and stays for {args.hold} more; {args.cycles - 1} cycles are not enough from "
                       f"some state; yosys sat, {elapsed:.0f} s")
 
