@@ -155,16 +155,32 @@ summary "slew on routes"
 # hold with the scan enable free as before, and route again what moved. Hold
 # repaired to 15 ps here ended at +3.8 ps at FF at sign-off, read through the
 # slice's view, and at -2.7 ps in flat timing (run R18: slice walk_out to the
-# spine registers), so the margin is 25 ps.
-set hold_margin 25
+# spine registers). A margin of 25 ps on every path took 1,081 hold buffers
+# here, and routing them again sent walk nets round the spine (setup -432 ps,
+# 789 ps slew; run R22's first try). So every path keeps 15 ps and the paths
+# that a slice launches 25 ps: the second pass leaves out the paths from the
+# top's own registers and ports, and the exception is taken off after it.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 15
+set top_starts [concat [get_pins -quiet -hierarchical */CLK] [all_inputs -no_clocks]]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  if {[string match {g_slice*} [get_full_name $pin]]} {
+    error "slice pin [get_full_name $pin] among the top's own launch pins"
+  }
+}
+if {[llength $top_starts] < 1000} {
+  error "only [llength $top_starts] launch pins of the top's own registers and ports found"
+}
+puts "hold repair at 25 ps: [llength $top_starts] launch pins of the top's registers and ports left out"
+set_false_path -hold -from $top_starts
+repair_timing -hold -hold_margin 25
+unset_path_exceptions -hold -from $top_starts
 set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
 unset_case_analysis $test_controls
 set_dont_touch [get_nets scan_clk*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 $scan_enable
 set_case_analysis 1 $test_controls
 unset_dont_touch [get_nets scan_clk*]
@@ -178,6 +194,23 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 estimate_parasitics -global_routing
 summary "repaired"
+
+# Routing the hold buffers can move nets onto longer routes. Where that broke
+# setup or slew, repair them once more on the new routes and route again.
+if {[worst_slack -max -scene slow] < 0 || [sta::max_slew_violation_count] > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  detailed_placement -max_displacement {2000 400}
+  global_route -end_incremental
+  if {[catch {check_placement -verbose} message]} {
+    write_db $build/6_groute_failed.odb
+    error "placement after the second repair: $message"
+  }
+  global_connect
+  estimate_parasitics -global_routing
+  summary "repaired again"
+}
 
 # reports
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
