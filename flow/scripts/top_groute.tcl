@@ -157,24 +157,32 @@ summary "slew on routes"
 # slice's view, and at -2.7 ps in flat timing (run R18: slice walk_out to the
 # spine registers). A margin of 25 ps on every path took 1,081 hold buffers
 # here, and routing them again sent walk nets round the spine (setup -432 ps,
-# 789 ps slew; run R22's first try). So every path keeps 15 ps and the paths
-# that a slice launches 25 ps: the second pass leaves out the paths from the
-# top's own registers and ports, and the exception is taken off after it.
+# 789 ps slew; run R22's first try). So every path keeps 15 ps, and the paths
+# that the top's own registers do not launch (from the slices and the ports)
+# 25 ps: the second pass leaves out the top's register clock pins, and that
+# exception is taken off after it. The constraints' own exceptions name ports
+# and clocks, never these pins, and the reset ports' hold exceptions are
+# checked to stand after it.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
-set top_starts [concat [get_pins -quiet -hierarchical */CLK] [all_inputs -no_clocks]]
-foreach pin [get_pins -quiet -hierarchical */CLK] {
+set top_starts [get_pins -quiet -hierarchical */CLK]
+foreach pin $top_starts {
   if {[string match {g_slice*} [get_full_name $pin]]} {
     error "slice pin [get_full_name $pin] among the top's own launch pins"
   }
 }
 if {[llength $top_starts] < 1000} {
-  error "only [llength $top_starts] launch pins of the top's own registers and ports found"
+  error "only [llength $top_starts] clock pins of the top's own registers found"
 }
-puts "hold repair at 25 ps: [llength $top_starts] launch pins of the top's registers and ports left out"
+puts "hold repair at 25 ps: [llength $top_starts] clock pins of the top's registers left out"
 set_false_path -hold -from $top_starts
 repair_timing -hold -hold_margin 25
 unset_path_exceptions -hold -from $top_starts
+foreach port {rst_n jtag_trst_n} {
+  if {[llength [find_timing_paths -path_delay min -from [get_ports $port]]]} {
+    error "the hold exception from $port did not stand after the 25 ps pass"
+  }
+}
 set scan_enable [get_ports scan_en]
 set test_controls [get_pins {u_clock_controller.test_mode$*/QN u_mbist_sequencer.mbist_en$*/QN}]
 unset_case_analysis $scan_enable
