@@ -136,13 +136,17 @@ own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Both levels are built first, one stage after another; then the two
+# Both levels are built first, one stage after another (with TOP_ROUTE_FIX=1
+# the top's detailed routing may leave violations for the route-fix stage);
+# then the two
 # sign-off runs, the own checks and the hand-off package run side by side,
 # each with its log and exit status in build/signoff.
 SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
 
 signoff:
-	$(MAKE) -k slice-final slice-views top-gds top-report; echo $$? > $(SIGNOFF_OUT).build.status
+	$(if $(filter 1,$(TOP_ROUTE_FIX)),{ $(MAKE) slice-final slice-views && \
+	  { $(MAKE) top-route || test -f $(TOP_BUILD)/7_route_failed.odb; } && ,{ )\
+	  $(MAKE) -k slice-final slice-views top-gds top-report; }; echo $$? > $(SIGNOFF_OUT).build.status
 	mkdir -p $(SIGNOFF_OUT)
 	for step in $(SIGNOFF_STEPS); do \
 	  ( $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status ) & \

@@ -154,6 +154,25 @@ $(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_rou
 $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
+# When detailed routing leaves violations (it writes 7_route_failed.odb and
+# its report, and fails), the route-fix stage routes again the nets that the
+# report names, on that database, and fails if any violation is left. With
+# TOP_ROUTE_FIX=1 the fill and everything after it take its database; run
+# top-route first (it fails), then the stages after it.
+TOP_ROUTE_FIX ?= 0
+
+.PHONY: top-route-fix
+top-route-fix: $(TOP_BUILD)/7_route_fix.odb
+
+$(TOP_KEYS)/7_route_fix.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_SCRIPTS)/top_layers.tcl
+
+$(TOP_BUILD)/7_route_fix.odb: $(TOP_KEYS)/7_route_fix.odb.key
+	@test -f $(TOP_BUILD)/7_route_failed.odb -a -f $(TOP_BUILD)/reports/7_route_drc.rpt \
+	  || { echo "no 7_route_failed.odb and router report: run make top-route first"; exit 1; }
+	@test $(TOP_BUILD)/7_route_failed.odb -nt $(TOP_KEYS)/7_route.odb.key \
+	  || { echo "7_route_failed.odb is older than the route stage's key: run make top-route again"; exit 1; }
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route_fix.log $(TOP_SCRIPTS)/top_route_fix.tcl
+
 # An ECO on the routed database repairs what sign-off's parasitics show: one
 # repair session a mode on sign-off's SPEF of a run on the database before
 # it, kept in eco_parasitics, then one routing session for the changed nets.
@@ -161,7 +180,8 @@ $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.od
 TOP_ECO ?= 0
 ECO_MODES ?= func shift capture mbist
 ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_BUILD)/7_route.odb)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_BUILD)/7_route_fix.odb,\
+  $(TOP_BUILD)/7_route.odb))
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/7_eco.odb
