@@ -327,3 +327,14 @@ the core. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - r21_mutants
+   * - R22
+     - f3e0bc2 (slice), 9e7a614 to fde4dba (top)
+     - both, from an empty build folder on a new machine
+     - slice PASS (also with --release); top routed to 1 violation, route-fix not finished; sign-off's slack, electrical and clocks checks alone on that database (3 slew pins, 339 ps; 1 clock pin, 162.5 ps)
+     - +108.8 (SS, sign-off's slack check; slice +10.8)
+     - 0
+     - +1.9 (FF, sign-off's slack check; slice +5.7)
+     - 0
+     - 1 (router, M6 spacing)
+     - 120,470 (die)
+     - r22_top_rebuild

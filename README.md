@@ -45,28 +45,55 @@ those runs.
   routed clean, but its detailed route reran the whole die and left one scan
   hop at -10.2 ps hold at FF in the flow's report; it is not part of R18 and
   was not signed off.
-- Run R20 fixes the causes of the slew and hold misses in the top's
-  flow (the slices' open margin strips, hold margins, a slew repair on the
-  global routes): global route gives no overflow and no pin over the slew
-  limit, with setup +66.6 ps and hold +25.0 ps in the flow. Its detailed
-  route did not converge within the session (2 violations still left after
-  the 57th iteration, where R18 reached 0 after 12), so no R20 top was routed or
-  signed off; R18 stays the top's best sign-off run. The committed flow is
-  R20's, so `make signoff` from these files rebuilds R20's top, not R18's.
-  See `runs/r20_top_margins.rst`.
-- The slice gives SIGNOFF PASS again with the bench of R21, in a full run
-  and in a run with `--release` (commit 779aa58, run R20 on R18's slice).
+- Run R20 fixed the causes of R18's slew misses in the top's flow (the
+  slices' open margin strips, a slew repair on the global routes) and raised
+  the hold margins; its detailed route did not converge (2 violations after
+  57 iterations). See `runs/r20_top_margins.rst`.
+- Run R22 rebuilt both levels from an empty build folder on a new build
+  machine (`runs/r22_top_rebuild.rst`):
+  - `mfib_slice`: **SIGNOFF PASS** again (29 checks; setup +10.8 ps, hold
+    +5.7 ps), and with `--release`; on this machine the slice is not byte for
+    byte R14's (1,736 hold cells, R14 1,742).
+  - The TAP loads Test-Logic-Reset after five TMS-high TCK edges from a TMS
+    history (see RTL below); bench, coverage and mutants pass at the top, and
+    the four-state start-up with TMS alone passes on the synthesized top.
+  - The top's hold margins are narrowed to where sign-off lost them: 30 ps
+    only on the scan-enable paths in shift, 25 ps only on the paths that the
+    slices and ports launch at global route, 15 ps elsewhere. R20's margins
+    took 1,668 buffers in shift, and on this build 1,081 at global route,
+    whose rerouting broke setup by 432 ps; now 144 and 38.
+  - The top's detailed route, now bounded at 30 iterations, left one M6
+    spacing violation at slice 1's spine-edge corner (net8182). A route-fix
+    stage (`make top-route-fix`, `TOP_ROUTE_FIX=1`) routes the named nets
+    again on their kept guides; its run had not finished when the session
+    ended, so no R22 top reached GDS by make.
+  - Sign-off's slack, electrical and clocks checks, run alone on that
+    one-violation database (not a sign-off run): setup and hold met in every
+    mode and corner (setup +108.8 ps, hold +1.9 ps), the scan-input slew misses
+    gone; 3 pins over the slew limit (339 ps, an INVx1 77 um from its flop)
+    and one clock pin at 162.5 ps slew (a leaf 150 um long from the tree
+    stage) are open.
+- R18 stays the top's best full sign-off run. The committed flow is R22's, so
+  `make signoff TOP_ROUTE_FIX=1` from these files rebuilds R22's top.
 - No release is made.
 
 ## RTL
 
-The RTL was frozen at commit d7e0ba3. One change followed, for a failing check:
-the top RTL now carries the scan links through the slices (top chain c enters
-at `scan_in[c]` and runs through slice chains 3c to 3c+2, 16 a slice in walk
-order), so that stitching adds only the top's own flops. Its reasons were the
-equivalence reports of run R09, which counted the slices' scan inputs as
-differing macro inputs because the RTL tied them low, and the slice's
-gate-level `test_exit` run, which passes since (R14).
+The RTL was frozen at commit d7e0ba3. Two changes followed, each for a failing
+check:
+- The top RTL carries the scan links through the slices (top chain c enters
+  at `scan_in[c]` and runs through slice chains 3c to 3c+2, 16 a slice in walk
+  order), so that stitching adds only the top's own flops. Its reasons were the
+  equivalence reports of run R09, which counted the slices' scan inputs as
+  differing macro inputs because the RTL tied them low, and the slice's
+  gate-level `test_exit` run, which passes since (R14).
+- The TAP keeps its last four TMS samples and loads Test-Logic-Reset on the
+  fifth TCK edge with TMS high (commit 9e7a614, top only). Five such edges
+  reach Test-Logic-Reset from every state of the diagram, so no transition
+  from a known state changes; the four-state start-up of the gate netlist
+  with TMS alone (`make xprop`), which failed in R10, R16 and R18 because an
+  unknown state code stays unknown in four-state gates, passes on the
+  synthesized top (R22). See `runs/r22_top_rebuild.rst`.
 
 ## Targets and results
 
@@ -152,28 +179,31 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 - Top slew: 6 pins over 320 ps at SS (508 ps worst) on the scan inputs that
-  cross slice 0 to the chains of slices 1 and 2 (R18). The ECO stage's repair
-  removes them on sign-off's parasitics, but its detailed route reruns the
-  router over the whole die, and in R19 that left one scan hop 10.2 ps short
-  of hold at FF; no ECO'd database was signed off.
+  cross slice 0 in R18's full run. R22's flow closes the slices' margin strips
+  and repairs slew on the global routes; sign-off's electrical check on R22's
+  one-violation database finds 3 pins over (339 ps worst at
+  `spine[51]$_DFF_P_/D`, driven by an INVx1 77 um away in the band).
+- Top clock slew: in R22 (same checks, same database) one clock pin at
+  162.5 ps against 60 ps, `spine[809]$_SDFF_PP0_/CLK`, which the clock-tree
+  stage hung on a leaf buffer 150 um away. R18 passed the clock checks.
+- Top detailed routing: R22's route left one M6 spacing violation; the
+  route-fix stage's run did not finish in the session.
 - Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
   view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
-  fails with it (R18). The ECO's hold margin of 15 ps covers the first.
-- The four-state start-up with TMS alone on the gate netlist (`xprop`):
-  unknown state stays unknown in four-state gates; the proof above shows the
-  two-state behaviour, and the integration notes ask for jtag_trst_n at
-  power-up.
+  fails with it (R18). R22's flow keeps 25 ps on the slices' launches and
+  30 ps on the scan-enable paths; flat timing did not run on R22.
+- The four-state start-up with TMS alone on the final gate netlist (`xprop`):
+  fixed in the RTL (R22) and passing on the synthesized top; not run on a
+  final top netlist, since R22 routed none clean.
 - The hand-off package: `make handoff` needs the flow's final report of the
-  top, which fails on the slew pins above, so R18 wrote no package; the
-  package of R16 was the last one built.
+  top, which R18's slew pins fail and which R22 did not reach; the package of
+  R16 was the last one built.
 - Release 1.0 is not made.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
-- The top's detailed route of R20 (the flow at f8d15d3) did not converge:
-  2 violations were left from the 30th to the 57th iteration, and
-  the router writes no report before its end, so the stubborn shorts are not
-  located. The suspects, the 1,668 hold buffers of the shift-mode repair and
-  the closed margin strips, are to be judged one at a time at global route.
+- R22's shift-mode repair prints its "repaired" summary with its hold
+  exception in place, so that line's hold figure covers the SE pins and
+  ports only.
 
 ## Use
 
@@ -192,7 +222,9 @@ from its placed and stitched database), `--early` and its floorplan check. A
 clean clone of commit 92c771d passed all ten steps in 1,840 s with 4 threads, and one of
 commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads, and one of
 f8557b6 (the top's placement with the record fences and the tie check) in 1,374 s,
-and one of 779aa58 (R21's bench and proofs) in 1,861 s.
+and one of 779aa58 (R21's bench and proofs) in 1,861 s; on R22's build
+machine a clone of fde4dba passed all ten steps in 2,297 s with 4 threads
+while the top routed beside it.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
@@ -204,6 +236,15 @@ commits 08209d0 (the slice), e150753, 29995fd and 92426b1 (the top), and
 `make signoff` at d32ee0c found every stage current: both sign-offs and the
 own checks ran; the hand-off failed because the top's final report shows the
 slew pins.
+
+Detailed routing of the top stops after 30 iterations; if violations are
+left it writes `7_route_failed.odb` and its report and fails. `make
+top-route-fix` then routes again, on their kept global guides, the nets that
+the report names, and fails if any violation is left; with `TOP_ROUTE_FIX=1`
+the fill and everything after it take its database (`make signoff
+TOP_ROUTE_FIX=1` runs `top-route` first and goes on if it left its failed
+database). The stage was started once, in R22, and had not finished when the
+session ended.
 
 The top's stages after detailed route: `make top-eco TOP_ECO=1` repairs slew,
 setup and hold in every mode on sign-off's parasitics of a run on the routed
