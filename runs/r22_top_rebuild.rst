@@ -148,6 +148,21 @@ by 1.9 ps in shift at FF (R18: +0.5 ps). Two new misses:
   did not move after placement). R18's tree had no such leaf; the TAP change
   altered synthesis and so placement.
 
+The project's flat checks on the same database (``make flat-timing skew
+hold-area STA_JOBS=4`` in that build folder, after the flow's final-report
+session for func at SS had written its SPEF; that session failed on the 3
+slew pins, setup +108.8 ps, hold +9.0 ps)::
+
+  flat timing: PASS in all 8 sessions; setup +10.7 ps (SS, inside slice 2), hold +3.4 ps (FF,
+               u_tap.dr_shift[37]), shift at SS hold +16.5 ps (u_request.request[7]/SE)
+  skew:        PASS, spread 96.5 ps at SS and 64.2 ps at FF over 22,053 register clock pins
+               (latest spine[809] at 727.7 ps, the far leaf above)
+  hold area:   PASS, 5.03% of the whole design's cell area (slice 5.05%, top 4.88%), flat hold met
+
+R18's flat hold misses (-2.7 ps at FF on the walk_out hop, -5.5 ps at SS in
+shift on a scan-enable pin) are met here. These figures are of a database
+with one routing violation, not of a final one.
+
 Both are for the ECO stage (slew on sign-off's parasitics) and the clock-tree
 stage (a check on each leaf's span, or a repair of long clock wires); neither
 was done in this session.

@@ -72,7 +72,9 @@ those runs.
     mode and corner (setup +108.8 ps, hold +1.9 ps), the scan-input slew misses
     gone; 3 pins over the slew limit (339 ps, an INVx1 77 um from its flop)
     and one clock pin at 162.5 ps slew (a leaf 150 um long from the tree
-    stage) are open.
+    stage) are open. On the same database the project's flat timing passes
+    in every mode (hold +3.4 ps at FF, +16.5 ps at SS in shift, where R18
+    missed by 2.7 and 5.5 ps), skew is 96.5 ps and hold cells are 5.03%.
 - R18 stays the top's best full sign-off run. The committed flow is R22's, so
   `make signoff TOP_ROUTE_FIX=1` from these files rebuilds R22's top.
 - No release is made.
@@ -191,7 +193,8 @@ Open, each in `signoff/pending` with its figure:
 - Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
   view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
   fails with it (R18). R22's flow keeps 25 ps on the slices' launches and
-  30 ps on the scan-enable paths; flat timing did not run on R22.
+  30 ps on the scan-enable paths, and on R22's one-violation database flat
+  timing and hold area pass; no final database has shown it.
 - The four-state start-up with TMS alone on the final gate netlist (`xprop`):
   fixed in the RTL (R22) and passing on the synthesized top; not run on a
   final top netlist, since R22 routed none clean.
