@@ -114,9 +114,14 @@ Route-fix stage
 ``flow/scripts/top_route_fix.tcl`` (``make top-route-fix``, commit
 7e63c9b) reads that database, destroys the wires of the nets that the
 report names (here ``net8182`` only) and routes them again on the global
-guides that the database keeps, bounded at 30 iterations. The detailed
-router still worked over the whole die: its first iteration took about 27
-minutes and left 154 violations, its second was running when this record was written (see the end of this record).
+guides that the database keeps, bounded at 30 iterations. It did not work:
+the detailed router still worked over the whole die, its first iteration
+took about 27 minutes, and it found 154 violations (metal spacing, 66 on M1
+and 84 on M2; shorts, 2 on M4, 1 on M5, 1 on M6), which stayed 154 after the
+second and third iterations. The run was stopped there (about 70 minutes in);
+the M1 and M2 spacing markers, which the first route did not leave, were not
+located. The stage stays in the flow as a failed trial and is not part of any
+result.
 
 Sign-off's timing checks on the database routed to one violation
 -----------------------------------------------------------------
@@ -163,6 +168,17 @@ R18's flat hold misses (-2.7 ps at FF on the walk_out hop, -5.5 ps at SS in
 shift on a scan-enable pin) are met here. These figures are of a database
 with one routing violation, not of a final one.
 
+Gate-level checks on the netlist that the fill wrote from the same database
+(``6_final.v``; the route-fix stage changes wires only, not cells), run by
+make in that build folder::
+
+  make xprop                  XPROP PASS (RTL and gate): TMS alone, every register unknown at power-up,
+                              rsp_valid known from cycle 128, IDCODE 1f1b0001
+  make tap-reset-proof        TAP-RESET PASS: the 4 state and 4 TMS history flops reach Test-Logic-Reset
+                              within 5 TCK cycles with TMS high; 4 are not enough
+  make tap-reset-proof-fault  the complemented next-state gate fails the proof, as it must
+  make shift-sim LEVEL=top    SHIFT PASS: 32 of 32 chains as in 4_chains.txt (686 to 687 flops), 27,113 shift cycles
+
 Both are for the ECO stage (slew on sign-off's parasitics) and the clock-tree
 stage (a check on each leaf's span, or a repair of long clock wires); neither
 was done in this session.
@@ -194,8 +210,12 @@ Checks run on this machine
 Next steps
 ----------
 
-- Finish the route-fix stage (or route again), then ``make top-eco TOP_ECO=1``
-  for the three slew pins on sign-off's parasitics.
+- Clear the one routing violation: find why the route-fix session sees M1
+  and M2 spacing markers that the first route did not (its session reads the
+  failed database, sources the layer settings and runs global_connect), or
+  hold the other nets as special wires as ``signoff help closing`` describes
+  (section "ECOs"); then ``make top-eco TOP_ECO=1`` for the three slew pins on
+  sign-off's parasitics.
 - The clock-tree stage: fail on, or repair, a leaf whose sinks stand far
   from its buffer (``spine[809]``).
 - Then ``make signoff TOP_ROUTE_FIX=1`` and the release run.

@@ -64,9 +64,10 @@ those runs.
     whose rerouting broke setup by 432 ps; now 144 and 38.
   - The top's detailed route, now bounded at 30 iterations, left one M6
     spacing violation at slice 1's spine-edge corner (net8182). A route-fix
-    stage (`make top-route-fix`, `TOP_ROUTE_FIX=1`) routes the named nets
-    again on their kept guides; its run had not finished when the session
-    ended, so no R22 top reached GDS by make.
+    stage (`make top-route-fix`, `TOP_ROUTE_FIX=1`), meant to route the named
+    nets again on their kept guides, reworked the whole die and held 154
+    violations (M1 and M2 spacing) over three iterations; it was stopped and
+    does not work as written. No R22 top reached GDS by make.
   - Sign-off's slack, electrical and clocks checks, run alone on that
     one-violation database (not a sign-off run): setup and hold met in every
     mode and corner (setup +108.8 ps, hold +1.9 ps), the scan-input slew misses
@@ -75,8 +76,9 @@ those runs.
     stage) are open. On the same database the project's flat timing passes
     in every mode (hold +3.4 ps at FF, +16.5 ps at SS in shift, where R18
     missed by 2.7 and 5.5 ps), skew is 96.5 ps and hold cells are 5.03%.
-- R18 stays the top's best full sign-off run. The committed flow is R22's, so
-  `make signoff TOP_ROUTE_FIX=1` from these files rebuilds R22's top.
+- R18 stays the top's best full sign-off run. The committed flow is R22's;
+  from these files `make signoff` routes the top to one violation and stops
+  there, and the route-fix stage does not clear it.
 - No release is made.
 
 ## RTL
@@ -189,15 +191,17 @@ Open, each in `signoff/pending` with its figure:
   162.5 ps against 60 ps, `spine[809]$_SDFF_PP0_/CLK`, which the clock-tree
   stage hung on a leaf buffer 150 um away. R18 passed the clock checks.
 - Top detailed routing: R22's route left one M6 spacing violation; the
-  route-fix stage's run did not finish in the session.
+  route-fix stage, tried once, left 154 (M1 and M2 spacing markers not
+  located) and does not work as written.
 - Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
   view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
   fails with it (R18). R22's flow keeps 25 ps on the slices' launches and
   30 ps on the scan-enable paths, and on R22's one-violation database flat
   timing and hold area pass; no final database has shown it.
-- The four-state start-up with TMS alone on the final gate netlist (`xprop`):
-  fixed in the RTL (R22) and passing on the synthesized top; not run on a
-  final top netlist, since R22 routed none clean.
+- The four-state start-up with TMS alone (`xprop`): fixed in the RTL (R22);
+  it passes on the synthesized top and on the netlist of R22's one-violation
+  database (the same cells as a final one), with the TAP proof and the
+  top's shift simulation; no final database exists to run it on.
 - The hand-off package: `make handoff` needs the flow's final report of the
   top, which R18's slew pins fail and which R22 did not reach; the package of
   R16 was the last one built.
@@ -246,8 +250,8 @@ top-route-fix` then routes again, on their kept global guides, the nets that
 the report names, and fails if any violation is left; with `TOP_ROUTE_FIX=1`
 the fill and everything after it take its database (`make signoff
 TOP_ROUTE_FIX=1` runs `top-route` first and goes on if it left its failed
-database). The stage was started once, in R22, and had not finished when the
-session ended.
+database). Tried once, in R22, it reworked the whole die and held 154
+violations over three iterations; it does not work as written.
 
 The top's stages after detailed route: `make top-eco TOP_ECO=1` repairs slew,
 setup and hold in every mode on sign-off's parasitics of a run on the routed
