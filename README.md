@@ -77,8 +77,8 @@ those runs.
     in every mode (hold +3.4 ps at FF, +16.5 ps at SS in shift, where R18
     missed by 2.7 and 5.5 ps), skew is 96.5 ps and hold cells are 5.03%.
 - R18 stays the top's best full sign-off run. The committed flow is R22's;
-  from these files `make signoff` routes the top to one violation and stops
-  there, and the route-fix stage does not clear it.
+  on R22's machine its top route left one violation, where `make signoff`
+  stops, and the route-fix stage did not clear it.
 - No release is made.
 
 ## RTL
