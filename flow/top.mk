@@ -154,53 +154,78 @@ $(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_rou
 $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
+# Routing again a few nets of a routed database, every other wire held
+# (top_eco_route.tcl): the nets, the router's check of the input, the held
+# design, then up to four attempts of routing and applying, each attempt
+# keeping clear the markers that the one before left on a routed net.
+# $(1): input database, $(2): work folder, $(3): output, $(4): settings of the
+# nets step.
+define top_eco_route
+	rm -rf $(2) && mkdir -p $(2)
+	$(4) ECO_ROUTE_STEP=nets ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/nets.log \
+	  $(TOP_SCRIPTS)/top_eco_route.tcl
+	for step in check hold; do \
+	  ECO_ROUTE_STEP=$$step ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/$$step.log \
+	    $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
+	done
+	for attempt in 1 2 3 4; do \
+	  ECO_ROUTE_STEP=route ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/route_$$attempt.log \
+	    $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
+	  rm -f $(2)/retry; \
+	  ECO_ROUTE_STEP=apply ECO_IN=$(1) ECO_OUT=$(3) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) \
+	    -log $(2)/apply_$$attempt.log $(TOP_SCRIPTS)/top_eco_route.tcl && exit 0; \
+	  test -f $(2)/retry || exit 1; \
+	done; exit 1
+endef
+
 # When detailed routing leaves violations (it writes 7_route_failed.odb and
 # its report, and fails), the route-fix stage routes again the nets that the
-# report names, on that database, and fails if any violation is left. With
-# TOP_ROUTE_FIX=1 the fill and everything after it take its database; run
-# top-route first (it fails), then the stages after it.
+# report names, on that database, every other wire held. With TOP_ROUTE_FIX=1
+# the ECO, or else the fill, takes its database; run top-route first (it
+# fails), then the stages after it.
 TOP_ROUTE_FIX ?= 0
 
 .PHONY: top-route-fix
 top-route-fix: $(TOP_BUILD)/7_route_fix.odb
 
-$(TOP_KEYS)/7_route_fix.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_SCRIPTS)/top_layers.tcl
+$(TOP_KEYS)/7_route_fix.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_layers.tcl
 
 $(TOP_BUILD)/7_route_fix.odb: $(TOP_KEYS)/7_route_fix.odb.key
 	@test -f $(TOP_BUILD)/7_route_failed.odb -a -f $(TOP_BUILD)/reports/7_route_drc.rpt \
 	  || { echo "no 7_route_failed.odb and router report: run make top-route first"; exit 1; }
 	@test $(TOP_BUILD)/7_route_failed.odb -nt $(TOP_KEYS)/7_route.odb.key \
 	  || { echo "7_route_failed.odb is older than the route stage's key: run make top-route again"; exit 1; }
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route_fix.log $(TOP_SCRIPTS)/top_route_fix.tcl
+	$(call top_eco_route,$(TOP_BUILD)/7_route_failed.odb,$(TOP_BUILD)/route_fix,$@,ECO_ROUTER_REPORT=$(TOP_BUILD)/reports/7_route_drc.rpt)
 
 # An ECO on the routed database repairs what sign-off's parasitics show: one
 # repair session a mode on sign-off's SPEF of a run on the database before
-# it, kept in eco_parasitics, then one routing session for the changed nets.
-# With TOP_ECO=1 the fill and everything after it take the ECO's database.
+# it, kept in eco_parasitics, then the changed nets are routed again with
+# every other wire held. With TOP_ECO=1 the fill and everything after it take
+# the ECO's database.
 TOP_ECO ?= 0
 ECO_MODES ?= func shift capture mbist
 ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_BUILD)/7_route_fix.odb,\
-  $(TOP_BUILD)/7_route.odb))
+TOP_ECO_IN = $(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_BUILD)/7_route_fix.odb,$(TOP_BUILD)/7_route.odb)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_ECO_IN))
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/7_eco.odb
 
 $(TOP_KEYS)/7_eco.odb.key: private TOP_KEY_SETTINGS += ECO_MODES=$(ECO_MODES)
-$(TOP_KEYS)/7_eco.odb.key: $(TOP_KEYS)/7_route.odb.key $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_layers.tcl $(TOP_SDC_FILES) \
+$(TOP_KEYS)/7_eco.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ECO_IN)) $(TOP_SCRIPTS)/top_eco.tcl \
+  $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_layers.tcl $(TOP_SDC_FILES) \
   $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_BUILD)/7_route.odb
+$(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN)
 	rm -f $(TOP_BUILD)/7_eco_nets.txt $(TOP_BUILD)/reports/7_eco.txt
-	input=$(TOP_BUILD)/7_route.odb; \
+	input=$(TOP_ECO_IN); \
 	for mode in $(ECO_MODES); do \
-	  ECO_STEP=repair ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(TOP_BUILD)/7_eco_$$mode.odb \
+	  ECO_STEP=repair ECO_MODE=$$mode ECO_MODES="$(ECO_MODES)" ECO_IN=$$input ECO_OUT=$(TOP_BUILD)/7_eco_$$mode.odb \
 	    ECO_SPEF_DIR=$(ECO_PARASITICS) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_$$mode.log \
 	    $(TOP_SCRIPTS)/top_eco.tcl || exit 1; \
 	  input=$(TOP_BUILD)/7_eco_$$mode.odb; \
-	done; \
-	ECO_STEP=route ECO_IN=$$input ECO_OUT=$@ $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_route.log \
-	  $(TOP_SCRIPTS)/top_eco.tcl
+	done
+	$(call top_eco_route,$(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb,$(TOP_BUILD)/eco_route,$@,ECO_CHANGED=$(TOP_BUILD)/7_eco_nets.txt)
 	cat $(TOP_BUILD)/reports/7_eco.txt
 
 $(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/top_fill.tcl

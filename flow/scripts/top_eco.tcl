@@ -1,4 +1,13 @@
 # mfib ECO on the routed database
+#
+# ECO_STEP=repair, one session a mode: repair on sign-off's parasitics of the
+# routed database what they show (slew, load, setup, hold), hang each top flop
+# whose leaf clock buffer stands far away on a nearer leaf net, and legalize
+# only the new and resized cells. The nets whose pins changed are listed for
+# the routing step.
+#
+# The listed nets are then routed again by top_eco_route.tcl, every other
+# wire held where it stands.
 
 set build $::env(TOP_BUILD)
 set reports $build/reports
@@ -7,25 +16,11 @@ source $build/views.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set changed_file $build/7_eco_nets.txt
 
-# count the violations in a router report
-proc violations {file} {
-  set count 0
-  if {[file exists $file]} {
-    set stream [open $file]
-    foreach line [split [read $stream] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $stream
-  }
-  return $count
-}
-
 if {$step eq "repair"} {
   # One mode a session, with both corners on sign-off's parasitics of the
-  # routed database. Nets that an earlier session added have none, and are
-  # estimated from their pins.
+  # routed database. A net that an earlier session added has none in them,
+  # and a pin that one added to a net is not in that net's parasitics: those
+  # are judged again at sign-off.
   set mode $::env(ECO_MODE)
   define_corners slow fast
   foreach lib $slow_libs {
@@ -36,6 +31,7 @@ if {$step eq "repair"} {
   }
   read_db $::env(ECO_IN)
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set ::clock_tree_built 1
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
@@ -43,6 +39,7 @@ if {$step eq "repair"} {
   set_propagated_clock [all_clocks]
   set_max_transition 320 [current_design]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_dont_use $dont_use
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_dont_touch [get_nets scan_clk*]
@@ -56,14 +53,93 @@ if {$step eq "repair"} {
   set stage routed
   puts $report [eval $summary]
 
-  # Repair slew and load, then setup and hold, keeping the flow's margins.
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design -slew_margin 20 -cap_margin 10
+  set moved_pins {}
+
+  # A top flop more than 40 um from the leaf buffer that drives its clock is
+  # hung on the leaf net within 60 um whose flops arrive nearest the mean
+  # arrival of the top's flops at SS (the rule of the clock-tree stage; R22's
+  # tree hung spine[809] 150 um from its buffer, 162.5 ps of clock slew at
+  # sign-off). Done in the first mode only.
+  if {$mode eq [lindex $::env(ECO_MODES) 0]} {
+    set leaves {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_leaf*core_clk* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+            incr count
+          }
+        }
+        if {$count} {
+          lassign [$inst getLocation] lx ly
+          lappend leaves [list $net [expr {$sum / $count}] $lx $ly]
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set rehung 0
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [[$driver getInst] getLocation] dx dy
+      if {(abs($dx - $x) + abs($dy - $y)) / double($dbu) <= 40} {
+        continue
+      }
+      set best {}
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_arrival lx ly
+        if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
+          continue
+        }
+        if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $leaf_net $leaf_arrival]
+        }
+      }
+      if {![llength $best]} {
+        error "flop [$inst getName] stands [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] um from its leaf buffer, with no leaf net within 60 um"
+      }
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      lappend moved_pins $net [lindex $best 0]
+      incr rehung
+      set line [format "flop %s: %.0f um from its leaf buffer, %.1f ps, now on %s (flops there %.1f ps, target %.1f ps)" \
+        [$inst getName] [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $arrival \
+        [[lindex $best 0] getName] [lindex $best 1] $target]
+      puts $line
+      puts $report $line
+    }
+    puts $report "$rehung top flops hung on a nearer leaf net"
+  }
+
+  # Repair slew and load, then setup and hold. Sign-off's parasitics are read
+  # here, so the margins are small: the slew limit less 5%, and hold 5 ps.
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+  repair_design -slew_margin $slew_margin -cap_margin 5
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin $hold_margin
   set stage repaired
   puts $report [eval $summary]
 
@@ -91,6 +167,9 @@ if {$step eq "repair"} {
 
   # Keep the nets whose pins changed for the routing step.
   set nets {}
+  foreach net $moved_pins {
+    dict set nets [$net getName] 1
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -110,39 +189,6 @@ if {$step eq "repair"} {
   close $report
   write_db $::env(ECO_OUT)
 
-} elseif {$step eq "route"} {
-  # Route again the nets that the repair sessions changed.
-  foreach lib $slow_libs {
-    read_liberty $lib
-  }
-  read_db $::env(ECO_IN)
-  set block [ord::get_db_block]
-  source [file join [file dirname [info script]] top_layers.tcl]
-  global_connect
-  set names [lsort -unique [split [string trim [read [set stream [open $changed_file]]]] "\n"]]
-  close $stream
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "[llength $names] nets changed, $destroyed of them had wires"
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-  set count [violations $reports/7_eco_drc.rpt]
-  set report [open $reports/7_eco.txt a]
-  puts $report "routed again: [llength $names] nets, $count violations left"
-  close $report
-  if {$count} {
-    write_db $build/7_eco_failed.odb
-    error "the ECO's routing left $count violations, see $reports/7_eco_drc.rpt"
-  }
-  write_db $::env(ECO_OUT)
 } else {
-  error "ECO_STEP is repair or route, not $step"
+  error "ECO_STEP is repair, not $step"
 }

@@ -1,0 +1,414 @@
+# mfib: route a few nets of a routed database again, every other wire held
+#
+# The detailed router, run on a routed database, works over the whole die and
+# moves wires that nobody changed: on the top it took 27 minutes an iteration
+# at 8 threads, and left 154 violations on M1 and M2 that the first route did
+# not have (run R22). Here the nets to route again are routed alone, with every
+# other net's wires held as special wires, which the router takes as fixed.
+# Special nets made in the database itself crashed the router as it wrote the
+# pins' access points back, so the held design goes through DEF, as 'signoff
+# help closing' (ECOs) describes. Sessions, chosen by ECO_ROUTE_STEP:
+#
+#   nets   the nets to route again into $work/nets.txt: those in ECO_CHANGED
+#          (a file, one name a line, written by the ECO's repair sessions) and
+#          those that the detailed router's report ECO_ROUTER_REPORT names,
+#          when the input is the database it left with violations.
+#   check  the router's checker on the whole of ECO_IN, into
+#          $work/check_before.rpt.
+#   hold   ECO_IN and the nets in nets.txt: destroys
+#          their wires, turns every other signal and clock net special with its
+#          shapes as special wires, and writes $work/held.def.
+#   route  reads the LEFs and held.def, routes the listed nets globally on M4
+#          to M7 (their pins are reached from there) and in detail, and writes
+#          $work/routed.def, with the router's report in $work/drc.rpt.
+#   apply  ECO_IN again: destroys the listed nets' wires, writes the new ones
+#          from routed.def's wiring through the wire encoder, as the DEF
+#          reader does, checks the die with the router's checker against
+#          the same check of ECO_IN, and writes ECO_OUT. It fails if the
+#          router left a violation, if a net has no wire, or if the check
+#          finds a violation on a routed net or more violations than before.
+#          Where a violation lies on a routed net, its marker is written to
+#          $work/keepouts.txt, which the next routing attempt keeps clear,
+#          and $work/retry is written.
+
+set build $::env(TOP_BUILD)
+set work $::env(ECO_WORK)
+set step $::env(ECO_ROUTE_STEP)
+source $build/views.tcl
+file mkdir $work
+
+proc read_names {file} {
+  set stream [open $file]
+  set names {}
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set name [string trim $name]
+    if {$name ne ""} {
+      lappend names $name
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+# violations of a router or checker report, as {type layer box sources}
+proc report_violations {file} {
+  if {![file exists $file]} {
+    error "no report $file"
+  }
+  set stream [open $file]
+  set list {}
+  set type ""
+  set sources ""
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+    } elseif {[regexp {^bbox = (.*) on Layer (\S+)$} $line -> box layer]} {
+      lappend list [list $type $layer $box $sources]
+    } elseif {$line ne "" && ![string match "cuts:*" $line] && ![string match "comment:*" $line]} {
+      error "$file: line not understood: $line"
+    }
+  }
+  close $stream
+  return $list
+}
+
+if {$step eq "nets"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  set names {}
+  if {[info exists ::env(ECO_CHANGED)]} {
+    foreach name [read_names $::env(ECO_CHANGED)] {
+      lappend names $name
+    }
+  }
+  if {[info exists ::env(ECO_ROUTER_REPORT)]} {
+    set violations [report_violations $::env(ECO_ROUTER_REPORT)]
+    if {![llength $violations]} {
+      error "$::env(ECO_ROUTER_REPORT) lists no violation"
+    }
+    foreach violation $violations {
+      puts "left by the router: $violation"
+      foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
+        if {[regsub {^net:} $source {} source]} {
+          lappend names $source
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name is not in $::env(ECO_IN)"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      error "net $name is a supply or special net"
+    }
+    lappend kept $name
+  }
+  if {![llength $kept]} {
+    error "no net to route again"
+  }
+  set stream [open $work/nets.txt w]
+  puts $stream [join $kept "\n"]
+  close $stream
+  puts "[llength $kept] nets to route again"
+  exit
+}
+
+set names [read_names $work/nets.txt]
+if {![llength $names]} {
+  error "no net to route again in $work/nets.txt"
+}
+
+if {$step eq "hold"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name is not in $::env(ECO_IN)"
+    }
+    if {[$net isSpecial]} {
+      error "net $name is special"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set held 0
+  set shapes 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    $net clearGuides
+    if {[$net isSpecial] || [lsearch -exact -sorted $names [$net getName]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  puts "[llength $names] nets to route again; $held nets held as $shapes special shapes"
+  write_def $work/held.def
+
+} elseif {$step eq "check"} {
+  read_db $::env(ECO_IN)
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  drt::check_drc -output_file $work/check_before.rpt
+  puts "[llength [report_violations $work/check_before.rpt]] violations in $::env(ECO_IN)"
+
+} elseif {$step eq "route"} {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $work/held.def
+  set block [ord::get_db_block]
+  set regular 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr regular
+    }
+  }
+  puts "$regular regular nets in the held design"
+  # places where an earlier attempt broke a rule against a held wire
+  set dbu [$block getDbUnitsPerMicron]
+  if {[file exists $work/keepouts.txt]} {
+    set stream [open $work/keepouts.txt]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      lassign $line layer x1 y1 x2 y2
+      odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      puts "kept out of $layer: $x1 $y1 $x2 $y2 um"
+    }
+    close $stream
+  }
+  source [file join [file dirname [info script]] top_layers.tcl]
+  # Alone on the die, the nets would take the lowest layers; the first route
+  # gave such long nets M4 and up.
+  set_routing_layers -signal M4-M8 -clock M4-M7
+  set_nets_to_route $names
+  global_route -verbose
+  foreach name $names {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      error "net $name got no global guide"
+    }
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  file delete -force $work/drc.rpt
+  detailed_route -output_drc $work/drc.rpt -droute_end_iter 30 -verbose 1
+  set left [llength [report_violations $work/drc.rpt]]
+  puts "the router left $left violations"
+
+  foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "net $name has no wire after routing"
+    }
+  }
+  set stream [open $work/router.txt w]
+  puts $stream $left
+  close $stream
+  # The new wires go to the database through DEF, whose patches (RECT) the
+  # Tcl interface to the wire decoder cannot read.
+  write_def $work/routed.def
+
+} elseif {$step eq "apply"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set stream [open $work/router.txt]
+  set router_violations [string trim [read $stream]]
+  close $stream
+  if {$router_violations != 0} {
+    error "the router left $router_violations violations on the nets it routed, see $work/drc.rpt"
+  }
+
+  # each routed net's entry in the NETS section of routed.def
+  set stream [open $work/routed.def]
+  set text [read $stream]
+  close $stream
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text]
+  if {$nets_start < 0 || $nets_end < 0} {
+    error "routed.def has no NETS section"
+  }
+  set entries {}
+  foreach entry [split [string range $text $nets_start $nets_end] ";"] {
+    set tokens [regexp -all -inline {\S+} $entry]
+    set at [lsearch -exact $tokens "-"]
+    if {$at >= 0} {
+      dict set entries [lindex $tokens [expr {$at + 1}]] [lrange $tokens [expr {$at + 2}] end]
+    }
+  }
+
+  # DEF wiring to the wire encoder, as the DEF reader does it
+  set encoder [odb::dbWireEncoder]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {![dict exists $entries $name]} {
+      error "net $name is not in routed.def"
+    }
+    set tokens [dict get $entries $name]
+    set at [lsearch -exact $tokens "ROUTED"]
+    if {$at < 1 || [lindex $tokens [expr {$at - 1}]] ne "+"} {
+      error "net $name has no + ROUTED wiring in routed.def"
+    }
+    set rule [$net getNonDefaultRule]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set i [expr {$at + 1}]
+    set count [llength $tokens]
+    set x ""
+    set y ""
+    set new_path 1
+    while {$i < $count} {
+      set token [lindex $tokens $i]
+      if {$new_path} {
+        set layer [$tech findLayer $token]
+        if {$layer eq "NULL"} {
+          error "net $name: layer $token not in the technology"
+        }
+        incr i
+        set taper 0
+        if {[lindex $tokens $i] eq "TAPER"} {
+          set taper 1
+          incr i
+        }
+        if {$rule ne "NULL" && !$taper} {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule eq "NULL"} {
+            error "net $name: rule [$rule getName] has no $token"
+          }
+          $encoder newPath $layer ROUTED $layer_rule
+        } else {
+          $encoder newPath $layer ROUTED
+        }
+        set new_path 0
+        continue
+      }
+      switch -- $token {
+        "(" {
+          set close [lsearch -start $i -exact $tokens ")"]
+          set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+          if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+          if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+          if {[llength $values] == 3} {
+            $encoder addPoint $x $y [lindex $values 2]
+          } elseif {[llength $values] == 2} {
+            $encoder addPoint $x $y
+          } else {
+            error "net $name: point ( $values ) not understood"
+          }
+          set i [expr {$close + 1}]
+        }
+        RECT {
+          if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
+            error "net $name: RECT not understood"
+          }
+          $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+          incr i 7
+        }
+        NEW {
+          set new_path 1
+          incr i
+        }
+        "+" {
+          # the next option of the net ends its wiring
+          break
+        }
+        default {
+          if {[string is integer $token] || $token in {MASK VIRTUAL STYLE TAPERRULE}} {
+            error "net $name: $token in the wiring is not handled"
+          }
+          set tech_via [$tech findVia $token]
+          if {$tech_via ne "NULL"} {
+            $encoder addTechVia $tech_via
+          } else {
+            set via [$block findVia $token]
+            if {$via eq "NULL"} {
+              error "net $name: via $token is neither in the technology nor in the block"
+            }
+            $encoder addVia $via
+          }
+          incr i
+        }
+      }
+    }
+    $encoder end
+  }
+  puts "[llength $names] nets given their new wires"
+
+  # The router's checker on the whole die, against its check of ECO_IN.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set before [report_violations $work/check_before.rpt]
+  drt::check_drc -output_file $work/check_after.rpt
+  set after [report_violations $work/check_after.rpt]
+  set on_routed 0
+  set keepouts {}
+  foreach violation $after {
+    foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
+      regsub {^net:} $source {} source
+      if {[lsearch -exact -sorted $names $source] >= 0} {
+        puts "on a routed net: $violation"
+        incr on_routed
+        lassign $violation - layer box
+        if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+          error "box $box not understood"
+        }
+        lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
+        break
+      }
+    }
+  }
+  # The router does not see every rule against held wires (R22's first try:
+  # a corner spacing on M4 to a held net). Each such marker, grown by 0.1 um,
+  # is kept out of its layer for the next routing attempt.
+  if {[llength $keepouts]} {
+    set stream [open $work/keepouts.txt a]
+    foreach keepout $keepouts {
+      puts $stream $keepout
+    }
+    close $stream
+    close [open $work/retry w]
+  }
+  set line "check of the die: [llength $before] violations before, [llength $after] after, $on_routed on the routed nets"
+  puts $line
+  set report [open $build/reports/7_eco.txt a]
+  puts $report $line
+  close $report
+  if {$on_routed || [llength $after] > [llength $before]} {
+    write_db $build/7_eco_failed.odb
+    error "the routed nets break the router's rules: $line"
+  }
+  write_db $::env(ECO_OUT)
+} else {
+  error "ECO_ROUTE_STEP is check, hold, route or apply, not $step"
+}
