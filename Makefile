@@ -137,15 +137,17 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Both levels are built first, one stage after another (with TOP_ROUTE_FIX=1
-# the top's detailed routing may leave violations for the route-fix stage);
-# then the two
-# sign-off runs, the own checks and the hand-off package run side by side,
-# each with its log and exit status in build/signoff.
+# the top's detailed routing may leave violations for the route-fix stage,
+# and a failed database that is newer than the route stage's key is taken as
+# that stage's result, not routed again); then the two sign-off runs, the own
+# checks and the hand-off package run side by side, each with its log and
+# exit status in build/signoff.
 SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
 
 signoff:
-	$(if $(filter 1,$(TOP_ROUTE_FIX)),{ $(MAKE) slice-final slice-views && \
-	  { $(MAKE) top-route || test -f $(TOP_BUILD)/7_route_failed.odb; } && ,{ )\
+	$(if $(filter 1,$(TOP_ROUTE_FIX)),{ $(MAKE) slice-final slice-views $(TOP_BUILD)/keys/7_route.odb.key && \
+	  { test $(TOP_BUILD)/7_route_failed.odb -nt $(TOP_BUILD)/keys/7_route.odb.key \
+	    || $(MAKE) top-route || test -f $(TOP_BUILD)/7_route_failed.odb; } && ,{ )\
 	  $(MAKE) -k slice-final slice-views top-gds top-report; }; echo $$? > $(SIGNOFF_OUT).build.status
 	mkdir -p $(SIGNOFF_OUT)
 	for step in $(SIGNOFF_STEPS); do \
