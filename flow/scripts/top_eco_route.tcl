@@ -150,6 +150,8 @@ if {$step eq "hold"} {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+      # a net without wires (a single pin, or none) stays unrouted
+      $net setSpecial
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -196,6 +198,9 @@ if {$step eq "hold"} {
     }
   }
   puts "$regular regular nets in the held design"
+  if {$regular != [llength $names]} {
+    error "$regular regular nets in the held design, for [llength $names] to route"
+  }
   # places where an earlier attempt broke a rule against a held wire
   set dbu [$block getDbUnitsPerMicron]
   if {[file exists $work/keepouts.txt]} {
@@ -212,7 +217,6 @@ if {$step eq "hold"} {
   # Alone on the die, the nets would take the lowest layers; the first route
   # gave such long nets M4 and up.
   set_routing_layers -signal M4-M8 -clock M4-M7
-  set_nets_to_route $names
   global_route -verbose
   foreach name $names {
     if {[llength [[$block findNet $name] getGuides]] == 0} {
