@@ -26,7 +26,8 @@
 #          reader does, checks the die with the router's checker against
 #          the same check of ECO_IN, and writes ECO_OUT. It fails if the
 #          router left a violation, if a net has no wire, or if the check
-#          finds a violation on a routed net or more violations than before.
+#          finds a violation on a routed net or more violations on the other
+#          nets than before.
 #          Where a violation lies on a routed net, its marker is written to
 #          $work/keepouts.txt, which the next routing attempt keeps clear,
 #          and $work/retry is written.
@@ -403,12 +404,28 @@ if {$step eq "hold"} {
     close $stream
     close [open $work/retry w]
   }
-  set line "check of the die: [llength $before] violations before, [llength $after] after, $on_routed on the routed nets"
+  # Before routing, the routed nets' old wires, destroyed since, can touch
+  # new or moved cells; only the other violations are compared.
+  set before_other 0
+  foreach violation $before {
+    set named 0
+    foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
+      regsub {^net:} $source {} source
+      if {[lsearch -exact -sorted $names $source] >= 0} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      incr before_other
+    }
+  }
+  set after_other [expr {[llength $after] - $on_routed}]
+  set line "check of the die: [llength $before] violations before ($before_other not on the nets routed again), [llength $after] after ($on_routed on the routed nets)"
   puts $line
   set report [open $build/reports/7_eco.txt a]
   puts $report $line
   close $report
-  if {$on_routed || [llength $after] > [llength $before]} {
+  if {$on_routed || $after_other > $before_other} {
     write_db $build/7_eco_failed.odb
     error "the routed nets break the router's rules: $line"
   }
