@@ -13,73 +13,56 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R18 (216.6 x 556.2 um; the slices are
-shown as their abstracts, the walk buses fill the spine, and the M7 wires
-over the two lower slices carry the scan inputs and the status register's
-shift path) and the routed slice of runs R14 and R18 (101.2 x 164.2 um, the
-same layout), drawn by `flow/scripts/image.tcl` from the final databases of
-those runs.
+The pictures are the routed top of run R23 (216.6 x 556.2 um; the slices
+are shown as their abstracts, the walk buses fill the spine, and the M7 wires
+over the slices carry the scan inputs) and the routed slice of runs R22 and
+R23 (101.2 x 164.2 um), drawn by `flow/scripts/image.tcl` from the final
+databases of run R23.
 
-**Status: release 1.0 is not made; the top is not signed off.**
+**Status: both levels are signed off (run R23: SIGNOFF PASS for `mfib` and
+for `mfib_slice`); release 1.0 is not made.**
 
-- Both levels were built from an empty build folder by make and signed off
-  by `make signoff` (run R18, figures from commit d32ee0c; see its record for
-  the commits at which each stage ran).
-- `mfib_slice` gives **SIGNOFF PASS** (R18: 29 checks pass, five not
-  applicable), byte for byte the layout of R14.
-- `mfib` gives SIGNOFF FAIL in R18. Setup and hold are met in every mode at
-  SS and FF in sign-off, and equivalence, LVS, IR drop, DRC (no judged
-  marker, 247 of 1,232 windows), the gate-level runs, coverage and mutants
-  pass. It misses the slew limit on 6 pins (508 ps worst, the scan inputs to
-  the chains of slices 1 and 2, which cross slice 0 unbuffered). Four checks
-  failed only on bookkeeping that R18 made stale: pending rows for slack and
-  clock slew that nothing failed under (removed since), one chain-end
-  register missing from the list of shift-mode crossings (added since), and
-  the top's row of `runs/signoff.csv`, which was R08's (recorded again from
-  R18). Run again on the same database, slack, clocks and crossings pass.
-  Every miss is in `signoff/pending`.
-- The project's flat timing meets setup in every mode and misses hold by
-  2.7 ps at FF (a walk_out hop that the slice's view reads as +3.8 ps) and by
-  5.5 ps in shift; so does the hold-area check, which asks for flat hold.
-- The ECO stage, run on R18's routed top (R19), removed the slew misses and
-  routed clean, but its detailed route reran the whole die and left one scan
-  hop at -10.2 ps hold at FF in the flow's report; it is not part of R18 and
-  was not signed off.
-- Run R20 fixed the causes of R18's slew misses in the top's flow (the
-  slices' open margin strips, a slew repair on the global routes) and raised
-  the hold margins; its detailed route did not converge (2 violations after
-  57 iterations). See `runs/r20_top_margins.rst`.
-- Run R22 rebuilt both levels from an empty build folder on a new build
-  machine (`runs/r22_top_rebuild.rst`):
-  - `mfib_slice`: **SIGNOFF PASS** again (29 checks; setup +10.8 ps, hold
-    +5.7 ps), and with `--release`; on this machine the slice is not byte for
-    byte R14's (1,736 hold cells, R14 1,742).
-  - The TAP loads Test-Logic-Reset after five TMS-high TCK edges from a TMS
-    history (see RTL below); bench, coverage and mutants pass at the top, and
-    the four-state start-up with TMS alone passes on the synthesized top.
-  - The top's hold margins are narrowed to where sign-off lost them: 30 ps
-    only on the scan-enable paths in shift, 25 ps only on the paths that the
-    slices and ports launch at global route, 15 ps elsewhere. R20's margins
-    took 1,668 buffers in shift, and on this build 1,081 at global route,
-    whose rerouting broke setup by 432 ps; now 144 and 38.
-  - The top's detailed route, now bounded at 30 iterations, left one M6
-    spacing violation at slice 1's spine-edge corner (net8182). A route-fix
-    stage (`make top-route-fix`, `TOP_ROUTE_FIX=1`), meant to route the named
-    nets again on their kept guides, reworked the whole die and held 154
-    violations (M1 and M2 spacing) over three iterations; it was stopped and
-    does not work as written. No R22 top reached GDS by make.
-  - Sign-off's slack, electrical and clocks checks, run alone on that
-    one-violation database (not a sign-off run): setup and hold met in every
-    mode and corner (setup +108.8 ps, hold +1.9 ps), the scan-input slew misses
-    gone; 3 pins over the slew limit (339 ps, an INVx1 77 um from its flop)
-    and one clock pin at 162.5 ps slew (a leaf 150 um long from the tree
-    stage) are open. On the same database the project's flat timing passes
-    in every mode (hold +3.4 ps at FF, +16.5 ps at SS in shift, where R18
-    missed by 2.7 and 5.5 ps), skew is 96.5 ps and hold cells are 5.03%.
-- R18 stays the top's best full sign-off run. The committed flow is R22's;
-  on R22's machine its top route left one violation, where `make signoff`
-  stops, and the route-fix stage did not clear it.
-- No release is made.
+- Run R23 (`runs/r23_top_eco.rst`) took R22's top, routed by make to one
+  violation, through two new stages on its routed database and then
+  `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1`:
+  - The route-fix stage routes the nets that the detailed router's report
+    names alone, every other net held as special wires, and judges the result
+    by the router's checker over the whole die (`net8182`'s M6 spacing: 100
+    checker markers before, 99 after, none on the routed net).
+  - The ECO repairs on sign-off's parasitics what they show (3 slew pins, and
+    hold to 5 ps), hangs `spine[809]`, which the tree stage had left 150 um
+    from its leaf buffer, on a nearer leaf, and routes the 23 changed nets the
+    same way.
+  - `mfib`: **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt,
+    faults and record not applicable, the last because the run wrote its
+    figures to `runs/signoff.csv`): setup +108.9 ps at SS, hold +4.6 ps at FF,
+    every mode; slew and clock slew met; IR drop 1.47%; no judged DRC marker
+    in 247 of 1,232 windows; LVS by tracing.
+  - `mfib_slice`: **SIGNOFF PASS** (29 checks; setup +10.8 ps, hold +5.7 ps),
+    the layout of R22.
+  - The own checks pass on the same databases: flat timing in every mode at
+    SS and FF (setup +10.7 ps, hold +4.6 ps at FF), skew 90.9 ps at SS and
+    54.4 ps at FF, hold cells 5.03%, SLVT 7.58%, chain balance, the controller
+    rule, the shift, MBIST, MBIST-fault and capture simulations, the TAP proof
+    and the four-state start-up with TMS alone.
+  - `make signoff` at 00ad0a8 itself failed on two steps: the top's sign-off
+    (crossings: an entry of the configuration named a chain-end register of
+    R18's stitching that ends no chain now; corrected at 91adf98, and the top's
+    sign-off run again in full there, by hand, with `--record`) and the
+    hand-off (the committed test descriptions were R18's; generated again by
+    `make test-docs` at 3000b89, after which `make handoff` built the package,
+    40 files with their checksums).
+  - Figures come from the top's sign-off at 91adf98, `make signoff` at
+    00ad0a8 (the slice's sign-off, the own checks), the route-fix and ECO
+    stages at d113660, and R22's stages up to detailed routing (fde4dba).
+- The tree stage now hangs a top flop more than 40 um from its leaf buffer on
+  a nearer leaf (commit after R23). It ran on a copy of R22's build folder
+  through 14 detailed-route iterations (2 violations left when it was stopped)
+  and is not part of R23's result: the next full build reruns the top from the
+  tree stage.
+- Not yet done: `make signoff` from an empty build folder at one commit, and
+  `signoff run --release`; the ECO's sign-off parasitics are made by hand (see
+  Use).
 
 ## RTL
 
@@ -101,29 +84,31 @@ check:
 
 ## Targets and results
 
-Figures of both levels come from run R18: both levels built by make from an
-empty build folder, `make signoff` at commit d32ee0c, the own checks on the
-same databases. Runs are in `runs/runs.rst`.
+Figures come from run R23: the top's sign-off at commit 91adf98 on the
+database of its route-fix and ECO stages (d113660), the slice's sign-off and
+the own checks by `make signoff` at 00ad0a8, on the same databases. Runs are
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R18 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R18 |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R18 |
-| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R18 (as R14) |
-| top timing, extracted, four modes | met at SS and FF | setup +34.5 ps SS, hold +0.5 ps (sign-off's worst over all modes and corners) | R18 |
-| flat timing across both levels | met in every mode | setup +7.7 ps SS; hold -2.7 ps FF, -5.5 ps SS in shift | `make flat-timing`, R18 |
-| core-clock skew across the hierarchy | 100 ps | 87.0 ps at SS, 53.5 ps at FF (22,053 register clock pins) | `make skew`, R18 |
-| hold buffers | under 10% of cell area | 4.96% of the whole design (slice 5.07%, top 4.00%); flat hold not met | `make hold-area`, R18 |
-| SLVT cells | at most 25% | 7.54% of 111,191 standard cells | `make slvt`, R18 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.247% VDD, 0.284% VSS; top 1.33% VDD, 1.47% VSS | R18 |
-| slew | 320 ps | slice met; top 6 pins over at SS, 508 ps worst | R18 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R18 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R18 |
-| cells | about 172,000; slice at most 56,000 | 111,191 standard cells placed in all, 13,756 a slice at synthesis | R18 |
-| coverage | 90% of lines and branches | 100% and 100% (top 432 lines, 207 branches) | R18 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`) | R21 |
-| DRC, LVS | clean | slice: 0 DRC (38 of 187 windows), LVS pass; top: LVS pass, no judged DRC marker (247 of 1,232 windows) | R18 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R23 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R23 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R23 |
+| slice timing, extracted, four modes | met at SS and FF | setup +10.8 ps SS, hold +5.7 ps FF | R23 (as R22) |
+| top timing, extracted, four modes | met at SS and FF | setup +108.9 ps SS, hold +4.6 ps FF (sign-off's worst over all modes and corners) | R23 |
+| flat timing across both levels | met in every mode | setup +10.7 ps SS; hold +4.6 ps FF, +26.8 ps SS in shift | `make flat-timing`, R23 |
+| core-clock skew across the hierarchy | 100 ps | 90.9 ps at SS, 54.4 ps at FF (22,053 register clock pins) | `make skew`, R23 |
+| hold buffers | under 10% of cell area | 5.03% of the whole design (slice 5.05%, top 4.90%), flat hold met | `make hold-area`, R23 |
+| SLVT cells | at most 25% | 7.58% of 111,206 standard cells | `make slvt`, R23 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.283%, top 1.47% (the worse rail, static) | R23 |
+| slew | 320 ps | met at both levels (sign-off's electrical check) | R23 |
+| clock slew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R23 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R23 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R23 |
+| cells | about 172,000; slice at most 56,000 | 111,206 standard cells placed in all, 13,756 a slice at synthesis | R23 |
+| coverage | 90% of lines and branches | 100% and 100% | R23 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21) | R23 |
+| DRC, LVS | clean | top: 0 judged markers in 247 of 1,232 windows (295,798 markers in 19 rules that stock blocks break too are not judged), LVS by tracing metal to the cells' pins (the kit has no LVS deck); slice: pass | R23 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -142,75 +127,73 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 ## What is closed and what is open
 
 Closed:
-- `mfib_slice`: SIGNOFF PASS from an empty build folder (R17, R18), the same
-  layout as R14.
-- Top global route: M7 over the slices now counts for the global router,
-  each slice's MBIST records are captured beside it, and tie cells stand by
-  their loads; the top routes with no overflow and no detailed-routing
-  violation (R17, R18). The analysis is in `runs/r17_top_routing.rst`.
-- Top timing in sign-off: setup and hold met in every mode at SS and FF (R18).
-- Top power grid: IR drop 1.33% and 1.47% against 1.9% (R18), grid derived
-  in `doc/plan.rst` (power grid).
+- `mfib` and `mfib_slice`: SIGNOFF PASS (R23), every check of the sign-off
+  run passing or not applicable, on the databases of one build folder; the
+  own checks pass on the same databases.
+- Top routing: R22's detailed route left one violation and R23's route-fix
+  stage cleared it, judged by the detailed router's checker over the whole
+  die; R17 and R18 routed clean by detailed routing alone.
+- Top slew and clock slew: the ECO repaired the 3 slew pins and re-hung the
+  far flop on sign-off's parasitics; sign-off's electrical and clocks checks
+  pass (R23). The tree stage's own fix came after (see Status).
+- Flat hold: met in every mode at SS and FF (R23: +4.6 ps at FF, +26.8 ps at
+  SS in shift), with the hold margins that R22 narrowed to where sign-off and
+  flat timing lost them; the hold-area check passes with it.
+- The four-state start-up with TMS alone (`make xprop`) passes on the final
+  netlist (R23), with the TAP proof.
+- Top timing in sign-off: setup and hold met in every mode at SS, TT and FF
+  (R23: setup +108.9 ps, hold +4.6 ps).
+- Top power grid: IR drop 1.47% against 1.9% (R23), grid derived in
+  `doc/plan.rst` (power grid).
 - Equivalence of the top: the RTL carries the scan links, and equiv and rtl
-  prove every register (R16, R18).
+  prove every register (R16, R18, R23).
 - The scan enable: the capture bound derived from the controller's cycle
   count in `doc/constraints.rst` (scan enable at the capture), a planned tree
   with one branch a slice and one for the band, and the scan clock
-  distributed as a clock from its pin; shift setup +229.7 ps (R18).
+  distributed as a clock from its pin; shift setup +225.6 ps (R23).
 - Every mode in the flow: a repair session in each mode after the clock tree
   and a final report in each mode and corner that fails on any miss. OpenSTA
   cannot hold the four modes in one session with these constraints (R12).
-- Clock trees: spread 52.7 ps at SS and 57.7 ps at FF at the tree stage, flat
-  skew 87.0 ps and 53.5 ps (R18).
-- Rebuilds keyed on the content of each stage's inputs (`make keys`); the
-  slice rebuilt from an empty folder equals R14 byte for byte (R17).
-- Test work: shift simulation, MBIST through the TAP, at-speed capture
-  through the controller against the RTL (`make capture-gate`), MBIST failure
-  reporting with planted faults decoded by `doc/test/mbist.json`
-  (`make mbist-faults`), and a proof that TMS alone resets the TAP within five
-  TCK cycles from every state (`make tap-reset-proof`) pass on the final
-  netlists of R18; the test team's descriptions in `doc/test/` and the
-  integration notes in `doc/integration.rst` (`make test-docs`).
-- The placement stage's tie-cell check passes on the placed top and fails
-  when one tie stands 40 um from its load (`make tie-check-fault`, R20).
-- Mutant survivors (R21): the bench now counts each SRAM's enabled cycles
-  and reads the MBIST status across a core reset, which catches four of the
-  nine survivors of R18. The other five (slice 22, 28 and 105, top 19 and
+- Rebuilds keyed on the content of each stage's inputs (`make keys`).
+- Test work on the final netlists of R23: shift simulation through all 32
+  chains, MBIST through the TAP (5,345 core cycles), at-speed capture through
+  the controller against the RTL (`make capture-gate`, zero-delay: see Open),
+  MBIST failure reporting with planted faults decoded by `doc/test/mbist.json`
+  (`make mbist-faults`), the TAP proof (`make tap-reset-proof`); the test
+  team's descriptions in `doc/test/` and the integration notes in
+  `doc/integration.rst`, generated again from R23's databases
+  (`make test-docs`), and the hand-off package (`make handoff`, 40 files with
+  their checksums).
+- Mutant survivors (R21): five survivors (slice 22, 28 and 105, top 19 and
   105) are proved by `make mutant-proofs` to change no response, and
   `make mutant-proofs-fault` shows the same harnesses failing on seven
-  non-equivalent cases. Slice 22 and 28 still change `rsp_data` while
-  `rsp_valid` is low, so the check keeps counting them.
+  non-equivalent cases.
 
-Open, each in `signoff/pending` with its figure:
-- Top slew: 6 pins over 320 ps at SS (508 ps worst) on the scan inputs that
-  cross slice 0 in R18's full run. R22's flow closes the slices' margin strips
-  and repairs slew on the global routes; sign-off's electrical check on R22's
-  one-violation database finds 3 pins over (339 ps worst at
-  `spine[51]$_DFF_P_/D`, driven by an INVx1 77 um away in the band).
-- Top clock slew: in R22 (same checks, same database) one clock pin at
-  162.5 ps against 60 ps, `spine[809]$_SDFF_PP0_/CLK`, which the clock-tree
-  stage hung on a leaf buffer 150 um away. R18 passed the clock checks.
-- Top detailed routing: R22's route left one M6 spacing violation; the
-  route-fix stage, tried once, left 154 (M1 and M2 spacing markers not
-  located) and does not work as written.
-- Flat hold: -2.7 ps at FF on a walk_out hop (+3.8 ps through the slice's
-  view) and -5.5 ps at SS in shift on one scan-enable pin; the hold-area check
-  fails with it (R18). R22's flow keeps 25 ps on the slices' launches and
-  30 ps on the scan-enable paths, and on R22's one-violation database flat
-  timing and hold area pass; no final database has shown it.
-- The four-state start-up with TMS alone (`xprop`): fixed in the RTL (R22);
-  it passes on the synthesized top and on the netlist of R22's one-violation
-  database (the same cells as a final one), with the TAP proof and the
-  top's shift simulation; no final database exists to run it on.
-- The hand-off package: `make handoff` needs the flow's final report of the
-  top, which R18's slew pins fail and which R22 did not reach; the package of
-  R16 was the last one built.
-- Release 1.0 is not made.
+Open:
+- Release 1.0 is not made. `make signoff` has not run end to end from an
+  empty build folder at one commit: R23's top continues R22's build (its
+  stages up to detailed routing ran at fde4dba) through stages added since.
+  `signoff run --release` on the top: see `runs/r23_top_eco.rst`.
+- The ECO's sign-off parasitics are made by hand (a fill and
+  `signoff run --only parasitics` on the database before the ECO), so
+  `make signoff` from an empty folder does not reach the ECO by itself.
+- The tree-stage rule for far flops (after R23) has run through 14
+  detailed-route iterations only; the next full build runs the top again
+  from the tree stage.
+- The top's 99 markers of the detailed router's own checker (mostly end-of-line
+  keep-out on single nets), which the router's last iteration did not report
+  and sign-off's DRC, on 247 of 1,232 windows, does not show; they were
+  neither located in the GDS nor cleared.
+- Sign-off's DRC judges a sample of windows (247 of 1,232 at the top), and
+  markers in 19 rules that stock blocks break too are not judged.
+- The capture simulation runs zero-delay; routed delays (SDF) are not
+  annotated.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
 - R22's shift-mode repair prints its "repaired" summary with its hold
   exception in place, so that line's hold figure covers the SE pins and
   ports only.
+- The mutant proofs are not part of CI.
 
 ## Use
 
@@ -231,7 +214,8 @@ commit b596ffc in 1,659 s; a clone of fd0701c passed in 1,247 s with 6 threads, 
 f8557b6 (the top's placement with the record fences and the tie check) in 1,374 s,
 and one of 779aa58 (R21's bench and proofs) in 1,861 s; on R22's build
 machine a clone of fde4dba passed all ten steps in 2,297 s with 4 threads
-while the top routed beside it.
+while the top routed beside it; a clone of 3000b89 (R23's flow and
+configuration) passed all ten steps in 1,646 s with 4 threads.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
@@ -242,23 +226,35 @@ did. In run R18 a build folder that started empty was filled by make at
 commits 08209d0 (the slice), e150753, 29995fd and 92426b1 (the top), and
 `make signoff` at d32ee0c found every stage current: both sign-offs and the
 own checks ran; the hand-off failed because the top's final report shows the
-slew pins.
+slew pins. In run R23 `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1` at 00ad0a8
+built the top's last stages on R22's build folder and failed on two steps
+(the top's sign-off and the hand-off, both on stale configuration; see
+Status); the slice's sign-off and the own checks passed.
 
 Detailed routing of the top stops after 30 iterations; if violations are
 left it writes `7_route_failed.odb` and its report and fails. `make
-top-route-fix` then routes again, on their kept global guides, the nets that
-the report names, and fails if any violation is left; with `TOP_ROUTE_FIX=1`
-the fill and everything after it take its database (`make signoff
-TOP_ROUTE_FIX=1` runs `top-route` first and goes on if it left its failed
-database). Tried once, in R22, it reworked the whole die and held 154
-violations over three iterations; it does not work as written.
+top-route-fix` then routes again the nets that the report names, alone, with
+every other net's wires held where they stand (`flow/scripts/top_eco_route.tcl`:
+the other nets become special wires in a DEF copy, the named nets are routed
+there and their wiring is written back through the wire encoder). It runs the
+detailed router's checker over the whole die before and after, and fails on a
+marker that names a routed net or on more markers on the other nets than
+before; a marker on a routed net is kept clear in the next of up to four
+attempts. With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
+database, and `make signoff TOP_ROUTE_FIX=1` takes a failed route database
+that is newer than the route stage's key as that stage's result.
 
-The top's stages after detailed route: `make top-eco TOP_ECO=1` repairs slew,
-setup and hold in every mode on sign-off's parasitics of a run on the routed
-database (copied to `build/mfib/eco_parasitics`), one mode a session, and
-routes the changed nets again; the fill and everything after it then take the
-ECO's database. It was tried on R08's top (R13) and, by its scripts, on R18's
-(R19); no ECO'd database is part of a result here.
+`make top-eco TOP_ECO=1` repairs slew, load, setup and hold in every mode on
+sign-off's parasitics of the database before it, one mode a session (slew
+margin 5%, hold margin 5 ps), hangs a top flop more than 40 um from its leaf
+clock buffer on a nearer leaf net, legalizes only new and resized cells, and
+routes the changed nets again in the same way as the route-fix. The
+parasitics are not made by make: fill the database before the ECO (`make
+top-fill`), run `signoff run signoff/mfib.toml --only parasitics` with an
+`--out` of its own, and copy its `SS.spef` and `FF.spef` to
+`build/mfib/eco_parasitics`. The fill and everything after it then take the
+ECO's database. Run R23 made the top's result this way
+(`runs/r23_top_eco.rst`).
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
@@ -272,7 +268,7 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 cache folder.
 
 Tools that the project needs, all installed on the build machine:
-- `signoff` 1.6 (1.6d used in R18), the project's sign-off command
+- `signoff` 1.6 (1.6d used in R22 and R23), the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
 - Yosys with `read_slang`, KLayout, and SymbiYosys (`sby`) for
