@@ -223,8 +223,13 @@ dict for {name arrival} $slices {
 }
 detailed_placement -max_displacement {2000 400}
 
-# Hang each top flop that the builder left on a trunk net or behind a repeater
-# on the leaf net within 60 um whose registers arrive nearest the target.
+# Hang each top flop that the builder left on a trunk net or behind a repeater,
+# or on a leaf buffer more than 40 um away, on the leaf net within 60 um whose
+# registers arrive nearest the target. The builder's clustering hung
+# spine[809] at y 498 um on a leaf buffer at y 349 um, 150 um away, whose
+# other eleven flops stand within 20 um of it; sign-off then read a clock slew
+# of 162.5 ps at its pin (run R22). In R22 every other top flop stood within
+# 30 um of its leaf buffer.
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf*core_clk* [$inst getName]]} {
@@ -247,10 +252,12 @@ foreach inst [$block getInsts] {
   set driver [[$clock_net getFirstOutput] getInst]
   set on_leaf [string match clkbuf_leaf* [$driver getName]]
   set core [expr {[string match *core_clk* [$clock_net getName]] || [string match wire* [$driver getName]]}]
-  if {!$core || $on_leaf} {
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  set far [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu) > 40}]
+  if {!$core || ($on_leaf && !$far)} {
     continue
   }
-  lassign [$inst getLocation] x y
   set best {}
   foreach leaf $leaf_nets {
     lassign $leaf net leaf_arrival lx ly
