@@ -46,7 +46,7 @@ script that is still to come is marked as such.
      - ``scripts/check_floorplan.py`` in CI, which measures every gap between
        slices, the spine included (run R03d: 10.8 um in the columns, 11.97 um
        spine), and again on the routed top by ``make check-final-top`` (runs
-       R10 and R18: the same gaps)
+       R10, R18 and R23: the same gaps)
    * - DR-4
      - rst_n falls and the request register keeps loading during the
        synchronizer and fan-out delay, so those packets are lost silently. After
@@ -81,7 +81,7 @@ script that is still to come is marked as such.
      - bench runs ``test_exit`` (TAP reset during shift with write packets in the
        pipeline) and ``mbist_abort`` (core reset during MBIST), each followed by
        traffic, on the RTL and on the gate netlists of both levels (sign-off's
-       gate-level runs, run R18: 20 of 20 at each level)
+       gate-level runs, runs R18 and R23: 20 of 20 at each level)
    * - DR-7
      - S2 as one chain (nibble select, longest match, 15-bit count, base add,
        MBIST mux) is about 790 ps at SS and 913 ps with derate, setup and
@@ -93,10 +93,10 @@ script that is still to come is marked as such.
      - placed timing of mfib_slice at SS with the S2 paths reported (run R02b:
        worst S2 slack +15.8 ps to the result SRAM, WNS +2.0 ps), the routed
        slice's sign-off (run R06: setup +9.9 ps at SS with the result SRAMs
-       within 8 ps of their registers; run R18: +7.7 ps), and the flat skew
-       script ``make skew`` (run R10: 90.9 ps at SS; run R18: 87.0 ps at SS and
-       53.5 ps at FF, across 22,053 register clock pins of both levels, SRAMs
-       left out)
+       within 8 ps of their registers; run R18: +7.7 ps; run R23: +10.8 ps),
+       and the flat skew script ``make skew`` (run R10: 90.9 ps at SS; run R18:
+       87.0 ps at SS and 53.5 ps at FF; run R23: 90.9 ps at SS and 54.4 ps at
+       FF, across 22,053 register clock pins of both levels, SRAMs left out)
    * - DR-8
      - A top chain that ends with a slice's lockup latch launches scan_out at the
        falling edge of scan_clk, leaving about 1 ns for the clock path, the latch
@@ -106,8 +106,9 @@ script that is still to come is marked as such.
      - the top's chain report ``build/mfib/reports/4_chains.txt`` (run R08:
        every chain ends with one of the 32 top scan flops nearest the west edge,
        81.2 to 86.1 um from it, since no top scan flop stands further west; run
-       R18: 23.6 to 35.4 um from it) and the shift-mode timing of scan_out at SS
-       in the top's sign-off (runs R08 and R18: met)
+       R18: 23.6 to 35.4 um from it; run R23: within 85 um of it) and the
+       shift-mode timing of scan_out at SS in the top's sign-off (runs R08,
+       R18 and R23: met)
    * - DR-9
      - The stage table registers the walk word eleven times a slice, so a slice
        holds about 2,130 flops, not 1,900, and chain length, shift time and area
@@ -120,9 +121,9 @@ script that is still to come is marked as such.
      - flop count of the first synthesis (run R01: 2,338 flops a slice at
        LEVELS = 2, 3,414 at LEVELS = 3), carried into the resize at RTL freeze
        (run R06: 3,420 flops a slice, 16 chains of 213 to 214; run R08: top
-       chains of 686 to 687 flops, 6.87 us a shift at 10 ns; run R18: the same,
-       and the shift simulation of all 32 top and 16 slice chains passes on
-       the final netlists)
+       chains of 686 to 687 flops, 6.87 us a shift at 10 ns; runs R18 and R23:
+       the same, and the shift simulation of all 32 top and 16 slice chains
+       passes on the final netlists)
    * - DR-10
      - The table holds (\*,239/8) and (S1,G) for G = 239.1.1.1 with no (\*,G).
        Only a result word holds a source root, so G needs a /32 result. A lookup
