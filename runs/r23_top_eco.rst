@@ -191,6 +191,13 @@ Own checks
 The routed top's pictures were drawn again from these databases
 (``make images``).
 
+The capture simulation ran zero-delay, in Verilator. Run R16's record says
+that neither simulator here reads the routed SDF. A small test here showed
+otherwise: Icarus Verilog 13 applied an SDF IOPATH delay of 0.5 ns to a
+module's specify path (``$sdf_annotate``), and the platform's cell models
+(``verilog/stdcell``) carry specify paths. An SDF-annotated capture run at SS
+and FF is therefore possible; it was not made.
+
 The clock-tree stage (a trial, not part of this result)
 -------------------------------------------------------
 

@@ -186,8 +186,12 @@ Open:
   neither located in the GDS nor cleared.
 - Sign-off's DRC judges a sample of windows (247 of 1,232 at the top), and
   markers in 19 rules that stock blocks break too are not judged.
-- The capture simulation runs zero-delay; routed delays (SDF) are not
-  annotated.
+- The capture simulation runs zero-delay (Verilator); routed delays (SDF at
+  SS and FF) are not annotated. Run R16's record says that neither simulator
+  here reads the routed SDF; that is wrong for Icarus Verilog 13, which
+  applied an SDF IOPATH delay to a specify path in a small test here, and the
+  platform's cell models carry specify paths. An SDF-annotated capture run in
+  Icarus is therefore possible and was not made.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
 - R22's shift-mode repair prints its "repaired" summary with its hold
