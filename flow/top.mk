@@ -198,15 +198,39 @@ $(TOP_BUILD)/7_route_fix.odb: $(TOP_KEYS)/7_route_fix.odb.key
 	$(call top_eco_route,$(TOP_BUILD)/7_route_failed.odb,$(TOP_BUILD)/route_fix,$@,ECO_ROUTER_REPORT=$(TOP_BUILD)/reports/7_route_drc.rpt)
 
 # An ECO on the routed database repairs what sign-off's parasitics show: one
-# repair session a mode on sign-off's SPEF of a run on the database before
-# it, kept in eco_parasitics, then the changed nets are routed again with
-# every other wire held. With TOP_ECO=1 the fill and everything after it take
-# the ECO's database.
+# repair session a mode on sign-off's SPEF of the database before it, kept in
+# eco_parasitics, then the changed nets are routed again with every other
+# wire held. With TOP_ECO=1 the fill and everything after it take the ECO's
+# database.
 TOP_ECO ?= 0
 ECO_MODES ?= func shift capture mbist
 ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
+ECO_INPUT = $(TOP_BUILD)/eco_input
 TOP_ECO_IN = $(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_BUILD)/7_route_fix.odb,$(TOP_BUILD)/7_route.odb)
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_ECO_IN))
+
+# Sign-off's parasitics of the database before the ECO: that database filled
+# in eco_input, and sign-off's parasitics check run on it there (the
+# configuration's final folder is a variable). The SPEF's date line is
+# blanked, so that the ECO's key follows the parasitics alone.
+.PHONY: top-eco-parasitics
+top-eco-parasitics: $(ECO_PARASITICS)/SS.spef
+
+$(TOP_KEYS)/eco_parasitics/SS.spef.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ECO_IN)) \
+  $(TOP_SCRIPTS)/top_fill.tcl signoff/mfib.toml
+
+$(ECO_PARASITICS)/SS.spef: $(TOP_KEYS)/eco_parasitics/SS.spef.key | $(TOP_ECO_IN)
+	rm -rf $(ECO_INPUT) $(ECO_PARASITICS) && mkdir -p $(ECO_INPUT) $(ECO_PARASITICS)
+	FILL_IN=$(TOP_ECO_IN) $(TOP_ROUTE_ENV) TOP_BUILD=$(ECO_INPUT) $(TOP_OPENROAD) -log $(ECO_INPUT)/fill.log \
+	  $(TOP_SCRIPTS)/top_fill.tcl
+	signoff run signoff/mfib.toml --only parasitics -D final=$(ECO_INPUT) -j $(SIGNOFF_CORES) \
+	  --out $(ECO_INPUT)/signoff
+	for corner in FF SS; do \
+	  sed -e 's/^\*DATE .*/*DATE ""/' $(ECO_INPUT)/signoff/parasitics/$$corner.spef > $(ECO_PARASITICS)/$$corner.spef.part \
+	    && mv $(ECO_PARASITICS)/$$corner.spef.part $(ECO_PARASITICS)/$$corner.spef || exit 1; \
+	done
+
+$(ECO_PARASITICS)/FF.spef: $(ECO_PARASITICS)/SS.spef
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/7_eco.odb

@@ -12,6 +12,13 @@ found every stage current up to the ECO, filled, streamed and reported the
 top, and ran both sign-offs, the own checks and the hand-off side by side.
 Threads: 8 for the flow, ``-j 6`` for each sign-off.
 
+After the run, the step that made the ECO's parasitics by hand became a make
+target (``make top-eco-parasitics``: the fill of the database before the ECO
+in ``build/mfib/eco_input``, then ``signoff run --only parasitics -D
+final=build/mfib/eco_input``, the SPEF date lines blanked). Its commands, run
+on a copy of the same ``7_route_fix.odb``, gave SPEF files equal to the ones
+R23 used apart from the date line (both corners); OpenSTA reads them.
+
 Why
 ---
 

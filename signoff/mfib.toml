@@ -4,14 +4,18 @@ design = "designs/mfib.json"
 patience = 3
 
 # The slice's views: the final ones by default, the early ones from its placed
-# database for --early (-D views=build/mfib_slice/views_placed).
+# database for --early (-D views=build/mfib_slice/views_placed). The top's
+# final database: build/mfib by default; the ECO's parasitics are extracted
+# from the database before it, filled in a folder of its own
+# (-D final=build/mfib/eco_input, flow/top.mk).
 [vars]
 views = "build/mfib_slice/views"
+final = "build/mfib"
 
 [files]
 synth = "build/mfib/synth/1_synth.v"
-odb = "build/mfib/6_final.odb"
-gds = "build/mfib/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # modes, the main one first
 [[mode]]

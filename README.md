@@ -60,9 +60,7 @@ for `mfib_slice`); release 1.0 is not made.**
   through 14 detailed-route iterations (2 violations left when it was stopped)
   and is not part of R23's result: the next full build reruns the top from the
   tree stage.
-- Not yet done: `make signoff` from an empty build folder at one commit, and
-  `signoff run --release`; the ECO's sign-off parasitics are made by hand (see
-  Use).
+- Not yet done: `make signoff` from an empty build folder at one commit.
 
 ## RTL
 
@@ -174,9 +172,9 @@ Open:
   empty build folder at one commit: R23's top continues R22's build (its
   stages up to detailed routing ran at fde4dba) through stages added since.
   `signoff run --release` on the top: see `runs/r23_top_eco.rst`.
-- The ECO's sign-off parasitics are made by hand (a fill and
-  `signoff run --only parasitics` on the database before the ECO), so
-  `make signoff` from an empty folder does not reach the ECO by itself.
+- `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1` can now run every stage from an
+  empty folder (the ECO's parasitics are a make target since R23), but has
+  not yet done so.
 - The tree-stage rule for far flops (after R23) has run through 14
   detailed-route iterations only; the next full build runs the top again
   from the tree stage.
@@ -252,13 +250,15 @@ that is newer than the route stage's key as that stage's result.
 sign-off's parasitics of the database before it, one mode a session (slew
 margin 5%, hold margin 5 ps), hangs a top flop more than 40 um from its leaf
 clock buffer on a nearer leaf net, legalizes only new and resized cells, and
-routes the changed nets again in the same way as the route-fix. The
-parasitics are not made by make: fill the database before the ECO (`make
-top-fill`), run `signoff run signoff/mfib.toml --only parasitics` with an
-`--out` of its own, and copy its `SS.spef` and `FF.spef` to
-`build/mfib/eco_parasitics`. The fill and everything after it then take the
-ECO's database. Run R23 made the top's result this way
-(`runs/r23_top_eco.rst`).
+routes the changed nets again in the same way as the route-fix. Its
+parasitics come from `make top-eco-parasitics`, which make runs first: the
+database before the ECO is filled in `build/mfib/eco_input` and sign-off's
+parasitics check runs on it there (`-D final=build/mfib/eco_input`); the two
+SPEF files, with their date lines blanked, go to `build/mfib/eco_parasitics`.
+The fill and everything after it then take the ECO's database. Run R23 made
+its parasitics by hand in the same way, before this rule existed; the rule,
+run on the same database afterwards, gave the same SPEF files apart from the
+date line (`runs/r23_top_eco.rst`).
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
