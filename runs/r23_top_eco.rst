@@ -3,7 +3,7 @@ R23: the top's last violations cleared on R22's routed database
 
 Command: in the clone of the repository that holds R22's build folder (the
 stages up to detailed routing as R22 left them, keyed at fde4dba), with make:
-``make top-route-fix TOP_ROUTE_FIX=1`` (commit 4e39d0c, then again at
+``make top-route-fix TOP_ROUTE_FIX=1`` (commit 4e39d0c, then again at 78b0e37 and
 d113660), ``make top-fill TOP_ROUTE_FIX=1``, ``signoff run signoff/mfib.toml
 --only parasitics`` on that fill (its ``SS.spef`` and ``FF.spef`` copied to
 ``build/mfib/eco_parasitics``), ``make top-eco TOP_ROUTE_FIX=1 TOP_ECO=1``

@@ -56,7 +56,7 @@ for `mfib_slice`); release 1.0 is not made.**
     00ad0a8 (the slice's sign-off, the own checks), the route-fix and ECO
     stages at d113660, and R22's stages up to detailed routing (fde4dba).
 - The tree stage now hangs a top flop more than 40 um from its leaf buffer on
-  a nearer leaf (commit after R23). It ran on a copy of R22's build folder
+  a nearer leaf (commit c5564a2, after R23). It ran on a copy of R22's build folder
   through 14 detailed-route iterations (2 violations left when it was stopped)
   and is not part of R23's result: the next full build reruns the top from the
   tree stage.
