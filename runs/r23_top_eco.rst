@@ -158,6 +158,19 @@ The top's sign-off in full at 91adf98, ``signoff run signoff/mfib.toml -j 6
            clock skew 73.6 ps, port skew 40.9 ps, IR drop 1.47%, power 248.4 mW, 0 DRC violations
   SIGNOFF PASS mfib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Then ``signoff run signoff/mfib.toml --release -j 10`` on the same database
+(at 3000b89, whose configuration is 91adf98's, with the figures just
+recorded)::
+
+  PASS  ... drc (247 of 1,232 windows, 2,559 s), levels, goals, record (20 of 20)
+  SIGNOFF PASS mfib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run signoff/mfib_slice.toml --release -j 6`` on the slice's database
+(R22's layout, the one that the top reads), at the same commit::
+
+  SIGNOFF PASS mfib_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  (record 20 of 20)
+
 Before and after, the top:
 
 ======================  ==================  ==============================  ==================

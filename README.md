@@ -60,7 +60,15 @@ for `mfib_slice`); release 1.0 is not made.**
   through 14 detailed-route iterations (2 violations left when it was stopped)
   and is not part of R23's result: the next full build reruns the top from the
   tree stage.
-- Not yet done: `make signoff` from an empty build folder at one commit.
+- `signoff run signoff/mfib.toml --release` on the same top database
+  (3000b89, whose configuration is 91adf98's): **SIGNOFF PASS**, 30 checks,
+  the record check among them (the figures within 2% of `runs/signoff.csv`).
+  `signoff run signoff/mfib_slice.toml --release` on R23's slice database
+  (R22's layout): **SIGNOFF PASS**, 29 checks, record among them.
+- Release 1.0 is not declared: `make signoff` has not run end to end from an
+  empty build folder at one commit (R23's top continues R22's build folder
+  through stages added since, and its sign-off configuration was corrected
+  after `make signoff` ran).
 
 ## RTL
 
@@ -171,7 +179,7 @@ Open:
 - Release 1.0 is not made. `make signoff` has not run end to end from an
   empty build folder at one commit: R23's top continues R22's build (its
   stages up to detailed routing ran at fde4dba) through stages added since.
-  `signoff run --release` on the top: see `runs/r23_top_eco.rst`.
+  `signoff run --release` passes on R23's databases (see Status).
 - `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1` can now run every stage from an
   empty folder (the ECO's parasitics are a make target since R23), but has
   not yet done so.
@@ -217,7 +225,9 @@ f8557b6 (the top's placement with the record fences and the tie check) in 1,374 
 and one of 779aa58 (R21's bench and proofs) in 1,861 s; on R22's build
 machine a clone of fde4dba passed all ten steps in 2,297 s with 4 threads
 while the top routed beside it; a clone of 3000b89 (R23's flow and
-configuration) passed all ten steps in 1,646 s with 4 threads.
+configuration) passed all ten steps in 1,646 s with 4 threads, and one of
+6cb0802 (the ECO's parasitics as a make target, the tree-stage change) in
+1,654 s beside the top's release run.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
