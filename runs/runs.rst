@@ -341,7 +341,7 @@ the core. A dash means that the stage did not produce the figure.
    * - R23
      - d113660 (route-fix, ECO), 00ad0a8 (make signoff), 91adf98 (top sign-off)
      - both, on R22's build folder
-     - top route-fix (1 net) and ECO (23 nets) on R22's routed top, each routed alone with the other wires held; SIGNOFF PASS at both levels; own checks pass
+     - top route-fix (1 net) and ECO (23 nets) on R22's routed top, each routed alone with the other wires held; SIGNOFF PASS at both levels, also with --release; own checks pass
      - +108.9 (SS, sign-off; slice +10.8)
      - 0
      - +4.6 (FF, sign-off; slice +5.7)
