@@ -171,6 +171,13 @@ recorded)::
   SIGNOFF PASS mfib_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   (record 20 of 20)
 
+A second draw of DRC windows on the same top, ``signoff run
+signoff/mfib.toml --only drc --seed 2 -j 8`` (not a sign-off run)::
+
+  PASS  drc          3 of 3 items passed, 3339 s
+        note: the deck ran on 247 of the die's 1232 windows; 292651 markers lie in 19 rules
+        that stock blocks break too, and are not judged
+
 Before and after, the top:
 
 ======================  ==================  ==============================  ==================

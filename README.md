@@ -191,7 +191,10 @@ Open:
   and sign-off's DRC, on 247 of 1,232 windows, does not show; they were
   neither located in the GDS nor cleared.
 - Sign-off's DRC judges a sample of windows (247 of 1,232 at the top), and
-  markers in 19 rules that stock blocks break too are not judged.
+  markers in 19 rules that stock blocks break too are not judged. A second
+  draw on R23's top (`signoff run --only drc --seed 2`) also passed, with 247
+  other sampled windows (the two draws may overlap); the rest of the die was
+  not run.
 - The capture simulation runs zero-delay (Verilator); routed delays (SDF at
   SS and FF) are not annotated. Run R16's record says that neither simulator
   here reads the routed SDF; that is wrong for Icarus Verilog 13, which
