@@ -136,22 +136,32 @@ own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Both levels are built first, one stage after another (with TOP_ROUTE_FIX=1
-# the top's detailed routing may leave violations for the route-fix stage,
-# and a failed database that is newer than the route stage's key is taken as
-# that stage's result, not routed again); then the two sign-off runs, the own
-# checks and the hand-off package run side by side, each with its log and
-# exit status in build/signoff.
+# Both levels are built first, one stage after another. When the top's
+# detailed routing leaves violations (it fails and writes 7_route_failed.odb),
+# the route-fix stage takes them: TOP_ROUTE_FIX is set to 1 for the rest of
+# the run, and a failed database newer than the route stage's key is taken as
+# that stage's result, not routed again. The choice is written to
+# $(SIGNOFF_OUT).route_fix. Then the two sign-off runs, the own checks and the
+# hand-off package run side by side, each with its log and exit status in
+# build/signoff.
 SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
+ROUTE_KEY = $(TOP_BUILD)/keys/7_route.odb.key
 
 signoff:
-	$(if $(filter 1,$(TOP_ROUTE_FIX)),{ $(MAKE) slice-final slice-views $(TOP_BUILD)/keys/7_route.odb.key && \
-	  { test $(TOP_BUILD)/7_route_failed.odb -nt $(TOP_BUILD)/keys/7_route.odb.key \
-	    || $(MAKE) top-route || test -f $(TOP_BUILD)/7_route_failed.odb; } && ,{ )\
-	  $(MAKE) -k slice-final slice-views top-gds top-report; }; echo $$? > $(SIGNOFF_OUT).build.status
+	rm -f $(SIGNOFF_OUT).route_fix
+	{ $(MAKE) slice-final slice-views $(ROUTE_KEY) && \
+	  failed_route() { test $(TOP_BUILD)/7_route_failed.odb -nt $(ROUTE_KEY) && \
+	    ! test $(TOP_BUILD)/7_route.odb -nt $(TOP_BUILD)/7_route_failed.odb; } && \
+	  if failed_route; then echo "detailed routing failed before: the route-fix stage takes its database"; \
+	  elif $(MAKE) top-route; then :; \
+	  else failed_route; fi && \
+	  { failed_route && echo 1 || echo 0; } > $(SIGNOFF_OUT).route_fix && \
+	  $(MAKE) -k slice-final slice-views top-gds top-report TOP_ROUTE_FIX=$$(cat $(SIGNOFF_OUT).route_fix); }; \
+	  echo $$? > $(SIGNOFF_OUT).build.status
 	mkdir -p $(SIGNOFF_OUT)
+	fix=$$(cat $(SIGNOFF_OUT).route_fix 2>/dev/null || echo $(TOP_ROUTE_FIX)); \
 	for step in $(SIGNOFF_STEPS); do \
-	  ( $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status ) & \
+	  ( $(MAKE) $$step TOP_ROUTE_FIX=$$fix > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status ) & \
 	done; wait
 	failed=""; [ "$$(cat $(SIGNOFF_OUT).build.status)" = 0 ] || failed=" build"; \
 	for step in $(SIGNOFF_STEPS); do \

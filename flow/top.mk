@@ -249,8 +249,15 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN)
 	    $(TOP_SCRIPTS)/top_eco.tcl || exit 1; \
 	  input=$(TOP_BUILD)/7_eco_$$mode.odb; \
 	done
-	$(call top_eco_route,$(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb,$(TOP_BUILD)/eco_route,$@,ECO_CHANGED=$(TOP_BUILD)/7_eco_nets.txt)
+	if [ -s $(TOP_BUILD)/7_eco_nets.txt ]; then $(MAKE) top-eco-route; else \
+	  echo "no net to route again: the ECO's database is its input" | tee -a $(TOP_BUILD)/reports/7_eco.txt; \
+	  rm -rf $(TOP_BUILD)/eco_route; cp $(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb $@; fi
 	cat $(TOP_BUILD)/reports/7_eco.txt
+
+# The ECO's routing step, called by the ECO stage when its repair changed nets.
+.PHONY: top-eco-route
+top-eco-route:
+	$(call top_eco_route,$(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb,$(TOP_BUILD)/eco_route,$(TOP_BUILD)/7_eco.odb,ECO_CHANGED=$(TOP_BUILD)/7_eco_nets.txt)
 
 $(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/top_fill.tcl
 

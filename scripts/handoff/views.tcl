@@ -44,8 +44,35 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 
 # The block's own views: its functional timing at this corner, and the
 # abstract with the slow view.
+# write_timing_model counts the inputs' driving cell into every arc, so the
+# view reads the level's constraints without set_driving_cell: a copy of them,
+# with those lines dropped, in a folder that is removed afterwards.
 if {[info exists ::env(HANDOFF_MODEL)]} {
-  read_sdc constraints/$level/func.sdc
+  set copies [file join $out .view_constraints_$corner]
+  file delete -force $copies
+  file mkdir $copies
+  set dropped 0
+  foreach file [glob constraints/$level/*.sdc] {
+    set stream [open $file]
+    set lines {}
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*set_driving_cell} $line]} {
+        incr dropped
+      } else {
+        lappend lines $line
+      }
+    }
+    close $stream
+    set stream [open [file join $copies [file tail $file]] w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+  }
+  if {!$dropped} {
+    error "no set_driving_cell found in constraints/$level: the view's constraints were not checked"
+  }
+  puts "view constraints: $dropped set_driving_cell lines dropped"
+  read_sdc [file join $copies func.sdc]
+  file delete -force $copies
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
