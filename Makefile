@@ -76,8 +76,8 @@ check-floorplan-top: top-place-early
 	$(OPENROAD_PY) scripts/check_floorplan.py -- top $(TOP_EARLY_BUILD)/3_place.odb
 
 # everything that CI runs, in order
-CI_STEPS = lock model-test function-slice function-top slice-place early-slice check-floorplan-slice \
-  top-place-early early-top check-floorplan-top
+CI_STEPS = lock model-test function-slice function-top mutant-proofs mutant-proofs-fault slice-place early-slice \
+  check-floorplan-slice top-place-early early-top check-floorplan-top
 
 lock:
 	signoff lock
