@@ -11,6 +11,7 @@ include flow/checks_sim.mk
 include flow/checks_sta.mk
 
 SIGNOFF_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 8
 OPENROAD_PY = openroad -python -exit -no_splash
 
 .PHONY: help ci lock ci-steps model-test cases function-slice function-top mutant-proofs mutant-proofs-fault \
@@ -123,8 +124,9 @@ check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
 signoff-slice: slice-final slice-views
 	signoff run signoff/mfib_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
 
+# SIGNOFF_TOP_ARGS=--record writes the top's figures to runs/signoff.csv.
 signoff-top: top-gds
-	signoff run signoff/mfib.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib
+	signoff run signoff/mfib.toml $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mfib
 
 check-final-slice: $(SLICE_BUILD)/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py -- slice $<

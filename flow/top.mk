@@ -3,7 +3,9 @@
 TOP_BUILD := build/mfib
 TOP_VIEWS ?= build/mfib_slice/views
 TOP_SCRIPTS := flow/scripts
-TOP_THREADS ?= 8
+# The top's stages run at 12 threads, the slice's at 8: the top's detailed
+# route is the longest stage and nothing else runs beside it.
+TOP_THREADS ?= 12
 TOP_SDC ?= constraints/mfib/func.sdc
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is given on
