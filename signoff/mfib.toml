@@ -81,8 +81,8 @@ reason = "the IEEE 1149.1 TAP reset, asynchronous to TCK, resets the TAP's own r
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["req_valid", "req_data", "u_request.request", "u_result.rsp_valid", "u_result.rsp_data"]
-reason = "in shift every core register runs on scan_clk through the clock controller, whose clk branch stays gated off for the whole shift; the request and result ports and scan_out are timed against scan_clk, and with scan_en high the registers take their scan inputs, not req_data"
+from = ["req_valid", "req_data", "u_request.*", "u_result.rsp_valid", "u_result.rsp_data"]
+reason = "in shift every core register runs on scan_clk through the clock controller, whose clk branch stays gated off for the whole shift; the request and result ports and scan_out are timed against scan_clk, and with scan_en high the registers take their scan inputs, not req_data. Stitching ends the top chains on request-block registers near the west edge (request words in R22, a walk word too in R18 and R24), so the entry names the whole request block"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -131,6 +131,68 @@ if {$step eq "repair"} {
       puts $report $line
     }
     puts $report "$rehung top flops hung on a nearer leaf net"
+
+    # Sign-off holds the registers on the core clock's port paths to 5% of
+    # the period around their mean arrival. The tree balances top flops to the
+    # slices' mean, and R24's put three port registers on a late leaf, 59 ps
+    # after the port registers' mean at SS. Each port register more than 4%
+    # of the period off is hung on the leaf net within 60 um whose flops
+    # arrive nearest that mean.
+    set period [get_property [get_clocks clk] period]
+    set port_pins [concat \
+      [get_pins -quiet [all_fanout -flat -endpoints_only -from [get_ports {req_valid req_data*}]]] \
+      [get_pins -quiet [all_fanin -flat -startpoints_only -to [get_ports {rsp_valid rsp_data*}]]]]
+    set port_registers {}
+    foreach pin $port_pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] $inst
+      }
+    }
+    if {![dict size $port_registers]} {
+      error "no register found on the request and result port paths"
+    }
+    set arrivals {}
+    dict for {name inst} $port_registers {
+      lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set port_limit [expr {0.04 * $period}]
+    puts $report [format "port registers: %d, mean arrival %.1f ps at SS, hung when more than %.1f ps off" \
+      [dict size $port_registers] $port_mean $port_limit]
+    set port_rehung 0
+    dict for {name inst} $port_registers {
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {abs($arrival - $port_mean) <= $port_limit} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      lassign [$inst getLocation] x y
+      set best {}
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_arrival lx ly
+        if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
+          continue
+        }
+        if {![llength $best] || abs($leaf_arrival - $port_mean) < abs([lindex $best 1] - $port_mean)} {
+          set best [list $leaf_net $leaf_arrival]
+        }
+      }
+      if {![llength $best] || abs([lindex $best 1] - $port_mean) >= abs($arrival - $port_mean)} {
+        error [format "port register %s: %.1f ps against a mean of %.1f ps, with no nearer leaf net within 60 um" \
+          $name $arrival $port_mean]
+      }
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      lappend moved_pins $net [lindex $best 0]
+      incr port_rehung
+      set line [format "port register %s: %.1f ps against a mean of %.1f ps, now on %s (flops there %.1f ps)" \
+        $name $arrival $port_mean [[lindex $best 0] getName] [lindex $best 1]]
+      puts $line
+      puts $report $line
+    }
+    puts $report "$port_rehung port registers hung on a leaf net nearer their mean"
   }
 
   # Repair slew and load, then setup and hold. Sign-off's parasitics are read
