@@ -54,4 +54,11 @@ module fakeram_256x64 (
     end
   end
 
+  // The clock-to-output delay that an SDF file gives, in the timed benches alone
+`ifdef MFIB_SDF
+  specify
+    (clk *> rd_out) = 0;
+  endspecify
+`endif
+
 endmodule

@@ -58,16 +58,31 @@ def write_if_changed(target, text):
 # the same function, so the simulated copy of a netlist names the RVT twin.
 # An instance that has the name of a net is illegal in Verilog, and both
 # simulators stop on it, so the copy renames such an instance and says so.
-def copy_netlist(source, target, tag):
+def copy_netlist(source, target, tag, rename=None, renamed=None, header=""):
     text = open(need_file(source, "netlist")).read()
     text, count = re.subn(r"\b(\w+_ASAP7_75t)_(L|SL)\b", r"\1_R", text)
     nets = set(re.findall(r"(?m)^\s*(?:wire|input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", text))
     clashes = [name for name in re.findall(r"(?m)^\s*\w+\s+(\w+)\s*\(", text) if name in nets]
     for name in clashes:
-        text, renamed = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(name) + r"(\s*\()", r"\g<1>" + name + r"_instance\2", text)
-        if renamed != 1:
-            raise CheckError(f"{source}: instance {name} found {renamed} times")
-    write_if_changed(target, text)
+        text, renamed_count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(name) + r"(\s*\()",
+                                      r"\g<1>" + name + r"_instance\2", text)
+        if renamed_count != 1:
+            raise CheckError(f"{source}: instance {name} found {renamed_count} times")
+        if renamed is not None:
+            renamed[name] = name + "_instance"
+
+    # rename escaped instances for a simulator that cannot look them up
+    if rename:
+        def replace(match):
+            new = rename(match[2])
+            if new != match[2] and renamed is not None:
+                renamed[match[2]] = new
+            return match[1] + "\\" + new + match[3]
+        text = re.sub(r"(?m)^(\s*(?!wire\b|input\b|output\b|inout\b)\w+\s+)\\(\S+)(\s+\()", replace, text)
+        names = re.findall(r"(?m)^\s*(?!wire\b|input\b|output\b|inout\b|module\b)\w+\s+(\\\S+|\w+)\s+\(", text)
+        if len(set(names)) != len(names):
+            raise CheckError(f"{source}: two instances share a name after renaming")
+    write_if_changed(target, header + text)
     say(tag, f"{source}: {count} LVT and SLVT cells mapped to their RVT models in {os.path.relpath(target, ROOT)}")
     if clashes:
         say(tag, f"{source}: WARNING {len(clashes)} instances share their name with a net, which is not legal "

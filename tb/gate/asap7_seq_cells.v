@@ -8,6 +8,13 @@
 // stored and the offered values differ, as the kit's UDPs do.
 `timescale 1ns / 1ps
 
+// Paths that an SDF file can annotate, in the timed benches alone
+`ifdef MFIB_SDF
+`define MFIB_PATHS(paths) specify paths endspecify
+`else
+`define MFIB_PATHS(paths)
+`endif
+
 // Rising or falling edge of clock, with next loaded into state
 `define MFIB_EDGE(state, next, clock, active) \
   reg clock_seen; \
@@ -34,6 +41,7 @@ module name (QN, D, SE, SI, CLK); \
   input D, SE, SI, CLK; \
   wire next = ~(SE ? SI : D); \
   `MFIB_EDGE(QN, next, CLK, active) \
+  `MFIB_PATHS((CLK => QN) = 0;) \
 endmodule
 
 `define MFIB_FLOP_QN(name, active) \
@@ -42,6 +50,7 @@ module name (QN, D, CLK); \
   input D, CLK; \
   wire next = ~D; \
   `MFIB_EDGE(QN, next, CLK, active) \
+  `MFIB_PATHS((CLK => QN) = 0;) \
 endmodule
 
 `define MFIB_FLOP_Q(name, active) \
@@ -49,6 +58,7 @@ module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
   `MFIB_EDGE(Q, D, CLK, active) \
+  `MFIB_PATHS((CLK => Q) = 0;) \
 endmodule
 
 `define MFIB_LATCH_CELL(name, active) \
@@ -56,6 +66,7 @@ module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
   `MFIB_LATCH(Q, D, CLK, active) \
+  `MFIB_PATHS((CLK => Q) = 0; (D => Q) = 0;) \
 endmodule
 
 // Clock gate: the enable is latched while CLK is low
@@ -67,6 +78,7 @@ module name (GCLK, ENA, SE, CLK); \
   wire request = ENA | SE; \
   `MFIB_LATCH(enabled, request, CLK, 1'b0) \
   assign GCLK = CLK & enabled; \
+  `MFIB_PATHS((CLK => GCLK) = 0;) \
 endmodule
 
 `MFIB_SCAN_FLOP(SDFHx1_ASAP7_75t_R, 1'b1)
@@ -127,8 +139,11 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
       QN <= (QN === next) ? QN : 1'bx;
     clock_seen = CLK;
   end
+
+  `MFIB_PATHS((CLK => QN) = 0; (RESETN => QN) = 0; (SETN => QN) = 0;)
 endmodule
 
+`undef MFIB_PATHS
 `undef MFIB_EDGE
 `undef MFIB_LATCH
 `undef MFIB_SCAN_FLOP
