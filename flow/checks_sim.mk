@@ -136,3 +136,76 @@ mbist-faults-fault:
 	grep -q 'run planted: slice 2 macro 0 reported at 0x20, expected 0x21' $(SIM_FAULTS)/mbist_record.log
 	grep -q '^MBIST-FAULTS FAIL' $(SIM_FAULTS)/mbist_record.log
 	@echo "mbist-faults-fault: the wrong record layout and the broken address bit both failed as expected"
+
+# At-speed capture with the routed delays of the SS and FF corners, in Icarus,
+# against the RTL (CORNER=SS, FF or both). OpenSTA writes one flat SDF a corner
+# from the final netlists and the extracted wires of that corner, sign-off's
+# where they exist and else the flow's, and the corners then run side by side.
+.PHONY: capture-sdf capture-sdf-fault
+
+CORNER ?= both
+SDF_CORNERS = $(if $(filter both,$(CORNER)),SS FF,$(CORNER))
+SIM_SDF_BUILD ?= $(SIM_BUILD)/capture_sdf
+SIM_SDF_VIEWS ?= $(SLICE_BUILD)/views.tcl
+SDF_PATTERNS ?= 1 5
+SDF_TIMEOUT ?= 3600
+sdf_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef) $(3))
+SIM_SLICE_SPEF_SS ?= $(call sdf_spef,mfib_slice,SS,$(SLICE_BUILD)/6_final.spef)
+SIM_SLICE_SPEF_FF ?= $(call sdf_spef,mfib_slice,FF,$(SLICE_BUILD)/6_final.spef)
+SIM_TOP_SPEF_SS ?= $(call sdf_spef,mfib,SS,$(TOP_BUILD)/6_final.spef)
+SIM_TOP_SPEF_FF ?= $(call sdf_spef,mfib,FF,$(TOP_BUILD)/6_final.spef)
+SDF_CAPTURE = python3 scripts/sim/capture_gate.py --top-chains $(SIM_TOP_CHAINS) --slice-chains $(SIM_SLICE_CHAINS) \
+  --timeout $(SDF_TIMEOUT)
+
+# write the flat SDF of each corner, one OpenSTA session a corner
+define write_sdf
+	mkdir -p $(SIM_SDF_BUILD)
+	pids=""; for corner in $(SDF_CORNERS); do \
+	  case $$corner in \
+	    SS) slice_spef=$(SIM_SLICE_SPEF_SS); top_spef=$(SIM_TOP_SPEF_SS) ;; \
+	    FF) slice_spef=$(SIM_SLICE_SPEF_FF); top_spef=$(SIM_TOP_SPEF_FF) ;; \
+	    *) echo "CORNER is SS, FF or both, not $$corner"; exit 1 ;; \
+	  esac; \
+	  SDF_CORNER=$$corner SDF_OUT=$(SIM_SDF_BUILD)/$$corner.sdf SDF_VIEWS=$(SIM_SDF_VIEWS) \
+	    SDF_SLICE_NETLIST=$(SIM_SLICE_NETLIST) SDF_TOP_NETLIST=$(SIM_TOP_NETLIST) \
+	    SDF_SLICE_SPEF=$$slice_spef SDF_TOP_SPEF=$$top_spef \
+	    sta -no_splash -threads 1 -exit scripts/sim/write_sdf.tcl > $(SIM_SDF_BUILD)/write_sdf_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(SDF_CORNERS); do grep -h "^read \|^wrote \|^Error" $(SIM_SDF_BUILD)/write_sdf_$$corner.log; done; \
+	[ $$status = 0 ] || { echo "OpenSTA could not write the SDF, see $(SIM_SDF_BUILD)/write_sdf_*.log"; exit 1; }
+endef
+
+capture-sdf:
+	$(write_sdf)
+	$(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_SDF_BUILD) --patterns $(SDF_PATTERNS) \
+	  --sdf-corner $(SDF_CORNERS) --sdf $(foreach corner,$(SDF_CORNERS),$(SIM_SDF_BUILD)/$(corner).sdf)
+
+# Two timing faults, one a corner, in copies of the SDF files of capture-sdf.
+# At SS the clock-to-output delay of a walk register of slice 0 grows by 2 ns,
+# past the period, so at the second pulse the next stage still takes the
+# value from before the first. At FF the clock of the first flop of slice 0's
+# chain 1 arrives 400 ps late, so at each pulse it takes the value that its
+# walk register launches on that pulse. Its scan input comes from a lockup
+# latch, which keeps the shift clear of the late clock. Both captures must
+# differ from the RTL.
+SDF_SLOW_FLOP = g_slice[0].u_slice/g_level[0].u_level.s1_walk[40]$$_DFF_P_
+SDF_LATE_FLOP = g_slice[0].u_slice/g_level[1].u_level.s1_walk[75]$$_DFF_P_
+
+capture-sdf-fault:
+	@for corner in SS FF; do [ -f $(SIM_SDF_BUILD)/$$corner.sdf ] || \
+	  { echo "$(SIM_SDF_BUILD)/$$corner.sdf is missing: run make capture-sdf first"; exit 1; }; done
+	mkdir -p $(SIM_FAULTS)
+	python3 tests/faults/sdf_slow.py arc $(SIM_SDF_BUILD)/SS.sdf '$(SDF_SLOW_FLOP)' CLK QN 2000 \
+	  $(SIM_FAULTS)/capture_slow_SS.sdf
+	python3 tests/faults/sdf_slow.py wire $(SIM_SDF_BUILD)/FF.sdf '$(SDF_LATE_FLOP)' CLK 400 \
+	  $(SIM_FAULTS)/capture_late_FF.sdf
+	set -o pipefail; ! $(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_FAULTS)/capture_sdf --patterns 1 \
+	  --sdf-corner SS FF --sdf $(SIM_FAULTS)/capture_slow_SS.sdf $(SIM_FAULTS)/capture_late_FF.sdf \
+	  | tee $(SIM_FAULTS)/capture_sdf.log
+	for corner in SS FF; do \
+	  grep -q "^\[capture\] $$corner pattern 1 (lookups, 2 pulses): .*captured bits differ from the RTL" \
+	    $(SIM_FAULTS)/capture_sdf.log || { echo "no $$corner capture differs from the RTL"; exit 1; }; \
+	done
+	grep -q '^CAPTURE FAIL' $(SIM_FAULTS)/capture_sdf.log
+	@echo "capture-sdf-fault: the slow register at SS and the late clock at FF both failed the timed capture as expected"

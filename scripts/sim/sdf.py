@@ -405,7 +405,7 @@ class Annotation:
         self.first_problems = []
 
 
-def run_timed(command, log, tag, timeout):
+def run_timed(command, log, tag, timeout, label=""):
     annotation = Annotation()
     say(tag, f"running {os.path.basename(command[0])}, log {os.path.relpath(log, path('.'))}")
     start = time.time()
@@ -427,8 +427,10 @@ def run_timed(command, log, tag, timeout):
                 annotation.problems += 1
                 if len(annotation.first_problems) < 5:
                     annotation.first_problems.append(line.rstrip())
-            if line.startswith((f"[{tag}]", "[apply_sdf]", "APPLY SDF DONE")):
-                print(f"{line.rstrip()} ({time.time() - start:.0f} s)", flush=True)
+            if line.startswith(f"[{tag}] "):
+                print(f"[{tag}] {label}{line[len(tag) + 3:].rstrip()} ({time.time() - start:.0f} s)", flush=True)
+            elif line.startswith(("[apply_sdf]", "APPLY SDF DONE")):
+                print(f"[{tag}] {label}{line.rstrip()} ({time.time() - start:.0f} s)", flush=True)
         process.wait()
         watchdog.cancel()
     elapsed = time.time() - start

@@ -118,6 +118,25 @@ module mfib_capture_tb;
   end
   always @(posedge pulse_slice) if (counting) slice_pulses++;
 
+`ifdef CAPTURE_SDF
+  // Time the tree from the clk port to the two probe flops once, before test
+  // mode, which shows that the routed delays reached the clock
+  realtime clock_edge_ns = 0.0;
+  realtime top_latency_ns = -1.0;
+  realtime slice_latency_ns = -1.0;
+
+  always @(posedge clk) clock_edge_ns = $realtime;
+
+  initial
+    forever begin
+      #5000.0;
+      $display("[capture] %0d us simulated, core cycle %0d", $rtoi($realtime / 1000.0 + 0.5), cycle);
+    end
+
+  always @(posedge pulse_top) if (cycle >= 100 && top_latency_ns < 0.0) top_latency_ns = $realtime - clock_edge_ns;
+  always @(posedge pulse_slice) if (cycle >= 100 && slice_latency_ns < 0.0) slice_latency_ns = $realtime - clock_edge_ns;
+`endif
+
   // Power-up, then MBIST, so that every SRAM output holds a known word
   task automatic start_up();
     logic [DR_MAX-1:0] value;
@@ -149,6 +168,22 @@ module mfib_capture_tb;
     if (value[STATUS_DONE_BIT] !== 1'b1 || value[STATUS_PASS_BIT] !== 1'b1)
       fail($sformatf("MBIST done %b pass %b after %0d status reads", value[STATUS_DONE_BIT], value[STATUS_PASS_BIT], polls));
     $display("[capture] MBIST done and passed at cycle %0d", cycle);
+  endtask
+
+  // Power-up without MBIST or traffic, for the timed runs: every SRAM output
+  // is preset instead, and stays so, because no SRAM is enabled afterwards
+  task automatic start_up_short();
+    preset_srams();
+    repeat (3)
+      @(posedge jtag_tck);
+    jtag_trst_n = 1'b1;
+    tap_clock(1'b0, 1'b0);
+    repeat (40)
+      @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20)
+      @(posedge clk);
+    $display("[capture] short start-up done at cycle %0d", cycle);
   endtask
 
   // Write the table and run lookups from a case file, taking snapshots on the way
@@ -264,6 +299,9 @@ module mfib_capture_tb;
              $rtoi((last_pulse_ns - first_pulse_ns) * 1000.0 + 0.5));
     read_state(state);
     print_state("CAPTURED", pattern, state);
+`ifdef CAPTURE_SDF
+    $display("[capture] pattern %0d captured at %0.1f us", pattern, $realtime / 1000.0);
+`endif
   endtask
 
   initial begin
@@ -273,6 +311,20 @@ module mfib_capture_tb;
     int snap_a;
     int snap_b;
     bit snapshot_only;
+`ifdef CAPTURE_SDF
+    string sdf_file;
+
+    // Annotate the routed delays of one corner before time moves. Icarus's
+    // own $sdf_annotate finds each instance by a linear search of its scope,
+    // which takes hours on this netlist, so the project's VPI task applies
+    // the same entries through the same calls.
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("CAPTURE BENCH ERROR: +sdf= is required");
+      $finish;
+    end
+    $apply_sdf(sdf_file, dut);
+    $display("[capture] %s annotated", sdf_file);
+`endif
 
     if (!$value$plusargs("case=%s", case_file) || !$value$plusargs("snap_a=%d", snap_a)
         || !$value$plusargs("snap_b=%d", snap_b)) begin
@@ -290,8 +342,15 @@ module mfib_capture_tb;
       $readmemh(pulse_file, pulses);
     end
 
-    start_up();
-    play_case(case_file, snap_a, snap_b);
+    if ($test$plusargs("short_start")) begin
+      start_up_short();
+    end else begin
+      start_up();
+      play_case(case_file, snap_a, snap_b);
+    end
+`ifdef CAPTURE_SDF
+    $display("LATENCY %0d %0d", $rtoi(top_latency_ns * 1000.0 + 0.5), $rtoi(slice_latency_ns * 1000.0 + 0.5));
+`endif
     begin
       state_t state;
       read_state(state);
