@@ -203,9 +203,9 @@ capture-sdf-fault:
 	set -o pipefail; ! $(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_FAULTS)/capture_sdf --patterns 1 \
 	  --sdf-corner SS FF --sdf $(SIM_FAULTS)/capture_slow_SS.sdf $(SIM_FAULTS)/capture_late_FF.sdf \
 	  | tee $(SIM_FAULTS)/capture_sdf.log
-	for corner in SS FF; do \
-	  grep -q "^\[capture\] $$corner pattern 1 (lookups, 2 pulses): .*captured bits differ from the RTL" \
-	    $(SIM_FAULTS)/capture_sdf.log || { echo "no $$corner capture differs from the RTL"; exit 1; }; \
-	done
+	grep -q '^\[capture\] SS pattern 1 (lookups, 2 pulses): .*captured bits differ from the RTL, first .*\.s2_walk\[40\])' \
+	  $(SIM_FAULTS)/capture_sdf.log
+	grep -q '^\[capture\] FF pattern 1 (lookups, 2 pulses): .*captured bits differ from the RTL, first .*\.s1_walk\[75\])' \
+	  $(SIM_FAULTS)/capture_sdf.log
 	grep -q '^CAPTURE FAIL' $(SIM_FAULTS)/capture_sdf.log
 	@echo "capture-sdf-fault: the slow register at SS and the late clock at FF both failed the timed capture as expected"

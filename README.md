@@ -163,7 +163,8 @@ Closed:
 - Rebuilds keyed on the content of each stage's inputs (`make keys`).
 - Test work on the final netlists of R23: shift simulation through all 32
   chains, MBIST through the TAP (5,345 core cycles), at-speed capture through
-  the controller against the RTL (`make capture-gate`, zero-delay: see Open),
+  the controller against the RTL (`make capture-gate`, zero-delay, and
+  `make capture-sdf` with the routed delays of SS and FF: see Open),
   MBIST failure reporting with planted faults decoded by `doc/test/mbist.json`
   (`make mbist-faults`), the TAP proof (`make tap-reset-proof`); the test
   team's descriptions in `doc/test/` and the integration notes in
@@ -195,12 +196,13 @@ Open:
   draw on R23's top (`signoff run --only drc --seed 2`) also passed, with 247
   other sampled windows (the two draws may overlap); the rest of the die was
   not run.
-- The capture simulation runs zero-delay (Verilator); routed delays (SDF at
-  SS and FF) are not annotated. Run R16's record says that neither simulator
-  here reads the routed SDF; that is wrong for Icarus Verilog 13, which
-  applied an SDF IOPATH delay to a specify path in a small test here, and the
-  platform's cell models carry specify paths. An SDF-annotated capture run in
-  Icarus is therefore possible and was not made.
+- The capture check with routed delays (`make capture-sdf`, Icarus, SS and
+  FF, see `tb/gate/README.rst`) passed on R23's databases with two two-pulse
+  patterns a corner, in 23.5 minutes for both corners, but `make signoff`
+  does not run it yet. It evaluates no setup or hold window: a capture fails
+  only where data crosses the clock edge itself, and it runs without derate
+  or uncertainty. Run R16's record says that neither simulator here reads the
+  routed SDF, which is wrong for Icarus Verilog 13.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
 - R22's shift-mode repair prints its "repaired" summary with its hold
@@ -281,7 +283,8 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
 `check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
-(4 minutes, not in CI) and `mutant-proofs-fault`. Build output goes to `build/`, which is best made a link to a
+(4 minutes, not in CI) and `mutant-proofs-fault`, and `capture-sdf` (about
+25 minutes, not among the own checks) with `capture-sdf-fault`. Build output goes to `build/`, which is best made a link to a
 cache folder.
 
 Tools that the project needs, all installed on the build machine:
@@ -290,7 +293,8 @@ Tools that the project needs, all installed on the build machine:
   with the ASAP7 platform
 - Yosys with `read_slang`, KLayout, and SymbiYosys (`sby`) for
   `make mutant-proofs`
-- Verilator, Icarus Verilog and OpenSTA (`sta`)
+- Verilator, Icarus Verilog with `iverilog-vpi` and a C compiler (for the
+  timed capture check's VPI task), and OpenSTA (`sta`)
 - Python 3.11, standard library only
 
 ## How rebuilds are decided
