@@ -241,6 +241,18 @@ def prepare_sdf(source, target, corner, top, slice_level, tag):
         if arcs:
             cells.append((celltype[1], instance[1], arcs))
 
+    # Every cell of the netlists but the tie cells, which have no arc, must
+    # have an entry.
+    expected = {(name,) for name, cell in top.instances.items()
+                if cell.master != SLICE_MASTER and not cell.master.startswith("TIE")}
+    expected |= {(name, inner) for name, cell in top.instances.items() if cell.master == SLICE_MASTER
+                 for inner, leaf in slice_level.instances.items() if not leaf.master.startswith("TIE")}
+    written = {tuple(unescape(part) for part in re.split(r"(?<!\\)/", instance)) for _, instance, _ in cells}
+    missing = sorted(expected - written)
+    if missing:
+        prepared.error(f"{len(missing)} cells of the netlists have no delay in {source}, first "
+                       f"{'/'.join(missing[0])}")
+
     # cells, renamed and with one path for each arc
     body = []
     for celltype, instance, arcs in cells:
