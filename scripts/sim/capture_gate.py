@@ -1,6 +1,7 @@
 # At-speed capture through the clock controller, final netlist against the RTL
 #   python3 scripts/sim/capture_gate.py [--top-netlist FILE] [--slice-netlist FILE] [--top-chains FILE]
-#                                       [--slice-chains FILE] [--build DIR] [--sdf-corner SS|FF --sdf FILE]
+#                                       [--slice-chains FILE] [--build DIR] [--patterns N ...]
+#                                       [--sdf-corner SS|FF ... --sdf FILE ...]
 
 import argparse
 import json

@@ -119,6 +119,13 @@ module mfib_capture_tb;
   always @(posedge pulse_slice) if (counting) slice_pulses++;
 
 `ifdef CAPTURE_SDF
+  // Report the simulated time every 5 us
+  initial
+    forever begin
+      #5000.0;
+      $display("[capture] %0d us simulated, core cycle %0d", $rtoi($realtime / 1000.0 + 0.5), cycle);
+    end
+
   // Time the tree from the clk port to the two probe flops once, before test
   // mode, which shows that the routed delays reached the clock
   realtime clock_edge_ns = 0.0;
@@ -126,13 +133,6 @@ module mfib_capture_tb;
   realtime slice_latency_ns = -1.0;
 
   always @(posedge clk) clock_edge_ns = $realtime;
-
-  initial
-    forever begin
-      #5000.0;
-      $display("[capture] %0d us simulated, core cycle %0d", $rtoi($realtime / 1000.0 + 0.5), cycle);
-    end
-
   always @(posedge pulse_top) if (cycle >= 100 && top_latency_ns < 0.0) top_latency_ns = $realtime - clock_edge_ns;
   always @(posedge pulse_slice) if (cycle >= 100 && slice_latency_ns < 0.0) slice_latency_ns = $realtime - clock_edge_ns;
 `endif
@@ -315,9 +315,9 @@ module mfib_capture_tb;
     string sdf_file;
 
     // Annotate the routed delays of one corner before time moves. Icarus's
-    // own $sdf_annotate finds each instance by a linear search of its scope,
-    // which takes hours on this netlist, so the project's VPI task applies
-    // the same entries through the same calls.
+    // own $sdf_annotate finds each instance by a linear search of its scope
+    // and read a fifth of this netlist's file in 12 minutes, so the
+    // project's VPI task applies the same entries through the same calls.
     if (!$value$plusargs("sdf=%s", sdf_file)) begin
       $display("CAPTURE BENCH ERROR: +sdf= is required");
       $finish;
