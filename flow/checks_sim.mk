@@ -181,8 +181,10 @@ capture-sdf:
 	$(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_SDF_BUILD) --patterns $(SDF_PATTERNS) \
 	  --sdf-corner $(SDF_CORNERS) --sdf $(foreach corner,$(SDF_CORNERS),$(SIM_SDF_BUILD)/$(corner).sdf)
 
-# Two timing faults, one a corner, in copies of the SDF files of capture-sdf.
-# At SS the clock-to-output delay of a walk register of slice 0 grows by 2 ns,
+# Three faults in copies of the SDF files of capture-sdf. The first names a
+# pin that the cell lacks, so one entry cannot be applied and the SS run must
+# stop after the annotation. Then two timing faults, one a corner. At SS the
+# clock-to-output delay of a walk register of slice 0 grows by 2 ns,
 # past the period, so at the second pulse the next stage still takes the
 # value from before the first. At FF the clock of the first flop of slice 0's
 # chain 1 arrives 400 ps late, so at each pulse it takes the value that its
@@ -196,6 +198,11 @@ capture-sdf-fault:
 	@for corner in SS FF; do [ -f $(SIM_SDF_BUILD)/$$corner.sdf ] || \
 	  { echo "$(SIM_SDF_BUILD)/$$corner.sdf is missing: run make capture-sdf first"; exit 1; }; done
 	mkdir -p $(SIM_FAULTS)
+	sed '0,/(IOPATH A Y /s//(IOPATH A Z /' $(SIM_SDF_BUILD)/SS.sdf > $(SIM_FAULTS)/capture_pin_SS.sdf
+	set -o pipefail; ! $(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_FAULTS)/capture_sdf --patterns 1 \
+	  --sdf-corner SS --sdf $(SIM_FAULTS)/capture_pin_SS.sdf | tee $(SIM_FAULTS)/capture_sdf_pin.log
+	grep -q '^APPLY SDF ERROR .*: no path from A to Z in ' $(SIM_FAULTS)/capture_sdf/timed/capture_SS.log
+	grep -q '^CAPTURE FAIL: .*SS the annotation reported 1 error or warning,' $(SIM_FAULTS)/capture_sdf_pin.log
 	python3 tests/faults/sdf_slow.py arc $(SIM_SDF_BUILD)/SS.sdf '$(SDF_SLOW_FLOP)' CLK QN 2000 \
 	  $(SIM_FAULTS)/capture_slow_SS.sdf
 	python3 tests/faults/sdf_slow.py wire $(SIM_SDF_BUILD)/FF.sdf '$(SDF_LATE_FLOP)' CLK 400 \
@@ -208,4 +215,5 @@ capture-sdf-fault:
 	grep -q '^\[capture\] FF pattern 1 (lookups, 2 pulses): .*captured bits differ from the RTL, first .*\.s1_walk\[75\])' \
 	  $(SIM_FAULTS)/capture_sdf.log
 	grep -q '^CAPTURE FAIL' $(SIM_FAULTS)/capture_sdf.log
-	@echo "capture-sdf-fault: the slow register at SS and the late clock at FF both failed the timed capture as expected"
+	@echo "capture-sdf-fault: the missing pin, the slow register at SS and the late clock at FF failed the timed" \
+	  "capture as expected"

@@ -274,6 +274,29 @@ def build_timed_bench(args, build):
     return binary, elapsed, top, slice_level
 
 
+# Every entry written must have been applied, with no error or warning from
+# the task or from Icarus.
+def annotation_problems(label, prepared, annotation):
+    problems = []
+    applied = annotation.summary or {}
+    say(TAG, f"{label}annotation: {prepared['iopath']} IOPATH and {prepared['interconnect']} INTERCONNECT entries "
+             f"written, {applied.get('iopath', 0)} IOPATH applied to {applied.get('paths', 0)} paths of "
+             f"{applied.get('cells', 0)} cells, {applied.get('interconnect', 0)} INTERCONNECT applied, "
+             f"{annotation.problems} errors or warnings"
+             + (f", first: {annotation.first_problems[0]}" if annotation.problems else ""))
+    if not applied:
+        problems.append(f"{label}the bench printed no annotation summary")
+    reported = max(annotation.problems, applied.get("errors", 0))
+    if reported:
+        problems.append(f"{label}the annotation reported {reported} error{'s' if reported > 1 else ''} or "
+                        f"warning{'s' if reported > 1 else ''}" +
+                        (f", first: {annotation.first_problems[0]}" if annotation.first_problems else ""))
+    for kind in ("iopath", "interconnect"):
+        if applied.get(kind, 0) != prepared[kind]:
+            problems.append(f"{label}{applied.get(kind, 0)} of {prepared[kind]} {kind.upper()} entries applied")
+    return problems
+
+
 # Compare one netlist run with the RTL run, pattern by pattern
 def compare(label, gate, gate_pulses, rtl, rtl_pulses, patterns, numbers, chains, positions, short):
     problems = []
@@ -469,7 +492,7 @@ def main():
     write_if_changed(os.path.join(build, "patterns.mem"), "\n".join(rows) + "\n")
     write_if_changed(os.path.join(build, "pulses.mem"), "\n".join(f"{p:x}" for _, _, p in patterns) + "\n")
     plural = "s" if len(patterns) > 1 else ""
-    say(TAG, f"{len(patterns)} pattern{plural}: " + ", ".join(f"{number} {name} with {p} pulse{'s' if p > 1 else ''}"
+    say(TAG, f"{len(patterns)} pattern{plural}: " + ", ".join(f"{number} ({name} with {p} pulse{'s' if p > 1 else ''})"
                                                           for number, (name, _, p) in zip(numbers, patterns)))
 
     # the same sequence on every run
@@ -504,6 +527,8 @@ def main():
         label = f"{corner} " if corner else ""
         gate_code, gate_run = result[:2]
         gate, gate_pulses, gate_done, gate_errors = read_log(gate_log)
+        if corner:
+            problems += annotation_problems(label, preparations[corner].counts, result[2])
         if gate_code != 0 or gate_done is None:
             problems.append(f"{label}the netlist bench did not finish (exit {gate_code}), see "
                             f"{os.path.relpath(gate_log, ROOT)}")
@@ -516,25 +541,10 @@ def main():
     for corner, label, gate_log, gate, gate_pulses, gate_run, annotation in runs:
         notes = []
 
-        # Every entry written must have been applied, and the tree must show it.
+        # The tree must show the routed delays.
         if corner:
-            prepared = preparations[corner].counts
+            applied = annotation.summary
             latency = re.search(r"(?m)^LATENCY (-?\d+) (-?\d+)$", open(gate_log, errors="replace").read())
-            applied = annotation.summary or {}
-            say(TAG, f"{label}annotation: {prepared['iopath']} IOPATH and {prepared['interconnect']} INTERCONNECT "
-                     f"entries written, {applied.get('iopath', 0)} IOPATH applied to {applied.get('paths', 0)} "
-                     f"paths of {applied.get('cells', 0)} cells, {applied.get('interconnect', 0)} INTERCONNECT "
-                     f"applied, {annotation.problems} errors or warnings"
-                     + (f", first: {annotation.first_problems[0]}" if annotation.problems else ""))
-            if not applied:
-                problems.append(f"{label}the bench printed no annotation summary")
-            if annotation.problems or applied.get("errors"):
-                problems.append(f"{label}the annotation reported {max(annotation.problems, applied.get('errors', 0))} "
-                                f"errors or warnings"
-                                + (f", first: {annotation.first_problems[0]}" if annotation.first_problems else ""))
-            for kind in ("iopath", "interconnect"):
-                if applied.get(kind, 0) != prepared[kind]:
-                    problems.append(f"{label}{applied.get(kind, 0)} of {prepared[kind]} {kind.upper()} entries applied")
             if not latency:
                 problems.append(f"{label}the bench did not time the clock tree")
             else:

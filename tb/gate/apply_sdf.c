@@ -308,6 +308,10 @@ static PLI_INT32 apply_sdf_calltf(PLI_BYTE8 *data)
     report(&counts, file, number, "no TIMESCALE");
   vpi_printf("APPLY SDF DONE %s: CELLS %ld IOPATH %ld PATHS %ld INTERCONNECT %ld ERRORS %ld\n", file, counts.cells,
              counts.iopath, counts.paths, counts.interconnect, counts.errors);
+
+  /* Stop at once on any entry not applied, since the run could not pass */
+  if (counts.errors)
+    vpi_control(vpiFinish, 1);
   return 0;
 }
 

@@ -198,11 +198,11 @@ Open:
   not run.
 - The capture check with routed delays (`make capture-sdf`, Icarus, SS and
   FF, see `tb/gate/README.rst`) passed on R23's databases with two two-pulse
-  patterns a corner, in 23.5 minutes for both corners, but `make signoff`
-  does not run it yet. It evaluates no setup or hold window: a capture fails
+  patterns a corner, in 23 minutes for both corners, but `make signoff` does
+  not run it yet. It evaluates no setup or hold window, so a capture fails
   only where data crosses the clock edge itself, and it runs without derate
-  or uncertainty. Run R16's record says that neither simulator here reads the
-  routed SDF, which is wrong for Icarus Verilog 13.
+  or uncertainty. Run R16's record says that neither simulator here reads
+  the routed SDF, which is wrong for Icarus Verilog 13.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage.
 - R22's shift-mode repair prints its "repaired" summary with its hold
@@ -284,8 +284,8 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
 `check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
 (4 minutes, not in CI) and `mutant-proofs-fault`, and `capture-sdf` (about
-25 minutes, not among the own checks) with `capture-sdf-fault`. Build output goes to `build/`, which is best made a link to a
-cache folder.
+23 minutes, not among the own checks) with `capture-sdf-fault`. Build output
+goes to `build/`, which is best made a link to a cache folder.
 
 Tools that the project needs, all installed on the build machine:
 - `signoff` 1.6 (1.6d used in R22 and R23), the project's sign-off command
