@@ -139,12 +139,14 @@ if {$step eq "repair"} {
     # of the period off is hung on the leaf net within 60 um whose flops
     # arrive nearest that mean.
     set period [get_property [get_clocks clk] period]
-    set port_pins [concat \
-      [get_pins -quiet [all_fanout -flat -endpoints_only -from [get_ports {req_valid req_data*}]]] \
-      [get_pins -quiet [all_fanin -flat -startpoints_only -to [get_ports {rsp_valid rsp_data*}]]]]
     set port_registers {}
-    foreach pin $port_pins {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    foreach pin [concat [get_fanout -flat -endpoints_only -from [get_ports {req_valid req_data*}]] \
+      [get_fanin -flat -startpoints_only -to [get_ports {rsp_valid rsp_data*}]]] {
+      if {![regsub {/[^/]+$} [get_full_name $pin] {} name]} {
+        continue
+      }
+      # the database keeps the brackets of bus registers escaped
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
         dict set port_registers [$inst getName] $inst
       }
