@@ -39,7 +39,8 @@ foreach slice $slices {
 puts "read $::env(SDF_TOP_SPEF) and $::env(SDF_SLICE_SPEF)"
 
 # Count the drivers without parasitics. An output that drives no net, such as
-# a clock tree's dummy load, has none to lack and is counted apart.
+# a clock tree's dummy load, or a net without loads has none to lack and is
+# counted apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -59,8 +60,12 @@ foreach line [split $annotation "\n"] {
       set pin [get_pins -quiet $name]
       if {[llength $pin] && [$pin net] eq "NULL"} {
         incr floating
+      } elseif {[llength $pin] && ![llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]]} {
+        incr floating
+        puts "drives a net without loads: $name"
       } else {
         incr unannotated
+        puts "no parasitics: $name"
       }
     } else {
       error "cannot read the parasitic annotation report at: $line"
@@ -70,7 +75,7 @@ foreach line [split $annotation "\n"] {
 if {$section ne "partial"} {
   error "cannot read the parasitic annotation report"
 }
-puts "drivers without parasitics: $unannotated, partly without: $partial, driving no net: $floating"
+puts "drivers without parasitics: $unannotated, partly without: $partial, driving no net or no load: $floating"
 if {$unannotated || $partial} {
   error "[expr {$unannotated + $partial}] drivers lack parasitics"
 }
