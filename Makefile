@@ -143,10 +143,14 @@ own-checks:
 # the route-fix stage takes them: TOP_ROUTE_FIX is set to 1 for the rest of
 # the run, and a failed database newer than the route stage's key is taken as
 # that stage's result, not routed again. The choice is written to
-# $(SIGNOFF_OUT).route_fix. Then the two sign-off runs, the own checks and the
+# $(SIGNOFF_OUT).route_fix. Then the sign-off runs, the own checks and the
 # hand-off package run side by side, each with its log and exit status in
-# build/signoff.
+# build/signoff. The top's sign-off starts only once the slice's has ended,
+# because its levels check and its power read the slice's own run (R24's top
+# ran beside the slice's, saw no slice run, failed levels and counted no
+# slice power).
 SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
+SIGNOFF_JOBS = signoff-slice:signoff-top own-checks handoff
 ROUTE_KEY = $(TOP_BUILD)/keys/7_route.odb.key
 
 signoff:
@@ -162,8 +166,10 @@ signoff:
 	  echo $$? > $(SIGNOFF_OUT).build.status
 	mkdir -p $(SIGNOFF_OUT)
 	fix=$$(cat $(SIGNOFF_OUT).route_fix 2>/dev/null || echo $(TOP_ROUTE_FIX)); \
-	for step in $(SIGNOFF_STEPS); do \
-	  ( $(MAKE) $$step TOP_ROUTE_FIX=$$fix > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status ) & \
+	for job in $(SIGNOFF_JOBS); do \
+	  ( for step in $$(echo $$job | tr : ' '); do \
+	      $(MAKE) $$step TOP_ROUTE_FIX=$$fix > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status; \
+	    done ) & \
 	done; wait
 	failed=""; [ "$$(cat $(SIGNOFF_OUT).build.status)" = 0 ] || failed=" build"; \
 	for step in $(SIGNOFF_STEPS); do \
