@@ -349,3 +349,14 @@ the core. A dash means that the stage did not produce the figure.
      - 0 (router); 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r23_top_eco
+   * - R24
+     - 45c9eca (build from an empty folder), 356de4c (ECO and after)
+     - both, from an empty build folder
+     - slice SIGNOFF PASS (also --record and --release); top routed to 2 violations, route-fix and ECO; top sign-off 28 checks pass, levels fails (the slice's run ran beside it); own checks: xprop with TMS alone fails on the gate netlist
+     - +32.3 (SS, sign-off; slice +7.7)
+     - 0
+     - +5.3 (FF, sign-off; slice +6.3)
+     - 0
+     - 0 (router, after route-fix); 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r24_release_build

@@ -13,62 +13,59 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R23 (216.6 x 556.2 um; the slices
+The pictures are the routed top of run R24 (216.6 x 556.2 um; the slices
 are shown as their abstracts, the walk buses fill the spine, and the M7 wires
-over the slices carry the scan inputs) and the routed slice of runs R22 and
-R23 (101.2 x 164.2 um), drawn by `flow/scripts/image.tcl` from the final
-databases of run R23.
+over the slices carry the scan inputs) and the routed slice of R24 (101.2 x
+164.2 um), drawn by `flow/scripts/image.tcl` from R24's final databases.
 
-**Status: both levels are signed off (run R23: SIGNOFF PASS for `mfib` and
-for `mfib_slice`); release 1.0 is not made.**
+**Status: the slice is signed off (run R24: SIGNOFF PASS, also with `--release`); the top is not: R24's top sign-off passed 28 checks and failed `levels` because `make signoff` ran it beside the slice's, and three own checks miss (skew, flat timing's parasitics, the four-state start-up with TMS alone). Release 1.0 is not made.**
 
-- Run R23 (`runs/r23_top_eco.rst`) took R22's top, routed by make to one
-  violation, through two new stages on its routed database and then
-  `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1`:
-  - The route-fix stage routes the nets that the detailed router's report
-    names alone, every other net held as special wires, and judges the result
-    by the router's checker over the whole die (`net8182`'s M6 spacing: 100
-    checker markers before, 99 after, none on the routed net).
-  - The ECO repairs on sign-off's parasitics what they show (3 slew pins, and
-    hold to 5 ps), hangs `spine[809]`, which the tree stage had left 150 um
-    from its leaf buffer, on a nearer leaf, and routes the 23 changed nets the
-    same way.
-  - `mfib`: **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt,
-    faults and record not applicable, the last because the run wrote its
-    figures to `runs/signoff.csv`): setup +108.9 ps at SS, hold +4.6 ps at FF,
-    every mode; slew and clock slew met; IR drop 1.47%; no judged DRC marker
-    in 247 of 1,232 windows; LVS by tracing.
-  - `mfib_slice`: **SIGNOFF PASS** (29 checks; setup +10.8 ps, hold +5.7 ps),
-    the layout of R22.
-  - The own checks pass on the same databases: flat timing in every mode at
-    SS and FF (setup +10.7 ps, hold +4.6 ps at FF), skew 90.9 ps at SS and
-    54.4 ps at FF, hold cells 5.03%, SLVT 7.58%, chain balance, the controller
-    rule, the shift, MBIST, MBIST-fault and capture simulations, the TAP proof
-    and the four-state start-up with TMS alone.
-  - `make signoff` at 00ad0a8 itself failed on two steps: the top's sign-off
-    (crossings: an entry of the configuration named a chain-end register of
-    R18's stitching that ends no chain now; corrected at 91adf98, and the top's
-    sign-off run again in full there, by hand, with `--record`) and the
-    hand-off (the committed test descriptions were R18's; generated again by
-    `make test-docs` at 3000b89, after which `make handoff` built the package,
-    40 files with their checksums).
-  - Figures come from the top's sign-off at 91adf98, `make signoff` at
-    00ad0a8 (the slice's sign-off, the own checks), the route-fix and ECO
-    stages at d113660, and R22's stages up to detailed routing (fde4dba).
-- The tree stage now hangs a top flop more than 40 um from its leaf buffer on
-  a nearer leaf (commit c5564a2, after R23). It ran on a copy of R22's build folder
-  through 14 detailed-route iterations (2 violations left when it was stopped)
-  and is not part of R23's result: the next full build reruns the top from the
-  tree stage.
-- `signoff run signoff/mfib.toml --release` on the same top database
-  (3000b89, whose configuration is 91adf98's): **SIGNOFF PASS**, 30 checks,
-  the record check among them (the figures within 2% of `runs/signoff.csv`).
-  `signoff run signoff/mfib_slice.toml --release` on R23's slice database
-  (R22's layout): **SIGNOFF PASS**, 29 checks, record among them.
-- Release 1.0 is not declared: `make signoff` has not run end to end from an
-  empty build folder at one commit (R23's top continues R22's build folder
-  through stages added since, and its sign-off configuration was corrected
-  after `make signoff` ran).
+- Run R24 (`runs/r24_release_build.rst`) built both levels from a build
+  folder that started empty, with `make signoff TOP_ECO=1
+  SIGNOFF_TOP_ARGS=--record`:
+  - At 45c9eca the slice was built to its views in 42 minutes, and the top
+    through detailed routing (2 violations at slice 1's east edge, which the
+    route-fix stage cleared), the ECO, the fill and its final report, which
+    met every mode at SS and FF.
+  - The first sign-off phase gave SIGNOFF PASS at the slice and two misses
+    at the top: a chain end that no crossing entry named (stitching ended
+    chain 29 on a walk register), and three port registers 59 ps after the
+    port registers' mean arrival (5% allowed).
+  - At 356de4c the shift-mode crossing entry names the whole request block,
+    and the ECO hangs port registers that stand more than 4% of the period
+    from their mean on a leaf net nearer it. `make signoff` ran again in the
+    same folder: by their keys only the ECO and the stages after it ran.
+  - `mfib_slice`: **SIGNOFF PASS** (29 checks; setup +7.7 ps at SS, hold
+    +6.3 ps at FF, IR drop 0.284%).
+  - `mfib`: **SIGNOFF FAIL** on `levels` alone: its run, started beside the
+    slice's, found no PASS of the slice's own run on its GDS, and its power
+    figure (9.4 mW) left the slices out for the same reason. The other 28
+    checks passed: setup +32.3 ps at SS, hold +5.3 ps at FF in every mode,
+    slew, clock slew and port-register skew, crossings, IR drop 1.44%, no
+    judged DRC marker in 247 of 1,232 windows, LVS by tracing. Run alone
+    afterwards, `signoff run --only levels` passed in 23 s, and `make
+    signoff` now starts the top's sign-off after the slice's (bf566ab). The
+    whole top sign-off was not run again, so the top is not signed off and
+    `runs/signoff.csv` keeps R23's figures.
+  - Own checks on the same databases: the shift, MBIST (5,345 cycles),
+    MBIST-fault and zero-delay capture simulations, the TAP proof, hold area
+    (5.03%), SLVT (7.51%), chain balance, the controller rule, the scan-path
+    and floorplan checks pass. Three miss: skew 117.9 ps at SS against 100
+    (a late leaf net of top flops at 748 ps), flat timing (setup +7.6 ps and
+    hold +5.3 ps are met, but every session fails on one driver without
+    parasitics, a repeater on a core-clock net without load that the tree
+    stage left), and the four-state start-up with TMS alone (`jtag_tdo`
+    unknown at the first cycle with `jtag_tdo_en` high; R23's netlist passed).
+  - The timed capture check (`make capture-sdf`, routed delays at SS and FF)
+    passed on R24's databases: two patterns a corner, 43,914 bits each.
+  - The hand-off package was built (40 files), after `make test-docs` had
+    generated the descriptions from R24's databases.
+- The slice's sign-off figures equal the ones that R14 and R17 recorded on
+  this machine: its sign-off with `--record` left `runs/signoff.csv` unchanged,
+  and `signoff run signoff/mfib_slice.toml --release` on it gave SIGNOFF PASS
+  (29 checks, record among them).
+- `signoff run signoff/mfib.toml --release` was started and stopped with 38
+  of 247 DRC windows done, since it could not end within the session.
 
 ## RTL
 
@@ -90,31 +87,31 @@ check:
 
 ## Targets and results
 
-Figures come from run R23: the top's sign-off at commit 91adf98 on the
-database of its route-fix and ECO stages (d113660), the slice's sign-off and
-the own checks by `make signoff` at 00ad0a8, on the same databases. Runs are
+Figures come from run R24: both levels' sign-off and the own checks by `make
+signoff` at 356de4c, on the databases of a build folder that started empty
+at 45c9eca (the stages from the top's ECO on ran again at 356de4c). Runs are
 in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R23 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R23 |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R23 |
-| slice timing, extracted, four modes | met at SS and FF | setup +10.8 ps SS, hold +5.7 ps FF | R23 (as R22) |
-| top timing, extracted, four modes | met at SS and FF | setup +108.9 ps SS, hold +4.6 ps FF (sign-off's worst over all modes and corners) | R23 |
-| flat timing across both levels | met in every mode | setup +10.7 ps SS; hold +4.6 ps FF, +26.8 ps SS in shift | `make flat-timing`, R23 |
-| core-clock skew across the hierarchy | 100 ps | 90.9 ps at SS, 54.4 ps at FF (22,053 register clock pins) | `make skew`, R23 |
-| hold buffers | under 10% of cell area | 5.03% of the whole design (slice 5.05%, top 4.90%), flat hold met | `make hold-area`, R23 |
-| SLVT cells | at most 25% | 7.58% of 111,206 standard cells | `make slvt`, R23 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.283%, top 1.47% (the worse rail, static) | R23 |
-| slew | 320 ps | met at both levels (sign-off's electrical check) | R23 |
-| clock slew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R23 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R23 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R23 |
-| cells | about 172,000; slice at most 56,000 | 111,206 standard cells placed in all, 13,756 a slice at synthesis | R23 |
-| coverage | 90% of lines and branches | 100% and 100% | R23 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21) | R23 |
-| DRC, LVS | clean | top: 0 judged markers in 247 of 1,232 windows (295,798 markers in 19 rules that stock blocks break too are not judged), LVS by tracing metal to the cells' pins (the kit has no LVS deck); slice: pass | R23 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R24 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R24 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R24 |
+| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R24 |
+| top timing, extracted, four modes | met at SS and FF | setup +32.3 ps SS, hold +5.3 ps FF (sign-off's worst over all modes and corners) | R24 |
+| flat timing across both levels | met in every mode | setup +7.6 ps SS, hold +5.3 ps FF, but the check fails in every session on one driver without parasitics (a repeater without load on a core-clock net) | `make flat-timing`, R24 |
+| core-clock skew across the hierarchy | 100 ps | **117.9 ps at SS (miss)**, 77.0 ps at FF (22,053 register clock pins) | `make skew`, R24 |
+| hold buffers | under 10% of cell area | 5.03% of the whole design (slice 5.07%, top 4.77%) | `make hold-area`, R24 |
+| SLVT cells | at most 25% | 7.51% of 111,465 standard cells | `make slvt`, R24 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.284%, top 1.44% (from the run whose power figure left the slices out; whether the drop counts their current was not examined) (the worse rail, static) | R24 |
+| slew | 320 ps | met at both levels (sign-off's electrical check) | R24 |
+| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R24 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R24 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R24 |
+| cells | about 172,000; slice at most 56,000 | 111,465 standard cells placed in all, 13,756 a slice at synthesis | R24 |
+| coverage | 90% of lines and branches | 100% and 100% | R24 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R24 |
+| DRC, LVS | clean | top: 0 judged markers in 247 of 1,232 windows (300,553 markers in 19 rules that stock blocks break too are not judged); LVS by tracing metal to the cells' pins (the kit has no LVS deck); slice: pass | R24 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -133,82 +130,85 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 ## What is closed and what is open
 
 Closed:
-- `mfib` and `mfib_slice`: SIGNOFF PASS (R23), every check of the sign-off
-  run passing or not applicable, on the databases of one build folder; the
-  own checks pass on the same databases.
-- Top routing: R22's detailed route left one violation and R23's route-fix
-  stage cleared it, judged by the detailed router's checker over the whole
-  die; R17 and R18 routed clean by detailed routing alone.
-- Top slew and clock slew: the ECO repaired the 3 slew pins and re-hung the
-  far flop on sign-off's parasitics; sign-off's electrical and clocks checks
-  pass (R23). The tree stage's own fix came after (see Status).
-- Flat hold: met in every mode at SS and FF (R23: +4.6 ps at FF, +26.8 ps at
-  SS in shift), with the hold margins that R22 narrowed to where sign-off and
-  flat timing lost them; the hold-area check passes with it.
-- The four-state start-up with TMS alone (`make xprop`) passes on the final
-  netlist (R23), with the TAP proof.
-- Top timing in sign-off: setup and hold met in every mode at SS, TT and FF
-  (R23: setup +108.9 ps, hold +4.6 ps).
-- Top power grid: IR drop 1.47% against 1.9% (R23), grid derived in
-  `doc/plan.rst` (power grid).
-- Equivalence of the top: the RTL carries the scan links, and equiv and rtl
-  prove every register (R16, R18, R23).
-- The scan enable: the capture bound derived from the controller's cycle
-  count in `doc/constraints.rst` (scan enable at the capture), a planned tree
-  with one branch a slice and one for the band, and the scan clock
-  distributed as a clock from its pin; shift setup +225.6 ps (R23).
-- Every mode in the flow: a repair session in each mode after the clock tree
-  and a final report in each mode and corner that fails on any miss. OpenSTA
-  cannot hold the four modes in one session with these constraints (R12).
-- Rebuilds keyed on the content of each stage's inputs (`make keys`).
-- Test work on the final netlists of R23: shift simulation through all 32
-  chains, MBIST through the TAP (5,345 core cycles), at-speed capture through
-  the controller against the RTL (`make capture-gate`, zero-delay, and
-  `make capture-sdf` with the routed delays of SS and FF: see Open),
-  MBIST failure reporting with planted faults decoded by `doc/test/mbist.json`
-  (`make mbist-faults`), the TAP proof (`make tap-reset-proof`); the test
-  team's descriptions in `doc/test/` and the integration notes in
-  `doc/integration.rst`, generated again from R23's databases
-  (`make test-docs`), and the hand-off package (`make handoff`, 40 files with
-  their checksums).
+- `mfib_slice`: SIGNOFF PASS (R24), also with `--release`, on a database
+  built from an empty folder; the top's checks other than `levels` pass on
+  R24's top.
+- Building from an empty folder: `make signoff` filled an empty build folder
+  in R24, choosing the route-fix stage by itself when detailed routing left
+  violations. The stages from the ECO on ran a second time, at 356de4c, after
+  the fixes that the first sign-off phase called for (see Status).
+- Top routing: R24's detailed route left two violations and the route-fix
+  stage cleared them, judged by the detailed router's checker over the whole
+  die.
+- Port registers: the ECO keeps the registers on the core clock's port paths
+  within 4% of the period of their mean arrival on sign-off's parasitics.
+- Flat hold, the four-state start-up with TMS alone, the TAP proof, the
+  power grid (IR drop against 1.9%), equivalence of the top with the scan
+  links in its RTL, the scan enable's bound and tree, every mode in the flow
+  and the content-keyed rebuilds, as in R23 (the figures of R24 are in the
+  table above).
+- Test work on the final netlists of R24: shift simulation through all 32
+  chains, MBIST through the TAP, at-speed capture through the controller
+  against the RTL (`make capture-gate`, zero-delay), MBIST failure reporting
+  with planted faults decoded by `doc/test/mbist.json` (`make mbist-faults`);
+  the test team's descriptions in `doc/test/` and the integration notes in
+  `doc/integration.rst`, generated from R24's databases (`make test-docs`),
+  and the hand-off package (`make handoff`, 40 files with their checksums).
+- At-speed capture with the routed delays (`make capture-sdf`, Icarus with a
+  VPI task that applies the SDF, SS and FF): passes on R24's databases,
+  two patterns a corner (see Open for what it does not cover).
 - Mutant survivors (R21): five survivors (slice 22, 28 and 105, top 19 and
   105) are proved by `make mutant-proofs` to change no response, and
   `make mutant-proofs-fault` shows the same harnesses failing on seven
-  non-equivalent cases.
+  non-equivalent cases. Both run in CI.
 
 Open:
-- Release 1.0 is not made. `make signoff` has not run end to end from an
-  empty build folder at one commit: R23's top continues R22's build (its
-  stages up to detailed routing ran at fde4dba) through stages added since.
-  `signoff run --release` passes on R23's databases (see Status).
-- `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1` can now run every stage from an
-  empty folder (the ECO's parasitics are a make target since R23), but has
-  not yet done so.
-- The tree-stage rule for far flops (after R23) has run through 14
-  detailed-route iterations only; the next full build runs the top again
-  from the tree stage.
-- The top's 99 markers of the detailed router's own checker (mostly end-of-line
-  keep-out on single nets), which the router's last iteration did not report
-  and sign-off's DRC, on 247 of 1,232 windows, does not show; they were
-  neither located in the GDS nor cleared.
-- Sign-off's DRC judges a sample of windows (247 of 1,232 at the top), and
-  markers in 19 rules that stock blocks break too are not judged. A second
-  draw on R23's top (`signoff run --only drc --seed 2`) also passed, with 247
-  other sampled windows (the two draws may overlap); the rest of the die was
+- Release 1.0 is not made. R24's build started empty, but the top is not
+  signed off (`levels`, see Status) and three own checks miss (`skew`,
+  `flat_timing`, `xprop`), each listed in `signoff/pending`. The next run
+  repeats the top's sign-off after the slice's (`make signoff` now orders
+  them), and then `signoff run --release` at the top.
+- Skew: the tree stage balances the top's flops to the slices' mean and left
+  a late leaf net at 748 ps at SS. The ECO moved only the port registers on
+  it. A fix in the tree stage reruns the top's detailed route.
+- The repeater `wire6522` drives a core-clock net with no load. The tree
+  stage left it, and flat timing fails on its missing parasitics. The
+  stage's leaf-buffer moves leave such a repeater in place, which is the
+  likely source.
+- The four-state start-up with TMS alone fails on R24's gate netlist
+  (`jtag_tdo` unknown at 243.7 ns). The cause was not found.
+- The tree stage balances the port registers with every other top flop,
+  not among themselves; the ECO corrects them on the routed database. A fix
+  in the tree stage would rerun the top's detailed route.
+- `make signoff`'s hand-off step compares the committed descriptions with
+  ones generated from the databases it built, so on a new layout it fails
+  until `make test-docs` has been run and its output committed. In R24 the
+  descriptions were regenerated while the second sign-off phase ran, so that
+  phase's hand-off step compared them with the new databases and passed.
+- The detailed router's own checker lists 99 markers in the routed top
+  (mostly end-of-line keep-out on single nets) that the router's last
+  iteration does not report. They stood before the route-fix and the ECO and
+  after them. They were neither located in the GDS nor cleared, and sign-off's
+  DRC, which judges a sample of windows, does not show them.
+- Sign-off's DRC judges a sample of windows at the top, and markers in the
+  rules that stock blocks break too are not judged. The rest of the die was
   not run.
-- The capture check with routed delays (`make capture-sdf`, Icarus, SS and
-  FF, see `tb/gate/README.rst`) passed on R23's databases with two two-pulse
-  patterns a corner, in 23 minutes for both corners, but `make signoff` does
-  not run it yet. It evaluates no setup or hold window, so a capture fails
-  only where data crosses the clock edge itself, and it runs without derate
-  or uncertainty. Run R16's record says that neither simulator here reads
-  the routed SDF, which is wrong for Icarus Verilog 13.
+- The timed capture check (`make capture-sdf`) is not among the own checks
+  of `make signoff`, because it reads sign-off's SPEF, which `make signoff`
+  writes beside it. It evaluates no setup or hold window, so a capture fails
+  only where data crosses the clock edge itself, and it runs two of the eight
+  patterns, without derate or uncertainty.
 - The slice and top stage scripts still repeat each other (pins, placement,
-  scan, routing stages); they were not merged into one script a stage.
-- R22's shift-mode repair prints its "repaired" summary with its hold
+  scan, routing stages); they were not merged into one script a stage. Doing
+  so changes every stage's key and needs a full rebuild to show that the
+  results stand.
+- The shift-mode repair prints its "repaired" summary with its hold
   exception in place, so that line's hold figure covers the SE pins and
   ports only.
-- The mutant proofs are not part of CI.
+- The slice's clock-tree stage gave a different database on R22's machine
+  than on this one from the same keys (one more cell mirrored in its last
+  detailed placement), so a build repeats exactly only on the same machine
+  type and thread count.
 
 ## Use
 
@@ -217,7 +217,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs, in order: `signoff lock`; the model self-test; `signoff run --only
-lock,design,bench,coverage,mutants` at both levels; the slice flow through
+lock,design,bench,coverage,mutants` at both levels; the mutant proofs and
+their fault run (`make mutant-proofs mutant-proofs-fault`); the slice flow through
 detailed placement (ORFS synthesis, then the project's floorplan, pins, macros,
 power grid, scan and placement stages, which fail on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply);
@@ -232,21 +233,28 @@ machine a clone of fde4dba passed all ten steps in 2,297 s with 4 threads
 while the top routed beside it; a clone of 3000b89 (R23's flow and
 configuration) passed all ten steps in 1,646 s with 4 threads, and one of
 6cb0802 (the ECO's parasitics as a make target, the tree-stage change) in
-1,654 s beside the top's release run.
+1,654 s beside the top's release run. With the mutant proofs added (twelve
+steps), a clone of 96eb20b passed in 1,900 s and one of 356de4c in 2,543 s,
+each with R24's build running beside it.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
 (`make own-checks`) and the hand-off package (`make handoff`, written to
 `build/handoff` and described in `doc/integration.rst`) side by side, with
 each step's log and exit status in `build/signoff`, and fails if any step
-did. In run R18 a build folder that started empty was filled by make at
-commits 08209d0 (the slice), e150753, 29995fd and 92426b1 (the top), and
-`make signoff` at d32ee0c found every stage current: both sign-offs and the
-own checks ran; the hand-off failed because the top's final report shows the
-slew pins. In run R23 `make signoff TOP_ROUTE_FIX=1 TOP_ECO=1` at 00ad0a8
-built the top's last stages on R22's build folder and failed on two steps
-(the top's sign-off and the hand-off, both on stale configuration; see
-Status); the slice's sign-off and the own checks passed.
+did. Use `make signoff TOP_ECO=1 SIGNOFF_TOP_ARGS=--record`, which writes
+the top's sign-off figures to `runs/signoff.csv`. The slice runs at 8
+threads and the top at 12 (`SLICE_THREADS`, `TOP_THREADS`), and the two
+sign-off runs take 6 and 8 cores (`SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`).
+
+The hand-off step compares the committed test and integration descriptions
+with the ones generated from the databases just built, so after a new layout
+it fails until you run `make test-docs` and commit its output. A release then
+takes these steps: `make signoff` from an empty build folder, `make
+test-docs` and `make handoff`, commit the descriptions and
+`runs/signoff.csv`, and `signoff run --release` at each level on the same
+databases. Run R24 followed them as far as the top's release run (see
+Status).
 
 Detailed routing of the top stops after 30 iterations; if violations are
 left it writes `7_route_failed.odb` and its report and fails. `make
@@ -258,8 +266,12 @@ detailed router's checker over the whole die before and after, and fails on a
 marker that names a routed net or on more markers on the other nets than
 before; a marker on a routed net is kept clear in the next of up to four
 attempts. With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
-database, and `make signoff TOP_ROUTE_FIX=1` takes a failed route database
-that is newer than the route stage's key as that stage's result.
+database. `make signoff` sets it by itself: when detailed routing fails and
+leaves a failed database newer than the route stage's key, that database is
+taken as the route stage's result (not routed again) and the route-fix stage
+runs; the choice is written to `build/signoff.route_fix`. When you run a
+later stage by hand, give the same `TOP_ROUTE_FIX` and `TOP_ECO` as the
+build, or make rebuilds the fill from another database.
 
 `make top-eco TOP_ECO=1` repairs slew, load, setup and hold in every mode on
 sign-off's parasitics of the database before it, one mode a session (slew
@@ -273,7 +285,11 @@ SPEF files, with their date lines blanked, go to `build/mfib/eco_parasitics`.
 The fill and everything after it then take the ECO's database. Run R23 made
 its parasitics by hand in the same way, before this rule existed; the rule,
 run on the same database afterwards, gave the same SPEF files apart from the
-date line (`runs/r23_top_eco.rst`).
+date line (`runs/r23_top_eco.rst`). In its first mode the ECO also hangs
+each register on the core clock's port paths that stands more than 4% of the
+period from their mean arrival at SS on the leaf net within 60 um whose flops
+arrive nearest that mean (R24). When its repair changes no net, the ECO's
+database is its input.
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
@@ -283,12 +299,12 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
 `check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
-(4 minutes, not in CI) and `mutant-proofs-fault`, and `capture-sdf` (about
+(4 minutes, in CI) and `mutant-proofs-fault`, and `capture-sdf` (about
 23 minutes, not among the own checks) with `capture-sdf-fault`. Build output
 goes to `build/`, which is best made a link to a cache folder.
 
 Tools that the project needs, all installed on the build machine:
-- `signoff` 1.6 (1.6d used in R22 and R23), the project's sign-off command
+- `signoff` 1.6 (1.6d used in R22 to R24), the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
 - Yosys with `read_slang`, KLayout, and SymbiYosys (`sby`) for
@@ -323,7 +339,9 @@ not read the constraints, since mapping takes its clock period from the
 configuration. With `TOP_ECO=1` the fill is keyed on the ECO's key instead
 of the route's, so switching it reruns the fill and the stages after it.
 Note that the thread counts are part of the key: a build made with
-`SLICE_THREADS=4` is not reused by a run with the default of 8.
+`SLICE_THREADS=4` is not reused by a run with the slice's default of 8, nor
+a top built at 8 threads (R23 and before) by one with the top's default of
+12.
 
 Run `make keys` to see each stage of the slice, the top and the early top as
 current, missing, or to be run again, with the inputs that changed since its
