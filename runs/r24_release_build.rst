@@ -147,11 +147,11 @@ its IR drop figure counts their current was not examined. Run alone after the
 slice's run had passed, ``signoff run signoff/mfib.toml --only levels`` (its
 own ``--out``) passed in 23 s. ``make signoff`` now starts the top's sign-off
 when the slice's has ended (bf566ab). The whole top sign-off was not run again
-in this session (it took 66 minutes here), so R24's top is not signed off, and
+after that (it took 66 minutes here), so R24's top is not signed off, and
 its figures were not recorded: ``runs/signoff.csv`` keeps R23's.
 
 The top's ``--release`` run, started beside the others, was stopped with 38 of
-247 DRC windows done, since it could not end within the session.
+247 DRC windows done, before it could end.
 
 Own checks of the second run
 ----------------------------
@@ -206,7 +206,7 @@ three port registers. The ECO's rule moves port registers only, and the tree
 stage balances to the slices' mean, so the leaf stayed at 748 ps at SS.
 
 xprop. R22's and R23's gate netlists passed the same scenario. The cause on
-R24's netlist was not found in this session.
+R24's netlist was not found.
 
 The timed capture check (``make capture-sdf``, not part of ``make signoff``)
 ran on R24's databases with sign-off's SPEF: ``CAPTURE PASS: 2 patterns ...;

@@ -65,7 +65,7 @@ over the slices carry the scan inputs) and the routed slice of R24 (101.2 x
   and `signoff run signoff/mfib_slice.toml --release` on it gave SIGNOFF PASS
   (29 checks, record among them).
 - `signoff run signoff/mfib.toml --release` was started and stopped with 38
-  of 247 DRC windows done, since it could not end within the session.
+  of 247 DRC windows done, before it could end.
 
 ## RTL
 
