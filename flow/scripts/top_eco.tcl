@@ -122,7 +122,7 @@ if {$step eq "repair"} {
       set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
       $clock_pin disconnect
       $clock_pin connect [lindex $best 0]
-      lappend moved_pins $net [lindex $best 0]
+      lappend moved_pins [$net getName] [[lindex $best 0] getName]
       incr rehung
       set line [format "flop %s: %.0f um from its leaf buffer, %.1f ps, now on %s (flops there %.1f ps, target %.1f ps)" \
         [$inst getName] [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $arrival \
@@ -131,6 +131,83 @@ if {$step eq "repair"} {
       puts $report $line
     }
     puts $report "$rehung top flops hung on a nearer leaf net"
+
+    # Flat timing holds the core clock's arrival at every register of the top
+    # and the slices within 100 ps at SS. A slice register stands at its
+    # clock pin's arrival plus its latency inside the slice (earliest, mean
+    # and latest from the slice's clock report). R24's tree, balanced on
+    # placement estimates, left five leaf nets of top flops 10 to 45 ps after
+    # the latest slice register once routed, and the spread at 117.9 ps. Each
+    # top flop outside the window that keeps 20 ps of that limit is hung on
+    # the nearest leaf net within 60 um whose flops arrive within 15 ps of the
+    # slices' mean, at most six flops added to a net. A leaf buffer left
+    # without flops is removed below.
+    set stream [open $::env(SLICE_BUILD)/reports/13_clock_slow.txt]
+    if {![regexp {clock arrival ([-\d.]+) to ([-\d.]+) ps, mean ([-\d.]+) ps} [read $stream] -> \
+      slice_earliest slice_latest slice_mean]} {
+      error "no clock arrivals in the slice's slow clock report"
+    }
+    close $stream
+    set slice_pins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match g_slice* [$inst getName]]} {
+        lappend slice_pins [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      }
+    }
+    if {![llength $slice_pins]} {
+      error "no slice clock pin found"
+    }
+    set skew_limit 100.0
+    set skew_margin 20.0
+    set window_low [expr {[tcl::mathfunc::max {*}$slice_pins] + $slice_latest - $skew_limit + $skew_margin}]
+    set window_high [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_earliest + $skew_limit - $skew_margin}]
+    set skew_target [expr {[tcl::mathop::+ {*}$slice_pins] / [llength $slice_pins] + $slice_mean}]
+    puts $report [format "slice registers at SS %.1f to %.1f ps (mean %.1f), top flops kept within %.1f to %.1f ps" \
+      [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_earliest}] \
+      [expr {[tcl::mathfunc::max {*}$slice_pins] + $slice_latest}] $skew_target $window_low $window_high]
+    set added {}
+    set skew_rehung 0
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_clock_controller.* [$inst getName]]} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {$arrival >= $window_low && $arrival <= $window_high} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      lassign [$inst getLocation] x y
+      set best {}
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_arrival lx ly
+        set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+        if {$leaf_net eq $net || $distance > 60 || abs($leaf_arrival - $skew_target) > 15
+            || ([dict exists $added [$leaf_net getName]] && [dict get $added [$leaf_net getName]] >= 6)} {
+          continue
+        }
+        if {![llength $best] || $distance < [lindex $best 2]} {
+          set best [list $leaf_net $leaf_arrival $distance]
+        }
+      }
+      if {![llength $best]} {
+        set line [format "flop %s: %.1f ps, outside the window, no leaf net near the slices' mean within 60 um" \
+          [$inst getName] $arrival]
+        puts $line
+        puts $report $line
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      lappend moved_pins [$net getName] [[lindex $best 0] getName]
+      dict incr added [[lindex $best 0] getName]
+      incr skew_rehung
+      set line [format "flop %s: %.1f ps, now on %s %.0f um away (flops there %.1f ps)" [$inst getName] $arrival \
+        [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1]]
+      puts $line
+      puts $report $line
+    }
+    puts $report "$skew_rehung top flops hung on a leaf net nearer the slices' mean"
 
     # Sign-off holds the registers on the core clock's port paths to 5% of
     # the period around their mean arrival. The tree balances top flops to the
@@ -187,7 +264,7 @@ if {$step eq "repair"} {
       }
       $clock_pin disconnect
       $clock_pin connect [lindex $best 0]
-      lappend moved_pins $net [lindex $best 0]
+      lappend moved_pins [$net getName] [[lindex $best 0] getName]
       incr port_rehung
       set line [format "port register %s: %.1f ps against a mean of %.1f ps, now on %s (flops there %.1f ps)" \
         $name $arrival $port_mean [[lindex $best 0] getName] [lindex $best 1]]
@@ -195,6 +272,36 @@ if {$step eq "repair"} {
       puts $report $line
     }
     puts $report "$port_rehung port registers hung on a leaf net nearer their mean"
+
+    # Remove each buffer whose output net has no load, then its driver in
+    # turn if that empties its net. The tree stage's leaf moves left the
+    # repeater wire6522 and its tree buffer driving nothing in R24, and flat
+    # timing fails on a driver without parasitics. The tree's dummy loads
+    # (clkload) have no output net and stay.
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+          continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set line "buffer [$inst getName] ($master) drives no load: removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input ne "NULL"} {
+          lappend moved_pins [$input getName]
+        }
+        puts $line
+        puts $report $line
+        incr removed
+      }
+    }
   }
 
   # Repair slew and load, then setup and hold. Sign-off's parasitics are read
@@ -231,8 +338,10 @@ if {$step eq "repair"} {
 
   # Keep the nets whose pins changed for the routing step.
   set nets {}
-  foreach net $moved_pins {
-    dict set nets [$net getName] 1
+  foreach name $moved_pins {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set nets $name 1
+    }
   }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
