@@ -240,9 +240,10 @@ top-eco: $(TOP_BUILD)/7_eco.odb
 $(TOP_KEYS)/7_eco.odb.key: private TOP_KEY_SETTINGS += ECO_MODES=$(ECO_MODES)
 $(TOP_KEYS)/7_eco.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ECO_IN)) $(TOP_SCRIPTS)/top_eco.tcl \
   $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_layers.tcl $(TOP_SDC_FILES) \
-  $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+  $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef \
+  $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_slow.txt,reports/13_clock_slow.txt)
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN)
+$(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN) $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt
 	rm -f $(TOP_BUILD)/7_eco_nets.txt $(TOP_BUILD)/reports/7_eco.txt
 	input=$(TOP_ECO_IN); \
 	for mode in $(ECO_MODES); do \
