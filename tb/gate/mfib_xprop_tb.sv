@@ -97,12 +97,17 @@ module mfib_xprop_tb;
     end
   end
 
+  // Judge the outputs once their time step has settled. In the routed top
+  // jtag_tdo_en reaches its port through fewer cells than jtag_tdo, so within
+  // the step that enables it the port shows jtag_tdo's old value for no time.
   always @(rsp_valid) begin
+    #0.001;
     if (core_checked && unknown({63'b0, rsp_valid}))
       fail($sformatf("rsp_valid went to %b", rsp_valid));
   end
 
   always @(jtag_tdo_en or jtag_tdo or posedge jtag_tck) begin
+    #0.001;
     if (tap_checked) begin
       if (unknown({63'b0, jtag_tdo_en}))
         fail($sformatf("jtag_tdo_en is %b", jtag_tdo_en));
