@@ -46,7 +46,7 @@ script that is still to come is marked as such.
      - ``scripts/check_floorplan.py`` in CI, which measures every gap between
        slices, the spine included (run R03d: 10.8 um in the columns, 11.97 um
        spine), and again on the routed top by ``make check-final-top`` (runs
-       R10, R18 and R23: the same gaps)
+       R10, R18, R23 and R25: the same gaps)
    * - DR-4
      - rst_n falls and the request register keeps loading during the
        synchronizer and fan-out delay, so those packets are lost silently. After
@@ -81,7 +81,7 @@ script that is still to come is marked as such.
      - bench runs ``test_exit`` (TAP reset during shift with write packets in the
        pipeline) and ``mbist_abort`` (core reset during MBIST), each followed by
        traffic, on the RTL and on the gate netlists of both levels (sign-off's
-       gate-level runs, runs R18 and R23: 20 of 20 at each level)
+       gate-level runs, runs R18, R23 and R25: 20 of 20 at each level)
    * - DR-7
      - S2 as one chain (nibble select, longest match, 15-bit count, base add,
        MBIST mux) is about 790 ps at SS and 913 ps with derate, setup and
@@ -93,9 +93,10 @@ script that is still to come is marked as such.
      - placed timing of mfib_slice at SS with the S2 paths reported (run R02b:
        worst S2 slack +15.8 ps to the result SRAM, WNS +2.0 ps), the routed
        slice's sign-off (run R06: setup +9.9 ps at SS with the result SRAMs
-       within 8 ps of their registers; run R18: +7.7 ps; run R23: +10.8 ps),
+       within 8 ps of their registers; run R18: +7.7 ps; run R23: +10.8 ps; run R25: +7.7 ps),
        and the flat skew script ``make skew`` (run R10: 90.9 ps at SS; run R18:
        87.0 ps at SS and 53.5 ps at FF; run R23: 90.9 ps at SS and 54.4 ps at
+       FF; run R24: 117.9 ps at SS, a miss; run R25: 73.1 ps at SS and 51.2 ps at
        FF, across 22,053 register clock pins of both levels, SRAMs left out)
    * - DR-8
      - A top chain that ends with a slice's lockup latch launches scan_out at the
@@ -121,8 +122,8 @@ script that is still to come is marked as such.
      - flop count of the first synthesis (run R01: 2,338 flops a slice at
        LEVELS = 2, 3,414 at LEVELS = 3), carried into the resize at RTL freeze
        (run R06: 3,420 flops a slice, 16 chains of 213 to 214; run R08: top
-       chains of 686 to 687 flops, 6.87 us a shift at 10 ns; runs R18 and R23:
-       the same, and the shift simulation of all 32 top and 16 slice chains
+       chains of 686 to 687 flops, 6.87 us a shift at 10 ns; runs R18, R23 and
+       R25: the same, and the shift simulation of all 32 top and 16 slice chains
        passes on the final netlists)
    * - DR-10
      - The table holds (\*,239/8) and (S1,G) for G = 239.1.1.1 with no (\*,G).

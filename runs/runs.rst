@@ -360,3 +360,14 @@ the core. A dash means that the stage did not produce the figure.
      - 0 (router, after route-fix); 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r24_release_build
+   * - R25
+     - c505c23 (ECO and after, over R24's folder), c7fd358 (top sign-off again)
+     - both; top from the ECO on
+     - slice SIGNOFF PASS; the ECO hangs 57 top flops into the skew window and removes 4 buffers without load; top sign-off 28 checks pass and levels fails on its stale pending row; with the pending list emptied, top SIGNOFF PASS with --record and with --release; own checks pass (skew 73.1 ps, flat timing, xprop)
+     - +35.3 (SS, sign-off; slice +7.7)
+     - 0
+     - +6.7 (FF, sign-off; slice +6.3)
+     - 0
+     - 0 (router's check on the ECO's nets); 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r25_skew_eco
