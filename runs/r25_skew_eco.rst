@@ -168,6 +168,10 @@ on VSS and 1.34% on VDD, and power 248.9 mW at TT on the workload, with the
 slices. The ``--record`` run left ``runs/signoff.csv`` as ``make signoff``
 had written it. The top is signed off.
 
+At c7fd358 the slice's sign-off ran once more with ``--release`` on the same
+database (its own ``--out``, ``-j 6``), beside the CI check of a clean clone:
+SIGNOFF PASS, 29 checks.
+
 Own checks on the same databases (``make own-checks``, in ``make signoff``):
 all passed. The results were check-scan-paths; shift through 16 slice chains
 and 32 top chains; MBIST through the TAP in 5,345 cycles; MBIST with planted

@@ -13,59 +13,47 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R24 (216.6 x 556.2 um; the slices
+The pictures are the routed top of run R25 (216.6 x 556.2 um; the slices
 are shown as their abstracts, the walk buses fill the spine, and the M7 wires
-over the slices carry the scan inputs) and the routed slice of R24 (101.2 x
-164.2 um), drawn by `flow/scripts/image.tcl` from R24's final databases.
+over the slices carry the scan inputs) and the routed slice of R24, which R25
+kept (101.2 x 164.2 um), drawn by `flow/scripts/image.tcl` from the final
+databases.
 
-**Status: the slice is signed off (run R24: SIGNOFF PASS, also with `--release`); the top is not: R24's top sign-off passed 28 checks and failed `levels` because `make signoff` ran it beside the slice's, and three own checks miss (skew, flat timing's parasitics, the four-state start-up with TMS alone). Release 1.0 is not made.**
+**Status: release 1.0. Both levels are signed off in run R25: SIGNOFF PASS at `mfib_slice` and at `mfib`, each also with `--release`, on the databases that the own checks pass. Its figures come from commit c7fd358 (the design and flow of c505c23; later commits change only records, descriptions and this file).**
 
-- Run R24 (`runs/r24_release_build.rst`) built both levels from a build
-  folder that started empty, with `make signoff TOP_ECO=1
-  SIGNOFF_TOP_ARGS=--record`:
-  - At 45c9eca the slice was built to its views in 42 minutes, and the top
-    through detailed routing (2 violations at slice 1's east edge, which the
-    route-fix stage cleared), the ECO, the fill and its final report, which
-    met every mode at SS and FF.
-  - The first sign-off phase gave SIGNOFF PASS at the slice and two misses
-    at the top: a chain end that no crossing entry named (stitching ended
-    chain 29 on a walk register), and three port registers 59 ps after the
-    port registers' mean arrival (5% allowed).
-  - At 356de4c the shift-mode crossing entry names the whole request block,
-    and the ECO hangs port registers that stand more than 4% of the period
-    from their mean on a leaf net nearer it. `make signoff` ran again in the
-    same folder: by their keys only the ECO and the stages after it ran.
+- Run R25 (`runs/r25_skew_eco.rst`) took R24's build folder, whose stages up
+  to the top's route-fix had been built from an empty folder at 45c9eca, and
+  ran `make signoff TOP_ECO=1 TOP_ROUTE_FIX=1 SIGNOFF_TOP_ARGS=--record` at
+  c505c23. By their keys, only the top's ECO and the stages after it ran.
+  - The ECO now hangs each top flop outside the flat skew window on a nearby
+    leaf net near the slices' mean (57 flops from five late leaf nets), and
+    removes buffers whose output net has no load (the repeater `wire6522`,
+    its tree buffer and two emptied leaf buffers). The four-state bench
+    judges the TAP and response outputs once their time step has settled.
   - `mfib_slice`: **SIGNOFF PASS** (29 checks; setup +7.7 ps at SS, hold
-    +6.3 ps at FF, IR drop 0.284%).
-  - `mfib`: **SIGNOFF FAIL** on `levels` alone: its run, started beside the
-    slice's, found no PASS of the slice's own run on its GDS, and its power
-    figure (9.4 mW) left the slices out for the same reason. The other 28
-    checks passed: setup +32.3 ps at SS, hold +5.3 ps at FF in every mode,
-    slew, clock slew and port-register skew, crossings, IR drop 1.44%, no
-    judged DRC marker in 247 of 1,232 windows, LVS by tracing. Run alone
-    afterwards, `signoff run --only levels` passed in 23 s, and `make
-    signoff` now starts the top's sign-off after the slice's (bf566ab). The
-    whole top sign-off was not run again, so the top is not signed off and
-    `runs/signoff.csv` keeps R23's figures.
-  - Own checks on the same databases: the shift, MBIST (5,345 cycles),
-    MBIST-fault and zero-delay capture simulations, the TAP proof, hold area
-    (5.03%), SLVT (7.51%), chain balance, the controller rule, the scan-path
-    and floorplan checks pass. Three miss: skew 117.9 ps at SS against 100
-    (a late leaf net of top flops at 748 ps), flat timing (setup +7.6 ps and
-    hold +5.3 ps are met, but every session fails on one driver without
-    parasitics, a repeater on a core-clock net without load that the tree
-    stage left), and the four-state start-up with TMS alone (`jtag_tdo`
-    unknown at the first cycle with `jtag_tdo_en` high; R23's netlist passed).
-  - The timed capture check (`make capture-sdf`, routed delays at SS and FF)
-    passed on R24's databases: two patterns a corner, 43,914 bits each.
-  - The hand-off package was built (40 files), after `make test-docs` had
-    generated the descriptions from R24's databases.
-- The slice's sign-off figures equal the ones that R14 and R17 recorded on
-  this machine: its sign-off with `--record` left `runs/signoff.csv` unchanged,
-  and `signoff run signoff/mfib_slice.toml --release` on it gave SIGNOFF PASS
-  (29 checks, record among them).
-- `signoff run signoff/mfib.toml --release` was started and stopped with 38
-  of 247 DRC windows done, before it could end.
+    +6.3 ps at FF, IR drop 0.284%), the same figures as R24. At c7fd358
+    `signoff run signoff/mfib_slice.toml --release` on the same database
+    also gave **SIGNOFF PASS** (29 checks, record among them).
+  - `mfib`, in `make signoff`: 28 checks passed, and `levels` failed only
+    because the pending row `mfib:levels` had nothing left under it. The
+    slice's own run had judged its GDS. Setup +35.3 ps at SS, hold +6.7 ps at
+    FF in every mode, and power 248.9 mW with the slices.
+  - With every pending row removed (c7fd358), the top's sign-off ran again
+    on the same databases. With `--record` it gave **SIGNOFF PASS** (29
+    checks), and with `--release` it gave **SIGNOFF PASS** (30 checks,
+    record among them), each with its own `--out`. DRC judged no marker in
+    247 of the die's 1,232 windows (3,927 s), IR drop was 1.47% on VSS, and
+    `levels` found the slice's own run on its GDS.
+  - Own checks on the same databases all pass. They are the shift, MBIST
+    (5,345 cycles), MBIST-fault and zero-delay capture simulations, the TAP
+    proof, xprop on the RTL and the gate netlists, flat timing (setup +7.6 ps
+    at SS, hold +6.3 ps at FF, no net without parasitics), skew (73.1 ps at
+    SS, 51.2 ps at FF), hold area (5.03%), SLVT (7.51%), chain balance, the
+    controller rule, and the scan-path and floorplan checks.
+  - The timed capture check (`make capture-sdf`, routed delays at SS and
+    FF) passed on R25's databases: two patterns a corner, 43,914 bits each.
+  - After `make test-docs` had generated the descriptions from R25's top,
+    the hand-off package was built (40 files).
 
 ## RTL
 
@@ -87,31 +75,33 @@ check:
 
 ## Targets and results
 
-Figures come from run R24: both levels' sign-off and the own checks by `make
-signoff` at 356de4c, on the databases of a build folder that started empty
-at 45c9eca (the stages from the top's ECO on ran again at 356de4c). Runs are
-in `runs/runs.rst`.
+Figures come from run R25: both levels' sign-off and the own checks by `make
+signoff` at c505c23, and the top's sign-off again at c7fd358, on the
+databases of R24's build folder (built from an empty folder at 45c9eca) with
+the top's ECO and the stages after it run again at c505c23. Runs are in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R24 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R24 |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R24 |
-| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R24 |
-| top timing, extracted, four modes | met at SS and FF | setup +32.3 ps SS, hold +5.3 ps FF (sign-off's worst over all modes and corners) | R24 |
-| flat timing across both levels | met in every mode | setup +7.6 ps SS, hold +5.3 ps FF, but the check fails in every session on one driver without parasitics (a repeater without load on a core-clock net) | `make flat-timing`, R24 |
-| core-clock skew across the hierarchy | 100 ps | **117.9 ps at SS (miss)**, 77.0 ps at FF (22,053 register clock pins) | `make skew`, R24 |
-| hold buffers | under 10% of cell area | 5.03% of the whole design (slice 5.07%, top 4.77%) | `make hold-area`, R24 |
-| SLVT cells | at most 25% | 7.51% of 111,465 standard cells | `make slvt`, R24 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.284%, top 1.44% (from the run whose power figure left the slices out; whether the drop counts their current was not examined) (the worse rail, static) | R24 |
-| slew | 320 ps | met at both levels (sign-off's electrical check) | R24 |
-| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R24 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R24 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R24 |
-| cells | about 172,000; slice at most 56,000 | 111,465 standard cells placed in all, 13,756 a slice at synthesis | R24 |
-| coverage | 90% of lines and branches | 100% and 100% | R24 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R24 |
-| DRC, LVS | clean | top: 0 judged markers in 247 of 1,232 windows (300,553 markers in 19 rules that stock blocks break too are not judged); LVS by tracing metal to the cells' pins (the kit has no LVS deck); slice: pass | R24 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R25 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R25 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R25 |
+| slice timing, extracted, four modes | met at SS and FF | setup +7.7 ps SS, hold +6.3 ps FF | R25 |
+| top timing, extracted, four modes | met at SS and FF | setup +35.3 ps SS, hold +6.7 ps FF (sign-off's worst over all modes and corners) | R25 |
+| flat timing across both levels | met in every mode | setup +7.6 ps SS, hold +6.3 ps FF, every net annotated | `make flat-timing`, R25 |
+| core-clock skew across the hierarchy | 100 ps | 73.1 ps at SS, 51.2 ps at FF (22,053 register clock pins) | `make skew`, R25 |
+| hold buffers | under 10% of cell area | 5.03% of the whole design (slice 5.07%, top 4.71%) | `make hold-area`, R25 |
+| SLVT cells | at most 25% | 7.51% of 111,446 standard cells | `make slvt`, R25 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.284%, top 1.47% (VSS; VDD 1.34%) (the worse rail, static) | R25 |
+| power | | top 248.9 mW with its six slices, slice 39.9 mW (sign-off's estimate) | R25 |
+| slew | 320 ps | met at both levels (sign-off's electrical check) | R25 |
+| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R25 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R25 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R25 |
+| cells | about 172,000; slice at most 56,000 | 111,446 standard cells placed in all, 13,756 a slice at synthesis | R25 |
+| coverage | 90% of lines and branches | 100% and 100% | R25 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R25 |
+| DRC, LVS | clean | top: 0 judged markers in 247 of 1,232 windows (300,555 markers in 19 rules that stock blocks break too are not judged); LVS by tracing metal to the cells' pins (the kit has no LVS deck); slice: pass | R25 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -130,32 +120,36 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 ## What is closed and what is open
 
 Closed:
-- `mfib_slice`: SIGNOFF PASS (R24), also with `--release`, on a database
-  built from an empty folder; the top's checks other than `levels` pass on
-  R24's top.
+- `mfib_slice`: SIGNOFF PASS (R25), also with `--release`, on the database
+  built from an empty folder in R24.
+- `mfib`: SIGNOFF PASS (R25), also with `--release`.
 - Building from an empty folder: `make signoff` filled an empty build folder
   in R24, choosing the route-fix stage by itself when detailed routing left
-  violations. The stages from the ECO on ran a second time, at 356de4c, after
-  the fixes that the first sign-off phase called for (see Status).
+  violations. In R25 it ran again over that folder and, by the keys, only the
+  top's ECO and the stages after it ran.
 - Top routing: R24's detailed route left two violations and the route-fix
   stage cleared them, judged by the detailed router's checker over the whole
-  die.
+  die. R25's ECO routed its 27 nets with every other wire held.
+- Flat skew (73.1 ps at SS) and flat timing with every net annotated: the ECO
+  moves top flops that the tree left outside the skew window and removes
+  buffers that drive nothing (R25).
+- The four-state start-up with TMS alone and with `jtag_trst_n`, on the RTL
+  and the gate netlists (R25), and the TAP proof.
 - Port registers: the ECO keeps the registers on the core clock's port paths
   within 4% of the period of their mean arrival on sign-off's parasitics.
-- Flat hold, the four-state start-up with TMS alone, the TAP proof, the
-  power grid (IR drop against 1.9%), equivalence of the top with the scan
-  links in its RTL, the scan enable's bound and tree, every mode in the flow
-  and the content-keyed rebuilds, as in R23 (the figures of R24 are in the
-  table above).
-- Test work on the final netlists of R24: shift simulation through all 32
+- Flat hold, the power grid (IR drop against 1.9%), equivalence of the top
+  with the scan links in its RTL, the scan enable's bound and tree, every
+  mode in the flow and the content-keyed rebuilds, as in R23 (R25's figures
+  are in the table above).
+- Test work on the final netlists of R25: shift simulation through all 32
   chains, MBIST through the TAP, at-speed capture through the controller
   against the RTL (`make capture-gate`, zero-delay), MBIST failure reporting
   with planted faults decoded by `doc/test/mbist.json` (`make mbist-faults`);
   the test team's descriptions in `doc/test/` and the integration notes in
-  `doc/integration.rst`, generated from R24's databases (`make test-docs`),
+  `doc/integration.rst`, generated from R25's databases (`make test-docs`),
   and the hand-off package (`make handoff`, 40 files with their checksums).
 - At-speed capture with the routed delays (`make capture-sdf`, Icarus with a
-  VPI task that applies the SDF, SS and FF): passes on R24's databases,
+  VPI task that applies the SDF, SS and FF): passes on R25's databases,
   two patterns a corner (see Open for what it does not cover).
 - Mutant survivors (R21): five survivors (slice 22, 28 and 105, top 19 and
   105) are proved by `make mutant-proofs` to change no response, and
@@ -163,28 +157,27 @@ Closed:
   non-equivalent cases. Both run in CI.
 
 Open:
-- Release 1.0 is not made. R24's build started empty, but the top is not
-  signed off (`levels`, see Status) and three own checks miss (`skew`,
-  `flat_timing`, `xprop`), each listed in `signoff/pending`. The next run
-  repeats the top's sign-off after the slice's (`make signoff` now orders
-  them), and then `signoff run --release` at the top.
-- Skew: the tree stage balances the top's flops to the slices' mean and left
-  a late leaf net at 748 ps at SS. The ECO moved only the port registers on
-  it. A fix in the tree stage reruns the top's detailed route.
-- The repeater `wire6522` drives a core-clock net with no load. The tree
-  stage left it, and flat timing fails on its missing parasitics. The
-  stage's leaf-buffer moves leave such a repeater in place, which is the
-  likely source.
-- The four-state start-up with TMS alone fails on R24's gate netlist
-  (`jtag_tdo` unknown at 243.7 ns). The cause was not found.
-- The tree stage balances the port registers with every other top flop,
-  not among themselves; the ECO corrects them on the routed database. A fix
-  in the tree stage would rerun the top's detailed route.
+- The release databases were not built from an empty folder at the release
+  commit. R24 built every stage from an empty folder at 45c9eca, and R25 ran
+  `make signoff` over that folder at c505c23. By their keys, the stages up
+  to the top's route-fix had not changed since 45c9eca, so make kept them
+  and ran only the top's ECO and the stages after it.
+- The tree stage still balances the top's flops on placement estimates, and
+  it leaves late leaf nets and emptied repeaters once the top is routed. It
+  also balances the port registers with every other top flop, not among
+  themselves. The ECO corrects all three on the routed database. A fix in
+  the tree stage reruns the top's detailed route.
+- The ECO times each flop that it hangs on a new leaf net as a pin at the
+  net's driver, because the new wire has no parasitics in its session.
+  Sign-off and the flat sessions extract those wires.
+- In R24's placement the TAP's flops stand about 80 um east of the west edge,
+  where the plan puts the TAP beside the test pins. The TDO path carries two
+  long-wire repeaters as a result. The placement was not changed.
 - `make signoff`'s hand-off step compares the committed descriptions with
   ones generated from the databases it built, so on a new layout it fails
-  until `make test-docs` has been run and its output committed. In R24 the
-  descriptions were regenerated while the second sign-off phase ran, so that
-  phase's hand-off step compared them with the new databases and passed.
+  until `make test-docs` has been run and its output committed. In R25 it
+  failed for that reason, and `make handoff` passed after the descriptions
+  had been committed.
 - The detailed router's own checker lists 99 markers in the routed top
   (mostly end-of-line keep-out on single nets) that the router's last
   iteration does not report. They stood before the route-fix and the ECO and
@@ -235,7 +228,8 @@ configuration) passed all ten steps in 1,646 s with 4 threads, and one of
 6cb0802 (the ECO's parasitics as a make target, the tree-stage change) in
 1,654 s beside the top's release run. With the mutant proofs added (twelve
 steps), a clone of 96eb20b passed in 1,900 s and one of 356de4c in 2,543 s,
-each with R24's build running beside it.
+each with R24's build running beside it, and one of 97ce5cb (R25's ECO
+and bench) in 1,830 s beside the slice's release run.
 
 `make signoff` builds both levels to GDS (each stage only when its key
 changed), then runs `signoff run` at each level, the project's own checks
@@ -253,8 +247,7 @@ it fails until you run `make test-docs` and commit its output. A release then
 takes these steps: `make signoff` from an empty build folder, `make
 test-docs` and `make handoff`, commit the descriptions and
 `runs/signoff.csv`, and `signoff run --release` at each level on the same
-databases. Run R24 followed them as far as the top's release run (see
-Status).
+databases. Run R25 followed them from R24's build folder (see Status).
 
 Detailed routing of the top stops after 30 iterations; if violations are
 left it writes `7_route_failed.odb` and its report and fails. `make
@@ -288,8 +281,13 @@ run on the same database afterwards, gave the same SPEF files apart from the
 date line (`runs/r23_top_eco.rst`). In its first mode the ECO also hangs
 each register on the core clock's port paths that stands more than 4% of the
 period from their mean arrival at SS on the leaf net within 60 um whose flops
-arrive nearest that mean (R24). When its repair changes no net, the ECO's
-database is its input.
+arrive nearest that mean (R24). Before that, each top flop whose arrival
+lies outside the flat skew window is hung on the nearest leaf net within 60
+um whose flops arrive within 15 ps of the slices' mean (six at most to a
+net). The window is 20 ps inside the 100 ps limit and is computed from the
+slices' clock pins and the slice's slow clock report. After these moves,
+each buffer whose output net has no load is removed (R25). When its repair
+changes no net, the ECO's database is its input.
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
@@ -304,7 +302,7 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 goes to `build/`, which is best made a link to a cache folder.
 
 Tools that the project needs, all installed on the build machine:
-- `signoff` 1.6 (1.6d used in R22 to R24), the project's sign-off command
+- `signoff` 1.6 (1.6d used in R22 to R25), the project's sign-off command
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`)
   with the ASAP7 platform
 - Yosys with `read_slang`, KLayout, and SymbiYosys (`sby`) for
