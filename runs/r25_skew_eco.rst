@@ -195,5 +195,10 @@ Not done or not checked
   read each of them as a pin at its net's driver. Sign-off and the flat
   sessions extracted them.
 - The 99 markers of the router's checker stood before and after, as in R24.
+- ``make capture-sdf`` with all eight patterns (``SDF_PATTERNS="0 1 2 3 4 5
+  6 7"``, its own build folder, SS and FF side by side) failed on the
+  simulation's time-out: the script stops vvp after 3,600 s, when six
+  patterns had been captured (43.2 us simulated) and none had been
+  unloaded and compared. The two-pattern run above is the one that passed.
 - The TAP flops' distance from the west edge in R24's placement was not
   examined further.

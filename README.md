@@ -190,7 +190,9 @@ Open:
   of `make signoff`, because it reads sign-off's SPEF, which `make signoff`
   writes beside it. It evaluates no setup or hold window, so a capture fails
   only where data crosses the clock edge itself, and it runs two of the eight
-  patterns, without derate or uncertainty.
+  patterns, without derate or uncertainty. A run of all eight on R25's
+  databases was stopped by the script's 3,600 s simulation time-out after
+  six captures, before any unload was compared, so it counts as a fail.
 - The slice and top stage scripts still repeat each other (pins, placement,
   scan, routing stages); they were not merged into one script a stage. Doing
   so changes every stage's key and needs a full rebuild to show that the
