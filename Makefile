@@ -374,16 +374,16 @@ images: doc/images/mfib_routed.png doc/images/mfib_slice_routed.png
 build/keys/%.key: FORCE
 	+@$(STAGE_KEY) update $@ $* '' $(filter-out FORCE,$^)
 
-build/keys/doc/images/mfib_routed.png.key: $(TOP_KEYS)/6_final.odb.key flow/scripts/image.tcl
+build/keys/doc/images/mfib_routed.png.key: $(TOP_KEYS)/6_final.odb.key flow/scripts/image.tcl flow/scripts/level.tcl
 
-build/keys/doc/images/mfib_slice_routed.png.key: $(SLICE_KEYS)/6_final.odb.key flow/scripts/image.tcl
+build/keys/doc/images/mfib_slice_routed.png.key: $(SLICE_KEYS)/6_final.odb.key flow/scripts/image.tcl flow/scripts/level.tcl
 
 doc/images/mfib_routed.png: build/keys/doc/images/mfib_routed.png.key | $(TOP_BUILD)/6_final.odb
-	IMAGE_ODB=$(TOP_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+	FLOW_LEVEL=top TOP_BUILD=$(TOP_BUILD) IMAGE_ODB=$(TOP_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init -no_splash flow/scripts/image.tcl \
 	  > build/image_top.log 2>&1 || { tail -20 build/image_top.log; exit 1; }
 
 doc/images/mfib_slice_routed.png: build/keys/doc/images/mfib_slice_routed.png.key | $(SLICE_BUILD)/6_final.odb
-	IMAGE_ODB=$(SLICE_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/image.tcl \
+	FLOW_LEVEL=slice SLICE_BUILD=$(SLICE_BUILD) IMAGE_ODB=$(SLICE_BUILD)/6_final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init -no_splash flow/scripts/image.tcl \
 	  > build/image_slice.log 2>&1 || { tail -20 build/image_slice.log; exit 1; }
 
 # Stage keys: update them, then list each stage as current, missing or to be

@@ -438,7 +438,7 @@ scan_clk), so it also covers the rise of scan_en before the first shift edge.
 
 The top plans the tree for this: a root buffer at the scan_en pin drives one
 branch for each slice, with the spine flops nearest it, and one for the band,
-which also feeds the synchronizer (``top_stitch.tcl``).
+which also feeds the synchronizer (``flow/scripts/stitch.tcl``).
 
 Checks
 ------

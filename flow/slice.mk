@@ -23,7 +23,8 @@ SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SLICE_RTL='$(abspath $(SLICE_RTL))' \
   SLICE_SDC=$(abspath $(SLICE_BUILD))/synth.sdc
 
-SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) \
+SLICE_ENV = FLOW_LEVEL=slice SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC)
+SLICE_OPENROAD = $(SLICE_ENV) \
   /usr/bin/time -f 'wall time %e s, peak memory %M kB' \
   openroad -exit -no_init -no_splash -threads $(SLICE_THREADS)
 
@@ -60,7 +61,7 @@ SLICE_KEYS = $(SLICE_BUILD)/keys
 SLICE_KEY_SETTINGS = FLOW_HOME=$(FLOW_HOME) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(SLICE_THREADS)
 SLICE_SDC_FILES = $(wildcard $(dir $(SLICE_SDC))*.sdc)
 
-$(SLICE_KEYS)/%.key: FORCE
+$(SLICE_KEYS)/%.key: FORCE flow/scripts/level.tcl
 	+@$(STAGE_KEY) update $@ $(SLICE_BUILD)/$* '$(SLICE_KEY_SETTINGS)' $(filter-out FORCE,$^)
 
 # Synthesis by ORFS, with the view lists that the later stages read. The
@@ -131,8 +132,8 @@ $(SLICE_BUILD)/7_place.odb: $(SLICE_KEYS)/7_place.odb.key | $(SLICE_BUILD)/6_sca
 	$(SLICE_OPENROAD) flow/scripts/place.tcl > $(SLICE_BUILD)/logs/7_place.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/7_place.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/7_place.log
-	IMAGE_ODB=$@ IMAGE_PNG=$(SLICE_BUILD)/reports/7_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash flow/scripts/image.tcl > $(SLICE_BUILD)/logs/7_image.log 2>&1 \
+	$(SLICE_ENV) IMAGE_ODB=$@ IMAGE_PNG=$(SLICE_BUILD)/reports/7_place.png QT_QPA_PLATFORM=offscreen \
+	  timeout 300 openroad -gui -no_init -no_splash flow/scripts/image.tcl > $(SLICE_BUILD)/logs/7_image.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/7_image.log; rm -f $@; exit 1; }
 
 # scan chains, clock tree and routing, each from the database of the one before
@@ -167,18 +168,34 @@ $(SLICE_BUILD)/11_route.odb: $(SLICE_KEYS)/11_route.odb.key | $(SLICE_BUILD)/10_
 $(SLICE_KEYS)/6_final.odb.key: $(SLICE_KEYS)/11_route.odb.key flow/scripts/fill.tcl
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_KEYS)/6_final.odb.key | $(SLICE_BUILD)/11_route.odb
-	$(SLICE_OPENROAD) flow/scripts/fill.tcl > $(SLICE_BUILD)/logs/12_fill.log 2>&1 \
+	FILL_IN=$(SLICE_BUILD)/11_route.odb $(SLICE_OPENROAD) flow/scripts/fill.tcl > $(SLICE_BUILD)/logs/12_fill.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/12_fill.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/12_fill.log
 
 $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.odb
 
+# Every mode at both corners, each in a session of its own, the first of
+# which extracts the wires into the SPEF that the others and the views read.
+# The target fails on any miss, once every report is written.
+SLICE_MODES = func shift capture mbist
+
 $(SLICE_KEYS)/reports/13_final.txt.key: $(SLICE_KEYS)/6_final.odb.key flow/scripts/final_report.tcl $(SLICE_SDC_FILES)
 
 $(SLICE_BUILD)/reports/13_final.txt: $(SLICE_KEYS)/reports/13_final.txt.key | $(SLICE_BUILD)/6_final.odb
-	$(SLICE_OPENROAD) flow/scripts/final_report.tcl > $(SLICE_BUILD)/logs/13_final_report.log 2>&1 \
-	  || { tail -30 $(SLICE_BUILD)/logs/13_final_report.log; exit 1; }
-	tail -1 $(SLICE_BUILD)/logs/13_final_report.log
+	rm -f $(SLICE_BUILD)/6_final.spef $@
+	REPORT_MODE=func REPORT_CORNER=slow $(SLICE_OPENROAD) flow/scripts/final_report.tcl \
+	  > $(SLICE_BUILD)/logs/13_report_func_slow.log 2>&1; echo $$? > $(SLICE_BUILD)/logs/13_report_func_slow.status
+	for mode in $(SLICE_MODES); do for corner in slow fast; do \
+	  [ $$mode/$$corner = func/slow ] && continue; \
+	  ( REPORT_MODE=$$mode REPORT_CORNER=$$corner $(SLICE_ENV) openroad -exit -no_init -no_splash -threads 2 \
+	      flow/scripts/final_report.tcl > $(SLICE_BUILD)/logs/13_report_$${mode}_$$corner.log 2>&1; \
+	    echo $$? > $(SLICE_BUILD)/logs/13_report_$${mode}_$$corner.status ) & \
+	done; done; wait
+	failed=0; for mode in $(SLICE_MODES); do for corner in slow fast; do \
+	  head -1 $(SLICE_BUILD)/reports/13_final_$${mode}_$$corner.txt || failed=1; \
+	  [ "$$(cat $(SLICE_BUILD)/logs/13_report_$${mode}_$$corner.status)" = 0 ] || failed=1; \
+	done; done > $@.part; cat $@.part; \
+	if [ $$failed = 0 ]; then mv $@.part $@; else echo "the final report shows misses"; exit 1; fi
 
 # clock arrivals, each corner in a session of its own
 $(SLICE_KEYS)/reports/13_clock_slow.txt.key $(SLICE_KEYS)/reports/13_clock_fast.txt.key: \
@@ -247,14 +264,14 @@ $(SLICE_VIEW_SDC): $(SLICE_VIEW_SDC_DIR)/%: $(SLICE_KEYS)/view_constraints/%.key
 SLICE_VIEW_LIBS = mfib_slice_slow.lib mfib_slice_typical.lib mfib_slice_fast.lib
 
 $(addprefix $(SLICE_KEYS)/views/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/reports/13_final.txt.key $(SLICE_VIEW_SDC_KEYS) \
-  flow/scripts/top_slice_views.tcl
+  flow/scripts/views.tcl
 
 $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_VIEWS)/mfib_slice_%.lib: $(SLICE_KEYS)/views/mfib_slice_%.lib.key \
   | $(SLICE_BUILD)/reports/13_final.txt $(SLICE_VIEW_SDC)
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
 	  VIEW_ODB=$(SLICE_BUILD)/6_final.odb VIEW_SPEF=$(SLICE_BUILD)/6_final.spef \
-	  $(SLICE_OPENROAD) flow/scripts/top_slice_views.tcl > $(SLICE_BUILD)/logs/15_views_$*.log 2>&1 \
+	  $(SLICE_OPENROAD) flow/scripts/views.tcl > $(SLICE_BUILD)/logs/15_views_$*.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/15_views_$*.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/15_views_$*.log
 
@@ -264,14 +281,14 @@ $(SLICE_VIEWS)/mfib_slice.lef: $(SLICE_VIEWS)/mfib_slice_slow.lib
 # that the top can be placed before the slice is routed, with the scan pins'
 # arcs of the final slice. CI places the top with them.
 $(addprefix $(SLICE_KEYS)/views_placed/,$(SLICE_VIEW_LIBS:=.key)): $(SLICE_KEYS)/8_stitch.odb.key $(SLICE_VIEW_SDC_KEYS) \
-  flow/scripts/top_slice_views.tcl
+  flow/scripts/views.tcl
 
 $(addprefix $(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_LIBS)): $(SLICE_EARLY_VIEWS)/mfib_slice_%.lib: \
   $(SLICE_KEYS)/views_placed/mfib_slice_%.lib.key | $(SLICE_BUILD)/8_stitch.odb $(SLICE_VIEW_SDC)
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(SLICE_EARLY_VIEWS) VIEW_SDC=$(SLICE_VIEW_SDC_DIR)/func.sdc \
 	  VIEW_ODB=$(SLICE_BUILD)/8_stitch.odb \
-	  $(SLICE_OPENROAD) flow/scripts/top_slice_views.tcl > $(SLICE_BUILD)/logs/8_views_$*.log 2>&1 \
+	  $(SLICE_OPENROAD) flow/scripts/views.tcl > $(SLICE_BUILD)/logs/8_views_$*.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/8_views_$*.log; exit 1; }
 	tail -1 $(SLICE_BUILD)/logs/8_views_$*.log
 

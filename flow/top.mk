@@ -28,7 +28,7 @@ TOP_SDC_FILES = $(wildcard constraints/mfib/*.sdc)
 TOP_SLICE_BUILD ?= build/mfib_slice
 SLICE_CHAINS ?= $(TOP_SLICE_BUILD)/reports/8_chains.txt
 
-$(TOP_KEYS)/%.key: FORCE
+$(TOP_KEYS)/%.key: FORCE flow/scripts/level.tcl
 	+@$(STAGE_KEY) update $@ $(TOP_BUILD)/$* '$(TOP_KEY_SETTINGS)' $(filter-out FORCE,$^)
 
 # The slice's flow writes its abstract and timing views from its placed
@@ -75,35 +75,35 @@ $(TOP_BUILD)/synth/1_synth.v: $(TOP_KEYS)/synth/1_synth.v.key \
 	cp $(@D)/1_2_yosys.v $@
 
 # floorplan, pins, power grid and scan swap
-TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) QT_QPA_PLATFORM=offscreen
+TOP_STAGE_ENV = FLOW_LEVEL=top TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) QT_QPA_PLATFORM=offscreen
 
-$(TOP_KEYS)/2_1_floorplan.odb.key: $(TOP_KEYS)/synth/1_synth.v.key $(TOP_SCRIPTS)/top_floorplan.tcl
+$(TOP_KEYS)/2_1_floorplan.odb.key: $(TOP_KEYS)/synth/1_synth.v.key $(TOP_SCRIPTS)/floorplan.tcl
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_KEYS)/2_1_floorplan.odb.key | $(TOP_BUILD)/synth/1_synth.v
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_SCRIPTS)/top_floorplan.tcl
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_SCRIPTS)/floorplan.tcl
 
-$(TOP_KEYS)/2_2_pins.odb.key: $(TOP_KEYS)/2_1_floorplan.odb.key flow/pins/mfib.pins $(TOP_SCRIPTS)/top_pins.tcl
+$(TOP_KEYS)/2_2_pins.odb.key: $(TOP_KEYS)/2_1_floorplan.odb.key flow/pins/mfib.pins $(TOP_SCRIPTS)/pins.tcl
 
 $(TOP_BUILD)/2_2_pins.odb: $(TOP_KEYS)/2_2_pins.odb.key | $(TOP_BUILD)/2_1_floorplan.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_pins.log $(TOP_SCRIPTS)/top_pins.tcl
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_pins.log $(TOP_SCRIPTS)/pins.tcl
 
-$(TOP_KEYS)/2_3_pdn.odb.key: $(TOP_KEYS)/2_2_pins.odb.key $(TOP_SCRIPTS)/top_pdn.tcl
+$(TOP_KEYS)/2_3_pdn.odb.key: $(TOP_KEYS)/2_2_pins.odb.key $(TOP_SCRIPTS)/pdn.tcl
 
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_KEYS)/2_3_pdn.odb.key | $(TOP_BUILD)/2_2_pins.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pdn.log $(TOP_SCRIPTS)/top_pdn.tcl
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pdn.log $(TOP_SCRIPTS)/pdn.tcl
 
-$(TOP_KEYS)/2_4_scan.odb.key: $(TOP_KEYS)/2_3_pdn.odb.key $(TOP_SCRIPTS)/top_scan.tcl
+$(TOP_KEYS)/2_4_scan.odb.key: $(TOP_KEYS)/2_3_pdn.odb.key $(TOP_SCRIPTS)/scan.tcl
 
 $(TOP_BUILD)/2_4_scan.odb: $(TOP_KEYS)/2_4_scan.odb.key | $(TOP_BUILD)/2_3_pdn.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_scan.log $(TOP_SCRIPTS)/top_scan.tcl
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_scan.log $(TOP_SCRIPTS)/scan.tcl
 
 # placement, and a picture of it
-$(TOP_KEYS)/3_place.odb.key: $(TOP_KEYS)/2_4_scan.odb.key $(TOP_SDC_FILES) $(TOP_SCRIPTS)/top_place.tcl \
-  $(TOP_SCRIPTS)/top_image.tcl
+$(TOP_KEYS)/3_place.odb.key: $(TOP_KEYS)/2_4_scan.odb.key $(TOP_SDC_FILES) $(TOP_SCRIPTS)/place.tcl \
+  $(TOP_SCRIPTS)/image.tcl
 
 $(TOP_BUILD)/3_place.odb: $(TOP_KEYS)/3_place.odb.key | $(TOP_BUILD)/2_4_scan.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_SCRIPTS)/top_place.tcl
-	$(TOP_STAGE_ENV) openroad -gui -no_init -no_splash $(TOP_SCRIPTS)/top_image.tcl > $(TOP_BUILD)/logs/3_image.log 2>&1 \
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_SCRIPTS)/place.tcl
+	$(TOP_STAGE_ENV) timeout 300 openroad -gui -no_init -no_splash $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/3_image.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/3_image.log; exit 1; }
 
 # scan chains, clock trees and routing, each from the database of the one before
@@ -119,21 +119,21 @@ top-gds: $(TOP_BUILD)/6_final.gds
 top-final: top-gds top-report
 
 $(TOP_KEYS)/4_stitch.odb.key: $(TOP_KEYS)/3_place.odb.key $(call slice_product,$(SLICE_CHAINS),8_stitch.odb) \
-  $(TOP_SCRIPTS)/top_stitch.tcl $(TOP_SDC_FILES)
+  $(TOP_SCRIPTS)/stitch.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/4_stitch.odb: $(TOP_KEYS)/4_stitch.odb.key | $(TOP_BUILD)/3_place.odb $(TOP_SLICE_BUILD)/8_stitch.odb
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_stitch.log $(TOP_SCRIPTS)/top_stitch.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_stitch.log $(TOP_SCRIPTS)/stitch.tcl
 
 # The tree and its repair in the functional mode, then a repair session in
 # each other mode, the functional one last.
-$(TOP_KEYS)/5_cts.odb.key: $(TOP_KEYS)/4_stitch.odb.key $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
+$(TOP_KEYS)/5_cts.odb.key: $(TOP_KEYS)/4_stitch.odb.key $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/top_mode_repair.tcl \
   $(TOP_SDC_FILES) \
   $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_slow.txt,reports/13_clock_slow.txt) \
   $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_fast.txt,reports/13_clock_fast.txt)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_KEYS)/5_cts.odb.key \
   | $(TOP_BUILD)/4_stitch.odb $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt $(TOP_SLICE_BUILD)/reports/13_clock_fast.txt
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_cts.log $(TOP_SCRIPTS)/top_cts.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_cts.log $(TOP_SCRIPTS)/cts.tcl
 	rm -f $(TOP_BUILD)/reports/5_modes.txt
 	input=$(TOP_BUILD)/5_1_cts.odb; step=2; \
 	for mode in shift capture mbist func; do \
@@ -145,16 +145,16 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_KEYS)/5_cts.odb.key \
 	cp $(TOP_BUILD)/5_5_func.odb $@
 	cat $(TOP_BUILD)/reports/5_modes.txt
 
-$(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SCRIPTS)/top_layers.tcl \
+$(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/top_layers.tcl \
   $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/6_groute.odb: $(TOP_KEYS)/6_groute.odb.key | $(TOP_BUILD)/5_cts.odb
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/top_groute.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/groute.tcl
 
-$(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_route.tcl
+$(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/route.tcl
 
 $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/route.tcl
 
 # Routing again a few nets of a routed database, every other wire held
 # (top_eco_route.tcl): the nets, the router's check of the input, the held
@@ -219,12 +219,12 @@ TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_ECO_IN))
 top-eco-parasitics: $(ECO_PARASITICS)/SS.spef
 
 $(TOP_KEYS)/eco_parasitics/SS.spef.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ECO_IN)) \
-  $(TOP_SCRIPTS)/top_fill.tcl signoff/mfib.toml
+  $(TOP_SCRIPTS)/fill.tcl signoff/mfib.toml
 
 $(ECO_PARASITICS)/SS.spef: $(TOP_KEYS)/eco_parasitics/SS.spef.key | $(TOP_ECO_IN)
 	rm -rf $(ECO_INPUT) $(ECO_PARASITICS) && mkdir -p $(ECO_INPUT) $(ECO_PARASITICS)
 	FILL_IN=$(TOP_ECO_IN) $(TOP_ROUTE_ENV) TOP_BUILD=$(ECO_INPUT) $(TOP_OPENROAD) -log $(ECO_INPUT)/fill.log \
-	  $(TOP_SCRIPTS)/top_fill.tcl
+	  $(TOP_SCRIPTS)/fill.tcl
 	signoff run signoff/mfib.toml --only parasitics -D final=$(ECO_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(ECO_INPUT)/signoff
 	for corner in FF SS; do \
@@ -262,10 +262,10 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN) $(TOP_SLICE_BU
 top-eco-route:
 	$(call top_eco_route,$(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb,$(TOP_BUILD)/eco_route,$(TOP_BUILD)/7_eco.odb,ECO_CHANGED=$(TOP_BUILD)/7_eco_nets.txt)
 
-$(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/top_fill.tcl
+$(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/6_final.odb.key | $(TOP_ROUTED)
-	FILL_IN=$(TOP_ROUTED) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/top_fill.tcl
+	FILL_IN=$(TOP_ROUTED) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/fill.tcl
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
@@ -275,16 +275,16 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 TOP_MODES = func shift capture mbist
 top-report: $(TOP_BUILD)/reports/8_final.txt
 
-$(TOP_KEYS)/reports/8_final.txt.key: $(TOP_KEYS)/6_final.odb.key $(TOP_SCRIPTS)/top_final_report.tcl $(TOP_SDC_FILES)
+$(TOP_KEYS)/reports/8_final.txt.key: $(TOP_KEYS)/6_final.odb.key $(TOP_SCRIPTS)/final_report.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/reports/8_final.txt: $(TOP_KEYS)/reports/8_final.txt.key | $(TOP_BUILD)/6_final.odb
 	rm -f $(TOP_BUILD)/6_final.spef $@
 	REPORT_MODE=func REPORT_CORNER=slow $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_report_func_slow.log \
-	  $(TOP_SCRIPTS)/top_final_report.tcl; echo $$? > $(TOP_BUILD)/logs/9_report_func_slow.status
+	  $(TOP_SCRIPTS)/final_report.tcl; echo $$? > $(TOP_BUILD)/logs/9_report_func_slow.status
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  [ $$mode/$$corner = func/slow ] && continue; \
 	  ( REPORT_MODE=$$mode REPORT_CORNER=$$corner $(TOP_ROUTE_ENV) openroad -exit -no_init -no_splash -threads 2 \
-	      -log $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.log $(TOP_SCRIPTS)/top_final_report.tcl > /dev/null 2>&1; \
+	      -log $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.log $(TOP_SCRIPTS)/final_report.tcl > /dev/null 2>&1; \
 	    echo $$? > $(TOP_BUILD)/logs/9_report_$${mode}_$$corner.status ) & \
 	done; done; wait
 	failed=0; for mode in $(TOP_MODES); do for corner in slow fast; do \

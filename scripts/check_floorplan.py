@@ -41,12 +41,12 @@ def slice_count():
     return (trie_levels + levels - 1) // levels
 
 
-def routing_layers(script):
+def routing_layers(script, level):
     text = open(script).read()
-    match = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)\s+-clock\s+(M\d)-(M\d)", text)
-    if not match:
-        raise SystemExit(f"FAIL  no set_routing_layers line in {script}")
-    return match.groups()
+    found = re.findall(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)\s+-clock\s+(M\d)-(M\d)", text)
+    if len(found) != 2:
+        raise SystemExit(f"FAIL  not one set_routing_layers line for each level in {script}")
+    return found[0 if level == "slice" else 1]
 
 
 def microns(block, value):
@@ -200,7 +200,7 @@ def check_slice(block):
         centre = (die[1] + die[3]) / 2
         report("walk pins centred", abs(middle - centre) <= 0.05 * height, f"centre of walk pins {middle:.2f} um, edge centre {centre:.2f} um")
 
-    check_layers(block, "M6", routing_layers("flow/scripts/place.tcl"))
+    check_layers(block, "M6", routing_layers("flow/scripts/place.tcl", "slice"))
     check_scan(block, [])
 
 
@@ -241,7 +241,7 @@ def check_top(block):
     report("request west of the axis", all(b[2] <= axis for _, b, _ in req), f"axis at {axis:.2f} um")
     report("result east of the axis", all(b[0] >= axis for _, b, _ in rsp), f"axis at {axis:.2f} um")
 
-    check_layers(block, "M7", routing_layers("flow/scripts/top_place.tcl"))
+    check_layers(block, "M7", routing_layers("flow/scripts/place.tcl", "top"))
     mesh = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):

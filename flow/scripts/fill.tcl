@@ -1,7 +1,7 @@
-# mfib_slice fill and final database
+# Fill and final database
 
-set build $::env(SLICE_BUILD)
-read_db $build/11_route.odb
+source [file dirname [info script]]/level.tcl
+read_db $::env(FILL_IN)
 
 # Fill every gap in the rows with filler cells of each threshold voltage,
 # since a gap takes the implant of the cells beside it. Decap cells are left

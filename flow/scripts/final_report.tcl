@@ -1,54 +1,52 @@
-# mfib_slice timing after extraction
+# Timing after extraction
 
-set build $::env(SLICE_BUILD)
+source [file dirname [info script]]/level.tcl
 set reports $build/reports
+set stage [expr {$level eq "slice" ? 13 : 8}]
 source $build/views.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-# both corners, then the final database
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+# One corner and one mode a session: a macro view's clock latency mixes
+# corners, and the port budgets' reference pins keep OpenSTA to one mode.
+set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
 }
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# Extract the routed wires with the platform's rules, which hold one corner,
-# and annotate both corners with them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-
-# The constraints measure port delays from the clock arrival, so they are
-# read once the wires are annotated.
-read_sdc $::env(SLICE_SDC)
-set_propagated_clock [all_clocks]
-
-# setup and hold at both corners
-set report [open $reports/13_final.txt w]
-foreach corner {slow fast} {
-  set line [format "extracted, %-4s corner: setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps" \
-    $corner [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-  puts $line
-  puts $report $line
+# Extract the routed wires with the platform's rules once, then annotate them.
+if {![file exists $build/6_final.spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $build/6_final.spef
 }
-close $report
-report_clock_skew -setup -scenes slow -digits 1
-report_clock_skew -hold -scenes fast -digits 1
-report_clock_latency -scenes slow -digits 1
-report_clock_latency -scenes fast -digits 1
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/13_timing_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/13_timing_hold.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
+read_spef $build/6_final.spef
+
+# Port delays count from the clock arrival, so the constraints come after the wires.
+read_sdc constraints/$design/$mode.sdc
+set_propagated_clock [all_clocks]
+set_max_transition 320 [current_design]
+
+# setup, hold, slew and load
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+set line [format "extracted, %-7s %-4s: setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps   %d slew, %d load violations" \
+  $mode $corner $setup [total_negative_slack -max] $hold [total_negative_slack -min] $slews $loads]
+puts $line
+set report [open $reports/${stage}_final_${mode}_$corner.txt w]
+puts $report $line
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_timing_setup_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_timing_hold_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
@@ -70,9 +68,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr hold_cells
   }
 }
-set line [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
-  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+set line [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells in %s" \
+  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area $design]
 puts $line
-set report [open $reports/13_final.txt a]
 puts $report $line
 close $report
+
+# Fail on any miss in this mode and corner, once the reports are written.
+if {$setup < 0 || $hold < 0 || $slews || $loads} {
+  error "$mode at $corner misses: setup $setup ps, hold $hold ps, $slews slew and $loads load violations"
+}

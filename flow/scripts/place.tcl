@@ -1,21 +1,26 @@
-# mfib_slice placement
+# Placement
 
-set build $::env(SLICE_BUILD)
+source [file dirname [info script]]/level.tcl
 set reports $build/reports
+set stage [expr {$level eq "slice" ? 7 : 3}]
 source $build/views.tcl
 
 # views at SS, then the design
+if {$level eq "top"} {
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+}
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $build/6_scan.odb
+read_db $build/[expr {$level eq "slice" ? "6_scan.odb" : "2_4_scan.odb"}]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set problems {}
 
 # Read the constraints and keep every warning: one means that a constraint
 # names nothing in the design.
 sta::redirect_string_begin
-read_sdc $::env(SLICE_SDC)
+read_sdc [expr {$level eq "slice" ? $::env(SLICE_SDC) : $::env(TOP_SDC)}]
 set sdc_warnings [sta::redirect_string_end]
 puts -nonewline $sdc_warnings
 foreach line [split $sdc_warnings "\n"] {
@@ -26,36 +31,296 @@ foreach line [split $sdc_warnings "\n"] {
 
 # wire models and cells for repair
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
-set_routing_layers -signal M2-M6 -clock M4-M6
+if {$level eq "slice"} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_dont_use $dont_use
+  # The slice views give their pins no slew limit, so the cells' own 320 ps
+  # holds for the whole top. Without it, long nets to the far slices go unbuffered.
+  set_max_transition 320 [current_design]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
 
-# global placement, timing-driven
-global_placement -timing_driven -routability_driven -density 0.6
+# fences of the top's spine, controllers and MBIST records
+if {$level eq "top"} {
+  # find the spine between the two columns
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mfib_slice"} {
+      incr count
+    }
+  }
+  set west [[$block findInst {g_slice\[0\].u_slice}] getBBox]
+  set east [[$block findInst "g_slice\\\[[expr {$count - 1}]\\\].u_slice"] getBBox]
+  set north [[$block findInst "g_slice\\\[[expr {$count / 2 - 1}]\\\].u_slice"] getBBox]
+  set spine [list [$west xMax] [$west yMin] [$east xMin] [$north yMax]]
 
-# Free the test inputs while the ports are buffered and the nets repaired.
-# Under case analysis their nets count as constant, so buffer_ports would
-# leave them unbuffered, and scan_en reaches every flop. All return to their
-# functional value for the timing reports.
-set test_inputs [get_ports {test_mode scan_en mbist_en}]
+  # Fence the spine registers into the spine, with the gates between them and
+  # the slices' walk ports. The registers are the startpoints that feed walk_in
+  # and the endpoints that walk_out reaches.
+  set spine_registers {}
+  set spine_cells {}
+  foreach {cone ends} [list \
+    [get_fanin -to [get_pins -hierarchical g_slice*/walk_in*] -flat -only_cells] \
+    [get_fanin -to [get_pins -hierarchical g_slice*/walk_in*] -flat -startpoints_only -only_cells] \
+    [get_fanout -from [get_pins -hierarchical g_slice*/walk_out*] -flat -only_cells] \
+    [get_fanout -from [get_pins -hierarchical g_slice*/walk_out*] -flat -endpoints_only -only_cells]] {
+    foreach cell $cone {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![[$inst getMaster] isBlock]} {
+        dict set spine_cells $inst 1
+      }
+    }
+    foreach cell $ends {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![[$inst getMaster] isBlock]} {
+        dict set spine_registers $inst 1
+      }
+    }
+  }
+  set spine_registers [dict keys $spine_registers]
+
+  # Fence the clock controller and the MBIST sequencer, with the gates that feed
+  # their registers, into the middle of the spine, so that the core clock and the
+  # MBIST broadcast start halfway along it. Their fence is sized to a tenth
+  # filled, since global placement diverged in a fence filled to a quarter, and
+  # the spine's fence takes the rest of the spine.
+  set owned [get_cells {u_clock_controller.* u_mbist_sequencer.*}]
+  set control_cells {}
+  set control_area 0
+  foreach cell [concat [get_fanin -to [get_pins -of_objects $owned -filter "direction == input"] \
+    -flat -only_cells] $owned] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $spine_cells $inst] || [dict exists $control_cells $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![$master isBlock] && (![$master isSequential] || [lsearch -exact $owned $cell] >= 0)} {
+      dict set control_cells $inst 1
+      set control_area [expr {$control_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  puts "[llength $spine_registers] spine registers, [dict size $spine_cells] cells in the spine fence,\
+    [dict size $control_cells] in the control fence"
+
+  # Keep both fences within the spine's rows, clear of the slices' halos and
+  # 2.16 um short of its ends, so that legalization has no reason to push a
+  # register out into a gap between slices or into the band.
+  set fence_left [lindex $spine 2]
+  set fence_right [lindex $spine 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [lindex $spine 0] && [$box xMax] <= [lindex $spine 2]} {
+      set fence_left [expr {min($fence_left, [$box xMin])}]
+      set fence_right [expr {max($fence_right, [$box xMax])}]
+    }
+  }
+  set middle [expr {([lindex $spine 1] + [lindex $spine 3]) / 2}]
+  set half [expr {round($control_area / 0.1 / ($fence_right - $fence_left) / 2)}]
+  set control_bottom [expr {$middle - $half}]
+  set control_top [expr {$middle + $half}]
+
+  set fence_bottom [expr {[lindex $spine 1] + round(2.16 * $dbu)}]
+  set fence_top [expr {[lindex $spine 3] - round(2.16 * $dbu)}]
+  set spine_region [odb::dbRegion_create $block spine]
+  odb::dbBox_create $spine_region $fence_left $fence_bottom $fence_right $control_bottom
+  odb::dbBox_create $spine_region $fence_left $control_top $fence_right $fence_top
+  set spine_group [odb::dbGroup_create $spine_region spine]
+  foreach inst [dict keys $spine_cells] {
+    $spine_group addInst $inst
+  }
+  set control_region [odb::dbRegion_create $block control]
+  odb::dbBox_create $control_region $fence_left $control_bottom $fence_right $control_top
+  set control_group [odb::dbGroup_create $control_region control]
+  foreach inst [dict keys $control_cells] {
+    $control_group addInst $inst
+  }
+  puts [format "control fence from %.2f to %.2f um" [expr {$control_bottom / double($dbu)}] \
+    [expr {$control_top / double($dbu)}]]
+
+  # Capture each slice's MBIST records beside the slice. The records (a fail bit
+  # and a first failing address for each of its nine SRAMs, 81 pins on the
+  # slice's south edge) go to the TAP's status register. Placed freely, the
+  # register and its capture gates gathered in the band, and the records of the
+  # slices above the lower row ran down the spine, the only vertical channel
+  # beside M7 over the slices, which the walk buses fill (runs R15 and R17). Each
+  # slice's share of the register, with the gates between its record pins and
+  # those register bits, is fenced into the rows just below the record pins:
+  # the gap under the slice, or the band for the lower row. Only the register's
+  # shift path, TCK and a few controls then run between the slices.
+  set record_regions {}
+  set record_groups {}
+  set record_cells 0
+  set core_box [$block getCoreArea]
+  for {set k 0} {$k < $count} {incr k} {
+    set slice [$block findInst "g_slice\\\[$k\\\].u_slice"]
+    set pins [get_pins -quiet "g_slice\\\[$k\\\].u_slice/mbist_fail*"]
+    if {![llength $pins]} {
+      error "slice $k has no MBIST record pins"
+    }
+    set flops {}
+    foreach cell [get_fanout -from $pins -flat -endpoints_only -only_cells] {
+      if {[string match {u_tap.dr_shift*} [get_full_name $cell]]} {
+        lappend flops $cell
+      }
+    }
+    if {![llength $flops]} {
+      error "no status register bit of the TAP captures the records of slice $k"
+    }
+    set cone {}
+    foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells] {
+      dict set cone [get_full_name $cell] 1
+    }
+    set members {}
+    foreach cell [concat [get_fanout -from $pins -flat -only_cells] $flops] {
+      set name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $control_cells $inst]
+          || [dict exists $spine_cells $inst] || ![dict exists $cone $name]} {
+        continue
+      }
+      dict set members $inst 1
+    }
+    # the rows below the record pins, clear of the slice's halo
+    set x_min [$core_box xMax]
+    set x_max [$core_box xMin]
+    foreach iterm [$slice getITerms] {
+      if {[string match {mbist_fail*} [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+      }
+    }
+    set slice_box [$slice getBBox]
+    set top [expr {[$slice_box yMin] - round(1.08 * $dbu)}]
+    set bottom [expr {max([$core_box yMin], [$slice_box yMin] - round(10.8 * $dbu) + round(1.08 * $dbu))}]
+    set left [expr {max([$core_box xMin], $x_min - round(5.4 * $dbu))}]
+    set right [expr {min([$core_box xMax], $x_max + round(5.4 * $dbu))}]
+    set region [odb::dbRegion_create $block records_$k]
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region records_$k]
+    foreach inst [dict keys $members] {
+      $group addInst $inst
+    }
+    lappend record_regions $region
+    lappend record_groups $group
+    incr record_cells [dict size $members]
+    puts [format "records of slice %d: %d register bits, %d cells fenced in %.2f %.2f %.2f %.2f um" $k \
+      [llength $flops] [dict size $members] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+  }
+}
+
+if {$level eq "slice"} {
+  # global placement, timing-driven
+  global_placement -timing_driven -routability_driven -density 0.6
+} else {
+  # Place timing-driven. Global placement keeps every other cell out of a fence,
+  # so the buffers of its timing repair are dropped rather than kept, or the spine
+  # nets would detour around the spine.
+  global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+
+  # Drop the fences once their cells stand in the spine. Detailed placement would
+  # keep every other cell out of them, the repair buffers among them.
+  foreach group [concat [list $spine_group $control_group] $record_groups] \
+    region [concat [list $spine_region $control_region] $record_regions] {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+
+  # Give every load its own tie cell beside it. The tie cells made at the
+  # floorplan stand where global placement left them, kept out of the spine's
+  # fence: in run R15, 77 of 139 ties stood more than 20 um from the slice pin
+  # that they drive, 10 mm of wire in all, much of it along the spine.
+  repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+}
+
+# Free the test inputs, at the top the scan enable alone, while the ports are
+# buffered and the nets repaired. Under case analysis their nets count as
+# constant, so buffer_ports would leave them unbuffered, yet scan_en reaches
+# every scan flop and, at the top, every slice. All return to their functional
+# value for the timing reports. The top's parked scan clock gets no port
+# buffer, since the clock tree starts there.
+set test_inputs [get_ports [expr {$level eq "slice" ? {test_mode scan_en mbist_en} : {scan_en}}]]
 unset_case_analysis $test_inputs
+if {$level eq "top"} {
+  set_dont_touch [get_nets scan_clk]
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_inputs
+if {$level eq "top"} {
+  unset_dont_touch [get_nets scan_clk]
+}
 
 # detailed placement
-detailed_placement
+if {$level eq "slice"} {
+  detailed_placement
+} else {
+  # Legalize with room to move a repair buffer that landed over a slice to the
+  # nearest row, up to half a slice away.
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   lappend problems "placement: $message"
 }
 estimate_parasitics -placement
 
+if {$level eq "top"} {
+  # Count the spine registers outside the spine. A register in a gap between
+  # slices may stand partly beyond the spine's edge, so its centre is taken.
+  set outside 0
+  foreach inst $spine_registers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [lindex $spine 0] || $x > [lindex $spine 2] || $y < [lindex $spine 1] || $y > [lindex $spine 3]} {
+      incr outside
+    }
+  }
+  puts "$outside of [llength $spine_registers] spine registers lie outside the spine"
+  if {$outside} {
+    lappend problems "$outside spine registers lie outside the spine"
+  }
+
+  # Every tie cell must stand within 20 um of each of its loads.
+  set far_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} {
+          set pin [$load getBBox]
+          set distance [expr {(abs([$pin xMin] - [$box xMin]) + abs([$pin yMin] - [$box yMin])) / double($dbu)}]
+          if {$distance > 20} {
+            incr far_ties
+            puts [format "tie %s stands %.1f um from its load %s/%s" [$inst getName] $distance \
+              [[$load getInst] getName] [[$load getMTerm] getName]]
+          }
+        }
+      }
+    }
+  }
+  if {$far_ties} {
+    lappend problems "$far_ties tie cells stand more than 20 um from a load"
+  }
+}
+
 # unconstrained endpoints, unclocked registers and loops
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_text [sta::redirect_string_end]
-set report [open $reports/7_check_setup.txt w]
+set report [open $reports/${stage}_check_setup.txt w]
 puts $report $setup_text
 close $report
 foreach line [split $setup_text "\n"] {
@@ -64,12 +329,18 @@ foreach line [split $setup_text "\n"] {
   }
 }
 
-# The SRAMs must stand placed and fixed inside the core, clear of each other,
-# with their pins to the east and on M4 tracks.
+# The macros must stand placed and fixed inside the core, clear of each other.
+# The slice's SRAMs have their pins to the east and on M4 tracks. The top's
+# slices stand on the manufacturing grid, the west column unmirrored and the
+# east column mirrored.
 set core [$block getCoreArea]
-set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set m4_first [lindex [$m4_tracks getGridY] 0]
-set m4_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $m4_first}]
+if {$level eq "slice"} {
+  set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set m4_first [lindex [$m4_tracks getGridY] 0]
+  set m4_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $m4_first}]
+} else {
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -86,15 +357,26 @@ foreach inst $macros {
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend problems "macro $name lies outside the core"
   }
-  if {[$inst getOrient] ne "MY"} {
-    lappend problems "macro $name is [$inst getOrient], its pins do not face east"
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set pin [$iterm getBBox]
-      if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_first) % $m4_pitch} {
-        lappend problems "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+  if {$level eq "slice"} {
+    if {[$inst getOrient] ne "MY"} {
+      lappend problems "macro $name is [$inst getOrient], its pins do not face east"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_first) % $m4_pitch} {
+          lappend problems "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+        }
       }
+    }
+  } else {
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "macro $name is off the manufacturing grid"
+    }
+    regexp {g_slice\\\[(\d+)\\\]} $name -> k
+    set orient [expr {$k < $count / 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $orient} {
+      lappend problems "macro $name is [$inst getOrient], not $orient"
     }
   }
   foreach other $macros {
@@ -119,6 +401,10 @@ foreach inst [$block getInsts] {
 if {$floating} {
   lappend problems "$floating supply pins are on no net"
 }
+if {$level eq "top"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend problems "supply $net: $message"
@@ -126,62 +412,91 @@ foreach net {VDD VSS} {
 }
 
 # timing at SS
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $reports/7_timing_worst.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/7_timing_hold.txt
+set worst_order [expr {$level eq "slice" ? "-sort_by_slack" : ""}]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 {*}$worst_order \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_timing_worst.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_timing_hold.txt
+if {$level eq "top"} {
+  report_checks -path_delay max -format end -group_path_count 10 -digits 1
+}
 report_worst_slack -max -digits 1
 report_tns
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+if {$level eq "slice"} {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+}
 
-# Report S2 of each level. Its registers are those that drive the result SRAM,
-# which the level reads at the end of S2, and it ends there or at a register.
-set registers {}
-set flops {}
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-    lappend flops $cell
-  }
-}
-set levels {}
-foreach inst $macros {
-  if {[regexp {^g_level\\\[(\d+)\\\]\.u_level\.u_result\.u_ram$} [$inst getName] -> level]} {
-    lappend levels $level
-  }
-}
-if {[llength $levels] == 0} {
-  lappend problems "no result SRAM found for the S2 reports"
-}
-foreach level [lsort -integer $levels] {
-  set sram_pins [get_pins "g_level\\\[$level\\\].u_level.u_result.u_ram/*_in*"]
-  set s2_registers {}
-  foreach cell [get_fanin -to $sram_pins -flat -startpoints_only -only_cells] {
-    if {[dict exists $registers [get_full_name $cell]]} {
-      lappend s2_registers $cell
+if {$level eq "slice"} {
+  # Report S2 of each level. Its registers are those that drive the result SRAM,
+  # which the level reads at the end of S2, and it ends there or at a register.
+  set registers {}
+  set flops {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend flops $cell
     }
   }
-  puts "level $level: [llength $s2_registers] registers drive the result SRAM"
-  report_checks -path_delay max -from $s2_registers -to $sram_pins \
-    -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-    > $reports/7_timing_s2_sram_level$level.txt
-  report_checks -path_delay max -from $s2_registers -to $flops \
-    -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-    > $reports/7_timing_s2_registers_level$level.txt
-  report_checks -path_delay max -from $s2_registers -to $sram_pins -format end -digits 1
-  report_checks -path_delay max -from $s2_registers -to $flops -format end -digits 1
+  set lookup_levels {}
+  foreach inst $macros {
+    if {[regexp {^g_level\\\[(\d+)\\\]\.u_level\.u_result\.u_ram$} [$inst getName] -> lookup_level]} {
+      lappend lookup_levels $lookup_level
+    }
+  }
+  if {[llength $lookup_levels] == 0} {
+    lappend problems "no result SRAM found for the S2 reports"
+  }
+  foreach lookup_level [lsort -integer $lookup_levels] {
+    set sram_pins [get_pins "g_level\\\[$lookup_level\\\].u_level.u_result.u_ram/*_in*"]
+    set s2_registers {}
+    foreach cell [get_fanin -to $sram_pins -flat -startpoints_only -only_cells] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend s2_registers $cell
+      }
+    }
+    puts "level $lookup_level: [llength $s2_registers] registers drive the result SRAM"
+    report_checks -path_delay max -from $s2_registers -to $sram_pins \
+      -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+      > $reports/${stage}_timing_s2_sram_level$lookup_level.txt
+    report_checks -path_delay max -from $s2_registers -to $flops \
+      -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+      > $reports/${stage}_timing_s2_registers_level$lookup_level.txt
+    report_checks -path_delay max -from $s2_registers -to $sram_pins -format end -digits 1
+    report_checks -path_delay max -from $s2_registers -to $flops -format end -digits 1
+  }
 }
 
 # area and utilization
 report_design_area
-sta::redirect_file_begin $reports/7_cell_usage.txt
+if {$level eq "top"} {
+  # Utilization counts the cells against the rows, which leave out the slices
+  # and their halos.
+  set cell_area 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+      incr cells
+    }
+  }
+  set row_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy]}]
+  }
+  puts [format "standard cells %d, %.1f um2 in %.1f um2 of rows, utilization %.1f%%" $cells \
+    [expr {$cell_area / double($dbu * $dbu)}] [expr {$row_area / double($dbu * $dbu)}] \
+    [expr {100.0 * $cell_area / $row_area}]]
+}
+sta::redirect_file_begin $reports/${stage}_cell_usage.txt
 report_cell_usage -verbose
 sta::redirect_file_end
 
 if {[llength $problems]} {
-  write_db $build/7_place_failed.odb
+  write_db $build/${stage}_place_failed.odb
   foreach problem $problems {
     puts "FAIL $problem"
   }
   error "placement stage failed with [llength $problems] problems"
 }
-write_db $build/7_place.odb
+write_db $build/${stage}_place.odb

@@ -8,7 +8,7 @@
 # no guide of R16 lay on M7 over a slice). M8 is therefore named as a routing
 # layer with all of its capacity taken away: M7 over the slices counts, and no
 # signal is given M8, which carries the power mesh. Detailed routing stays on
-# M2 to M7 (top_route.tcl).
+# M2 to M7 (route.tcl).
 #
 # The spine between the columns is the only channel where the walk buses can
 # reach the slices' walk pins, and it binds: with 30% of M3 and 15% of M4 to M7

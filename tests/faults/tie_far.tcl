@@ -1,17 +1,19 @@
 # Fault test of the top placement stage's tie-cell check: the check's own
-# code, taken from flow/scripts/top_place.tcl between its two comment
+# code, taken from flow/scripts/place.tcl (top branch) between its two comment
 # marks, runs on a placed database as it is, where it must find no far tie,
 # and again after one tie cell is moved 40 um away from its load, where it
 # must report that tie.
 #   TIE_DB=3_place.odb openroad -exit tests/faults/tie_far.tcl
 
-set script flow/scripts/top_place.tcl
+set script flow/scripts/place.tcl
 set text [read [open $script]]
 set first [string first "# Every tie cell must stand within 20 um" $text]
 set last [string first "# unconstrained endpoints" $text]
 if {$first < 0 || $last < $first} {
   error "the tie check's comment marks are not in $script"
 }
+# The check closes the top's branch, whose brace stays behind.
+set last [string last "\}" $text $last]
 set check [string range $text $first [expr {$last - 1}]]
 
 read_db $::env(TIE_DB)
