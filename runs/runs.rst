@@ -371,3 +371,14 @@ the core. A dash means that the stage did not produce the figure.
      - 0 (router's check on the ECO's nets); 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r25_skew_eco
+   * - R26
+     - eff21fd (reference) and 2cf0dc7 (one script a stage), each from an empty build folder
+     - both
+     - SIGNOFF PASS at both levels in both builds (--record); final DEF, netlist and SPEF equal between them; own checks pass; hand-off step fails on R25's descriptions; --release not run
+     - +102.7 (SS, sign-off; slice +10.8)
+     - 0
+     - +7.0 (FF, sign-off; slice +5.7)
+     - 0
+     - 0 (router); 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r26_merged_stages

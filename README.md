@@ -19,6 +19,8 @@ over the slices carry the scan inputs) and the routed slice of R24, which R25
 kept (101.2 x 164.2 um), drawn by `flow/scripts/image.tcl` from the final
 databases.
 
+**Run R26 (`runs/r26_merged_stages.rst`):** with one script a stage for both levels (commit 2cf0dc7), `make signoff` from an empty build folder gave SIGNOFF PASS at `mfib_slice` and `mfib` (`--record`), and the own checks passed. Its final DEF, netlists and SPEF equal those of a build of eff21fd from an empty folder on the same machine, which also passed. The top's figures there are setup +102.7 ps at SS, hold +7.0 ps at FF and 248.4 mW (in `runs/signoff.csv`); the slice's are +10.8 ps and +5.7 ps. `signoff run --release` and the hand-off package were not run on R26's databases, so the release figures below are still R25's. The test descriptions and pictures are R26's.
+
 **Status: release 1.0. Both levels are signed off in run R25: SIGNOFF PASS at `mfib_slice` and at `mfib`, each also with `--release`, on the databases that the own checks pass. Its figures come from commit c7fd358 (the design and flow of c505c23; later commits change only records, descriptions and this file).**
 
 - Run R25 (`runs/r25_skew_eco.rst`) took R24's build folder, whose stages up
@@ -193,10 +195,14 @@ Open:
   patterns, without derate or uncertainty. A run of all eight on R25's
   databases was stopped by the script's 3,600 s simulation time-out after
   six captures, before any unload was compared, so it counts as a fail.
-- The slice and top stage scripts still repeat each other (pins, placement,
-  scan, routing stages); they were not merged into one script a stage. Doing
-  so changes every stage's key and needs a full rebuild to show that the
-  results stand.
+- The detailed placer's mirroring step breaks ties by memory address, so a
+  stage can give a different database from the same inputs and thread count
+  (one mirrored cell in the slice's placement in R26). In R26 the later
+  stages converged to equal final databases.
+- After `make signoff TOP_ECO=1`, a later target run without `TOP_ECO=1`
+  refills the top from the routed database before the ECO (seen in R26).
+- R26's databases have not been through `signoff run --release`, the timed
+  capture check or the hand-off package.
 - The shift-mode repair prints its "repaired" summary with its hold
   exception in place, so that line's hold figure covers the SE pins and
   ports only.
@@ -325,15 +331,16 @@ change the stage's result and the SHA-256 of each input:
 | Part of the key | Slice | Top |
 |---|---|---|
 | settings | `FLOW_HOME`, `SLICE_SDC`, `SLICE_THREADS` | `FLOW_HOME`, `TOP_SDC`, `TOP_THREADS`, `TOP_VIEWS`, `TOP_DONT_USE`, `SLICE_CHAINS`, `TOP_SLICE_BUILD`, and `ECO_MODES` for the ECO |
-| files | the stage's scripts, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads (the files themselves when they come from another build folder), and the sign-off SPEF files in `eco_parasitics` for the ECO |
+| files | the stage's scripts and `flow/scripts/level.tcl`, the constraints it reads, the RTL and configuration for synthesis, the pin order | the same, and the keys of the slice stages whose views, chains, clock reports and GDS it reads (the files themselves when they come from another build folder), and the sign-off SPEF files in `eco_parasitics` for the ECO |
 | stage before | its key | its key |
 
 On every run `scripts/stage_key.sh` computes each key again and rewrites the
 file only when the list differs, so the key's date moves only with its
 content. A stage output depends on its key, and on the output of the stage
-before only by order. A change to `flow/scripts/route.tcl` thus reruns
-routing and every stage after it, which includes the slice views and so the
-whole top. A change to `constraints/mfib_slice` reruns placement and the
+before only by order. Each stage is one script for both levels, which
+sources `flow/scripts/level.tcl` and takes the level from `FLOW_LEVEL`, so a
+change to `flow/scripts/route.tcl` reruns routing at both levels and every
+stage after it, which includes the slice views and so the whole top. A change to `constraints/mfib_slice` reruns placement and the
 stages after it and keeps synthesis through scan insertion. Synthesis does
 not read the constraints, since mapping takes its clock period from the
 configuration. With `TOP_ECO=1` the fill is keyed on the ECO's key instead
