@@ -13,10 +13,10 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top of run R25 (216.6 x 556.2 um; the slices
-are shown as their abstracts, the walk buses fill the spine, and the M7 wires
-over the slices carry the scan inputs) and the routed slice of R24, which R25
-kept (101.2 x 164.2 um), drawn by `flow/scripts/image.tcl` from the final
+The pictures are the routed top and slice of run R26 (216.6 x 556.2 um and
+101.2 x 164.2 um; the slices are shown as their abstracts, the walk buses fill
+the spine, and the M7 wires over the slices carry the scan inputs), drawn by
+`flow/scripts/image.tcl` from the final
 databases.
 
 **Run R26 (`runs/r26_merged_stages.rst`):** with one script a stage for both levels (commit 2cf0dc7), `make signoff` from an empty build folder gave SIGNOFF PASS at `mfib_slice` and `mfib` (`--record`), and the own checks passed. Its final DEF, netlists and SPEF equal those of a build of eff21fd from an empty folder on the same machine, which also passed. The top's figures there are setup +102.7 ps at SS, hold +7.0 ps at FF and 248.4 mW (in `runs/signoff.csv`); the slice's are +10.8 ps and +5.7 ps. `signoff run --release` and the hand-off package were not run on R26's databases, so the release figures below are still R25's. The test descriptions and pictures are R26's.
