@@ -122,9 +122,10 @@ check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
 	@echo "check_scan_paths.py failed on the planted leak, as it must"
 
 signoff-slice: slice-final slice-views
-	signoff run signoff/mfib_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
+	signoff run signoff/mfib_slice.toml $(SIGNOFF_SLICE_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
 
-# SIGNOFF_TOP_ARGS=--record writes the top's figures to runs/signoff.csv.
+# SIGNOFF_SLICE_ARGS and SIGNOFF_TOP_ARGS (both --release by default, below);
+# --record writes the level's figures to runs/signoff.csv.
 signoff-top: top-gds
 	signoff run signoff/mfib.toml $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mfib
 
@@ -138,42 +139,61 @@ own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Both levels are built first, one stage after another. When the top's
-# detailed routing leaves violations (it fails and writes 7_route_failed.odb),
-# the route-fix stage takes them: TOP_ROUTE_FIX is set to 1 for the rest of
-# the run, and a failed database newer than the route stage's key is taken as
-# that stage's result, not routed again. The choice is written to
-# $(SIGNOFF_OUT).route_fix. Then the sign-off runs, the own checks and the
-# hand-off package run side by side, each with its log and exit status in
-# build/signoff. The top's sign-off starts only once the slice's has ended,
-# because its levels check and its power read the slice's own run (R24's top
-# ran beside the slice's, saw no slice run, failed levels and counted no
-# slice power).
-SIGNOFF_STEPS = signoff-slice signoff-top own-checks handoff
-SIGNOFF_JOBS = signoff-slice:signoff-top own-checks handoff
+# The slice is built first. Its sign-off then runs beside the top's build, on
+# SIGNOFF_SLICE_BESIDE_CORES cores next to the top's 12 threads. When the
+# top's detailed routing leaves violations (it fails and writes
+# 7_route_failed.odb), the route-fix stage takes them: a failed database newer
+# than the route stage's key is taken as that stage's result, not routed
+# again. The choice is written to $(TOP_BUILD)/route_fix.choice, which later
+# targets read (flow/top.mk). Once the top is built and the slice's sign-off
+# has ended, the top's sign-off, the own checks, the timed capture check and
+# the hand-off package run side by side, each with its log and exit status in
+# build/signoff. The top's sign-off must follow the slice's, because its
+# levels check and its power read the slice's own run (R24's top ran beside
+# the slice's, saw no slice run, failed levels and counted no slice power).
+# build/signoff/times.txt holds the time at which each step ended.
+#
+# Both sign-off runs apply the release bars by default (SIGNOFF_ARGS); the
+# release build adds --record, which writes runs/signoff.csv.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_SLICE_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_TOP_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_SLICE_BESIDE_CORES ?= 3
+SIGNOFF_STEPS = signoff-slice signoff-top own-checks capture-sdf handoff
+SIGNOFF_AFTER_BUILD = signoff-top own-checks capture-sdf handoff
 ROUTE_KEY = $(TOP_BUILD)/keys/7_route.odb.key
+# The timed capture runs beside the top's sign-off, which empties its folder,
+# so it takes the flow's extracted wires of both levels, made before it.
+SIGNOFF_CAPTURE_SPEF = SIM_SLICE_SPEF_SS=$(SLICE_BUILD)/6_final.spef SIM_SLICE_SPEF_FF=$(SLICE_BUILD)/6_final.spef \
+  SIM_TOP_SPEF_SS=$(TOP_BUILD)/6_final.spef SIM_TOP_SPEF_FF=$(TOP_BUILD)/6_final.spef
 
 signoff:
-	rm -f $(SIGNOFF_OUT).route_fix
-	{ $(MAKE) slice-final slice-views $(ROUTE_KEY) && \
-	  failed_route() { test $(TOP_BUILD)/7_route_failed.odb -nt $(ROUTE_KEY) && \
-	    ! test $(TOP_BUILD)/7_route.odb -nt $(TOP_BUILD)/7_route_failed.odb; } && \
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(TOP_BUILD)/route_fix.choice $(SIGNOFF_OUT)/times.txt $(SIGNOFF_OUT)/*.status
+	stamp() { echo "$$1 $$(date +%s) $$(date -u +%FT%TZ)" >> $(SIGNOFF_OUT)/times.txt; }; \
+	stamp start; \
+	$(MAKE) slice-final slice-views; slice=$$?; echo $$slice > $(SIGNOFF_OUT)/build-slice.status; stamp build-slice; \
+	if [ $$slice = 0 ]; then \
+	  ( $(MAKE) signoff-slice SIGNOFF_CORES=$(SIGNOFF_SLICE_BESIDE_CORES) > $(SIGNOFF_OUT)/signoff-slice.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/signoff-slice.status; stamp signoff-slice ) & \
+	else echo "not run: the slice was not built" > $(SIGNOFF_OUT)/signoff-slice.log; \
+	  echo 1 > $(SIGNOFF_OUT)/signoff-slice.status; fi; \
+	failed_route() { test $(TOP_BUILD)/7_route_failed.odb -nt $(ROUTE_KEY) && \
+	  ! test $(TOP_BUILD)/7_route.odb -nt $(TOP_BUILD)/7_route_failed.odb; }; \
+	{ [ $$slice = 0 ] && $(MAKE) $(ROUTE_KEY) && \
 	  if failed_route; then echo "detailed routing failed before: the route-fix stage takes its database"; \
 	  elif $(MAKE) top-route; then :; \
 	  else failed_route; fi && \
-	  { failed_route && echo 1 || echo 0; } > $(SIGNOFF_OUT).route_fix && \
-	  $(MAKE) -k slice-final slice-views top-gds top-report TOP_ROUTE_FIX=$$(cat $(SIGNOFF_OUT).route_fix); }; \
-	  echo $$? > $(SIGNOFF_OUT).build.status
-	mkdir -p $(SIGNOFF_OUT)
-	fix=$$(cat $(SIGNOFF_OUT).route_fix 2>/dev/null || echo $(TOP_ROUTE_FIX)); \
-	for job in $(SIGNOFF_JOBS); do \
-	  ( for step in $$(echo $$job | tr : ' '); do \
-	      $(MAKE) $$step TOP_ROUTE_FIX=$$fix > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.status; \
-	    done ) & \
+	  { failed_route && echo 1 || echo 0; } > $(TOP_BUILD)/route_fix.choice && stamp top-route && \
+	  $(MAKE) -k top-gds top-report TOP_ROUTE_FIX=$$(cat $(TOP_BUILD)/route_fix.choice); }; \
+	echo $$? > $(SIGNOFF_OUT)/build-top.status; stamp build-top; \
+	wait; \
+	for step in $(SIGNOFF_AFTER_BUILD); do \
+	  ( $(MAKE) $$step $(SIGNOFF_CAPTURE_SPEF) > $(SIGNOFF_OUT)/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/$$step.status; stamp $$step ) & \
 	done; wait
-	failed=""; [ "$$(cat $(SIGNOFF_OUT).build.status)" = 0 ] || failed=" build"; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step: exit $$(cat $(SIGNOFF_OUT)/$$step.status)"; tail -3 $(SIGNOFF_OUT)/$$step.log; \
+	failed=""; for step in build-slice build-top $(SIGNOFF_STEPS); do \
+	  echo "== $$step: exit $$(cat $(SIGNOFF_OUT)/$$step.status)"; [ -f $(SIGNOFF_OUT)/$$step.log ] && tail -3 $(SIGNOFF_OUT)/$$step.log; \
 	  [ "$$(cat $(SIGNOFF_OUT)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"

@@ -147,7 +147,6 @@ CORNER ?= both
 SDF_CORNERS = $(if $(filter both,$(CORNER)),SS FF,$(CORNER))
 SIM_SDF_BUILD ?= $(SIM_BUILD)/capture_sdf
 SIM_SDF_VIEWS ?= $(SLICE_BUILD)/views.tcl
-SDF_PATTERNS ?= 1 5
 SDF_TIMEOUT ?= 3600
 sdf_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef) $(3))
 SIM_SLICE_SPEF_SS ?= $(call sdf_spef,mfib_slice,SS,$(SLICE_BUILD)/6_final.spef)
@@ -176,10 +175,28 @@ define write_sdf
 	[ $$status = 0 ] || { echo "OpenSTA could not write the SDF, see $(SIM_SDF_BUILD)/write_sdf_*.log"; exit 1; }
 endef
 
+# Every pattern at each corner: the pattern groups of SDF_GROUPS, each at each
+# corner a run of its own in runs/CORNER_GROUP, SDF_JOBS runs at a time, so
+# that no run nears the time-out (the eight patterns in one run stopped at
+# 3,600 s after six captures, R25). The target fails unless every run passed,
+# and prints each run's verdict.
+SDF_GROUPS ?= 0,1 2,3 4,5 6,7
+SDF_JOBS ?= 4
+
 capture-sdf:
 	$(write_sdf)
-	$(SDF_CAPTURE) $(SIM_NETLISTS) --build $(SIM_SDF_BUILD) --patterns $(SDF_PATTERNS) \
-	  --sdf-corner $(SDF_CORNERS) --sdf $(foreach corner,$(SDF_CORNERS),$(SIM_SDF_BUILD)/$(corner).sdf)
+	rm -rf $(SIM_SDF_BUILD)/runs && mkdir -p $(SIM_SDF_BUILD)/runs
+	for corner in $(SDF_CORNERS); do for group in $(SDF_GROUPS); do echo $$corner $$group; done; done | \
+	  xargs -P $(SDF_JOBS) -n 2 sh -c 'run=$(SIM_SDF_BUILD)/runs/$${0}_$$(echo $$1 | tr , _); \
+	    $(SDF_CAPTURE) $(SIM_NETLISTS) --build $$run --patterns $$(echo $$1 | tr , " ") --sdf-corner $$0 \
+	      --sdf $(SIM_SDF_BUILD)/$$0.sdf > $$run.log 2>&1; echo $$? > $$run.status'
+	failed=""; for corner in $(SDF_CORNERS); do for group in $(SDF_GROUPS); do \
+	  run=$(SIM_SDF_BUILD)/runs/$${corner}_$$(echo $$group | tr , _); \
+	  echo "$$corner patterns $$group: $$(tail -1 $$run.log 2>/dev/null)"; \
+	  [ "$$(cat $$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$corner:$$group"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "CAPTURE-SDF FAIL: runs failed:$$failed"; exit 1; fi; \
+	echo "CAPTURE-SDF PASS: patterns $(SDF_GROUPS) at $(SDF_CORNERS)"
 
 # Three faults in copies of the SDF files of capture-sdf. The first names a
 # pin that the cell lacks, so one entry cannot be applied and the SS run must

@@ -184,8 +184,10 @@ endef
 # its report, and fails), the route-fix stage routes again the nets that the
 # report names, on that database, every other wire held. With TOP_ROUTE_FIX=1
 # the ECO, or else the fill, takes its database; run top-route first (it
-# fails), then the stages after it.
-TOP_ROUTE_FIX ?= 0
+# fails), then the stages after it. make signoff writes its choice to
+# $(TOP_BUILD)/route_fix.choice, which later targets read, so that a target run
+# without variables takes the database that the build took.
+TOP_ROUTE_FIX ?= $(shell cat $(TOP_BUILD)/route_fix.choice 2>/dev/null || echo 0)
 
 .PHONY: top-route-fix
 top-route-fix: $(TOP_BUILD)/7_route_fix.odb
@@ -202,9 +204,10 @@ $(TOP_BUILD)/7_route_fix.odb: $(TOP_KEYS)/7_route_fix.odb.key
 # An ECO on the routed database repairs what sign-off's parasitics show: one
 # repair session a mode on sign-off's SPEF of the database before it, kept in
 # eco_parasitics, then the changed nets are routed again with every other
-# wire held. With TOP_ECO=1 the fill and everything after it take the ECO's
-# database.
-TOP_ECO ?= 0
+# wire held. The fill and everything after it take the ECO's database, the
+# released configuration; TOP_ECO=0 fills the routed database instead, for a
+# comparison in a folder of its own.
+TOP_ECO ?= 1
 ECO_MODES ?= func shift capture mbist
 ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
 ECO_INPUT = $(TOP_BUILD)/eco_input
@@ -264,8 +267,15 @@ top-eco-route:
 
 $(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/fill.tcl
 
+# The fill records the database it filled. It refuses to fill another one
+# over a final database that it did not make, so that a later target run with
+# other settings (TOP_ECO, TOP_ROUTE_FIX) cannot replace the built design.
 $(TOP_BUILD)/6_final.odb: $(TOP_KEYS)/6_final.odb.key | $(TOP_ROUTED)
+	@if [ -f $@ ] && [ "$$(cat $(TOP_BUILD)/6_final.source 2>/dev/null)" != "$(TOP_ROUTED)" ]; then \
+	  echo "refusing to fill $(TOP_ROUTED) over $@, which was filled from" \
+	    "'$$(cat $(TOP_BUILD)/6_final.source 2>/dev/null)': remove $@ to build it again"; exit 1; fi
 	FILL_IN=$(TOP_ROUTED) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fill.log $(TOP_SCRIPTS)/fill.tcl
+	echo $(TOP_ROUTED) > $(TOP_BUILD)/6_final.source
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 

@@ -559,7 +559,7 @@ puts $report [summary "hold repair"]
 
 # legalize
 detailed_placement {*}$displacement
-optimize_mirroring
+# No optimize_mirroring, as in placement: it does not repeat (R26).
 if {[catch {check_placement -verbose} message]} {
   write_db $build/${stage}_cts_failed.odb
   error "placement after the clock tree: $message"

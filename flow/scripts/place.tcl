@@ -264,7 +264,8 @@ if {$level eq "slice"} {
   # nearest row, up to half a slice away.
   detailed_placement -max_displacement {2000 400}
 }
-optimize_mirroring
+# No optimize_mirroring: its tie-break follows memory addresses, so the same
+# input gave 3,923 or 3,924 mirrored cells and builds did not repeat (R26).
 if {[catch {check_placement -verbose} message]} {
   lappend problems "placement: $message"
 }
