@@ -124,16 +124,48 @@ check-scan-paths-fault: $(SLICE_BUILD)/6_final.odb
 signoff-slice: slice-final slice-views
 	signoff run signoff/mfib_slice.toml $(SIGNOFF_SLICE_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
 
-# SIGNOFF_SLICE_ARGS and SIGNOFF_TOP_ARGS (both --release by default, below);
-# --record writes the level's figures to runs/signoff.csv.
+# SIGNOFF_SLICE_ARGS and SIGNOFF_TOP_ARGS are both --release by default (below).
 signoff-top: top-gds
 	signoff run signoff/mfib.toml $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mfib
+
+.PHONY: signoff-record
+signoff-record: slice-final slice-views top-gds
+	signoff run signoff/mfib_slice.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mfib_slice
+	signoff run signoff/mfib.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mfib.record
 
 check-final-slice: $(SLICE_BUILD)/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py -- slice $<
 
 check-final-top: $(TOP_BUILD)/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py -- top $<
+
+# Track budget of the spine, the gaps, the slices and the band on the top's
+# global route and, where it has been made, its detailed route (the failed
+# database when the router left violations); the figures go to
+# runs/track_budget.txt. The databases are named, not made: pointed at
+# another build's folder, the target must not run that build's stages. The
+# fault target takes a gap that passes on the good database, fills its
+# horizontal tracks to their capacity and must see the check fail there.
+.PHONY: track-budget track-budget-fault
+TRACK_BUDGET_GROUTE ?= $(TOP_BUILD)/6_groute.odb
+TRACK_BUDGET_ROUTE ?= $(firstword $(wildcard $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route_failed.odb))
+TRACK_BUDGET_FAULTS = build/checks/track_budget
+TRACK_BUDGET_GAP = global gap west slices 0-1 H
+
+track-budget:
+	$(OPENROAD_PY) scripts/track_budget.py -- $(TRACK_BUDGET_GROUTE) \
+	  $(if $(TRACK_BUDGET_ROUTE),--route $(TRACK_BUDGET_ROUTE)) --out runs/track_budget.txt
+
+track-budget-fault:
+	mkdir -p $(TRACK_BUDGET_FAULTS)
+	$(OPENROAD_PY) scripts/track_budget.py -- $(TRACK_BUDGET_GROUTE) > $(TRACK_BUDGET_FAULTS)/good.log 2>&1; \
+	  grep -q "^PASS  $(TRACK_BUDGET_GAP) " $(TRACK_BUDGET_FAULTS)/good.log \
+	  || { tail -5 $(TRACK_BUDGET_FAULTS)/good.log; echo "the gap does not pass on the good database"; exit 1; }
+	$(OPENROAD_PY) tests/faults/track_budget_fill.py -- $(TRACK_BUDGET_GROUTE) $(TRACK_BUDGET_FAULTS)/full_gap.odb
+	! $(OPENROAD_PY) scripts/track_budget.py -- $(TRACK_BUDGET_FAULTS)/full_gap.odb \
+	  > $(TRACK_BUDGET_FAULTS)/full_gap.log 2>&1
+	grep "^FAIL  $(TRACK_BUDGET_GAP) " $(TRACK_BUDGET_FAULTS)/full_gap.log
+	@echo "track_budget.py failed on the filled gap, as it must"
 
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
@@ -147,14 +179,19 @@ own-checks:
 # again. The choice is written to $(TOP_BUILD)/route_fix.choice, which later
 # targets read (flow/top.mk). Once the top is built and the slice's sign-off
 # has ended, the top's sign-off, the own checks, the timed capture check and
-# the hand-off package run side by side, each with its log and exit status in
+# the hand-off package run side by side (none of them if the build failed,
+# since each would build the failed stage again in the same folder), each
+# with its log and exit status in
 # build/signoff. The top's sign-off must follow the slice's, because its
 # levels check and its power read the slice's own run (R24's top ran beside
 # the slice's, saw no slice run, failed levels and counted no slice power).
 # build/signoff/times.txt holds the time at which each step ended.
 #
-# Both sign-off runs apply the release bars by default (SIGNOFF_ARGS); the
-# release build adds --record, which writes runs/signoff.csv.
+# Both sign-off runs apply the release bars by default (SIGNOFF_ARGS), which
+# compare the figures with runs/signoff.csv. The command writes that record
+# only in a run of its own, never in a release run: after a change that
+# moves the figures, run make signoff-record on the built databases, commit
+# runs/signoff.csv, and run the sign-off again.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_SLICE_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_TOP_ARGS ?= $(SIGNOFF_ARGS)
@@ -189,6 +226,8 @@ signoff:
 	echo $$? > $(SIGNOFF_OUT)/build-top.status; stamp build-top; \
 	wait; \
 	for step in $(SIGNOFF_AFTER_BUILD); do \
+	  if [ "$$(cat $(SIGNOFF_OUT)/build-top.status)" != 0 ]; then \
+	    echo "not run: the build failed" > $(SIGNOFF_OUT)/$$step.log; echo 1 > $(SIGNOFF_OUT)/$$step.status; continue; fi; \
 	  ( $(MAKE) $$step $(SIGNOFF_CAPTURE_SPEF) > $(SIGNOFF_OUT)/$$step.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/$$step.status; stamp $$step ) & \
 	done; wait
@@ -278,6 +317,13 @@ test-docs-faults:
 	! $(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF_FAULTS)/empty.gds --top mfib_slice \
 	  > $(HANDOFF_FAULTS)/empty.log 2>&1
 	grep -q "^GDS CELLS FAIL: .* holds empty cells \['stray_empty_cell'\]" $(HANDOFF_FAULTS)/empty.log
+	mkdir -p $(HANDOFF_FAULTS)/docs/test
+	cp $(addprefix doc/test/,$(HANDOFF_TEST_DOCS)) $(HANDOFF_FAULTS)/docs/test/
+	cp $(addprefix doc/,$(HANDOFF_DOCS)) $(HANDOFF_FAULTS)/docs/
+	sed -i '3s/^\([0-9]*\),\([0-9]*\),/\1,9\2,/' $(HANDOFF_FAULTS)/docs/test/scan_chains.csv
+	! python3 scripts/handoff/compare_docs.py --built $(HANDOFF_FAULTS)/docs --committed doc \
+	  $(addprefix test/,$(HANDOFF_TEST_DOCS)) $(HANDOFF_DOCS) > $(HANDOFF_FAULTS)/compare.log 2>&1
+	grep -q "^DESCRIPTIONS DIFFER: doc/test/scan_chains.csv: the scan chains: line 3:" $(HANDOFF_FAULTS)/compare.log
 	@echo "every hand-off generator failed on its bad input, as it must"
 
 # The package check, seen to fail on a package whose func constraints hold
@@ -375,10 +421,8 @@ handoff: slice-final slice-views top-gds
 
 	# descriptions from the final databases, equal to the committed ones
 	$(call handoff_docs,$(HANDOFF)/doc/test,$(HANDOFF)/doc)
-	stale=""; for file in $(addprefix test/,$(HANDOFF_TEST_DOCS)) $(HANDOFF_DOCS); do \
-	  cmp -s $(HANDOFF)/doc/$$file doc/$$file || stale="$$stale doc/$$file"; done; \
-	if [ -n "$$stale" ]; then echo "handoff: committed descriptions differ from the final databases:$$stale;" \
-	  "run make test-docs and commit them"; exit 1; fi
+	python3 scripts/handoff/compare_docs.py --built $(HANDOFF)/doc --committed doc \
+	  $(addprefix test/,$(HANDOFF_TEST_DOCS)) $(HANDOFF_DOCS)
 	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
 	cp $(MBIST_DESCRIPTION) $(HANDOFF)/doc/test/mbist.json
 	cp flow/pins/mfib.pins flow/pins/mfib_slice.pins $(HANDOFF)/doc/test/

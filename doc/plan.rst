@@ -310,13 +310,23 @@ joins three slice chains and an equal share of its own scan flops into each of
 32 chains, with a lockup latch wherever a chain passes from one clock tree to
 another. A top chain runs from scan_in through its three slice chains, each
 closed by the slice's own latch, and then through its top flops, so it never
-passes from the top's tree into a slice and needs no latch of its own. Every
-top chain ends with the top flops nearest the west edge, so scan_out is
-launched by a top flop on the rising edge and keeps its 4 ns budget. The top's
-scan flops stand in the spine and the middle of the band, so those nearest the
-west edge are about 81 to 86 um from it. The longest chain is within 2% of the shortest at both
-levels. The scan ports are declared in the RTL and tied off there; the flow
-swaps flip-flops for scan flip-flops before placement and stitches after it.
+passes from the top's tree into a slice and needs no latch of its own. The
+longest chain is within 2% of the shortest at both levels. The scan ports are
+declared in the RTL and tied off there; the flow swaps flip-flops for scan
+flip-flops before placement and stitches after it.
+
+Chain ends. Top chain c ends on bit 64 + c of the request register
+(``u_request.request[64 + c]``), whose output drives ``scan_out[c]`` through
+buffers alone, so every scan_out is launched by a top flop on the rising edge.
+These 32 bits load from the westmost ``req_data`` pins, but placement spreads
+them along the band with the decoder that they feed, so they are not always
+the flops nearest the test pins. The rule names the registers instead of taking
+whichever flops stand westmost, because those change from one placement to
+the next, and the shift-mode crossing entry of the sign-off configuration
+lists exactly these 32 bits. Stitching fails if one of them is missing or is
+not a scan flop, or if after repair a scan_out is driven by anything but its
+own chain's bit. The path from each of them to its scan_out is timed against
+the 4 ns port budget in the shift mode.
 
 MBIST. The sequencer at the top runs March C- with a checkerboard background and
 its inverse on all SRAMs at once. It broadcasts an enable, a read, a write, an
@@ -385,6 +395,145 @@ the RPF check, the result formatter and the TAP (at its west end). Request and
 result buses are on the south edge, test pins on the west edge. The top uses
 M1 to M7, and M8 and M9 carry the power mesh from bumps on a 50 um pitch. The die
 size follows from the slice outline and is derived by the floorplan script.
+
+Track budget
+------------
+
+The spine is the only channel in which the walk buses reach the slices' walk
+pins, and it is 11.97 um wide, so its vertical tracks (M3, M5 and M7) bound
+the top. Every cut across the spine between the band and the north row's walk
+pins carries two walk buses of 162 bits, one climbing the west column's hops
+and one coming down the east column's, so 324 tracks. Inside a row's pin band
+the incoming and outgoing buses of both slices overlap. The MBIST broadcast
+(13 bits), test_mode, scan_en, the six slice resets, the core clock, the scan
+chains through the spine registers and the local nets of the clock controller
+and MBIST sequencer come on top. Over a slice only M7 is open, since the
+slice abstract blocks M1 to M6. The gaps between slices run east and west on
+M2, M4 and M6 and carry the MBIST broadcast, the test controls and scan chains
+to each slice's south edge and the records to their capture registers.
+
+The global router counts tracks in cells of 0.57 um. ``top_layers.tcl`` takes
+away M3 20%, M4 to M6 10% and M7 5% of each cell's tracks, and the router
+rounds what is left down to whole tracks, so a cell of 16 M3 tracks keeps 12,
+one of 12 M5 tracks keeps 10 and one of 9 M7 tracks keeps 8. The M7 straps and
+the via stacks below them hold a further 76 of the spine's vertical tracks.
+The table gives the spine's narrowest cut on the release build's global route
+(RUN, ``build/mfib/6_groute.odb``), at y = 273.6 um, the south end of the
+control fence and inside the pin band of slices 1 and 4. Needed is the routes
+that cross the cut.
+
+.. list-table:: Spine, narrowest cut of the global route (RUN)
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+     - Held by supply
+     - Reserved
+     - Needed
+     - Free
+   * - M3
+     - 0.036
+     - 333
+     - 32
+     - 81
+     - 216
+     - 4 (1.2%)
+   * - M5
+     - 0.048
+     - 249
+     - 24
+     - 42
+     - 167
+     - 16 (6.4%)
+   * - M7
+     - 0.064
+     - 187
+     - 20
+     - 21
+     - 130
+     - 16 (8.6%)
+   * - total
+     -
+     - 769
+     - 76
+     - 144
+     - 513
+     - 36 (4.7%)
+
+512 nets cross that cut: 349 walk bits, 18 clock nets and 145 others, of
+which 122 have a pin inside the control fence. The other regions, counted the
+same way at their own narrowest cuts, are far from their limits:
+
+.. list-table:: Narrowest cut of each region, all open layers (RUN)
+   :header-rows: 1
+
+   * - Region
+     - Layers
+     - Tracks
+     - Needed
+     - Free
+   * - spine
+     - M3, M5, M7
+     - 769
+     - 513
+     - 4.7%
+   * - gaps between slices (the worst of four)
+     - M2, M4, M6
+     - 677
+     - 119
+     - 37.4%
+   * - over the slices
+     - M7
+     - 3,162
+     - 32
+     - 76.1%
+   * - band
+     - M3, M5, M7
+     - 13,913
+     - 831
+     - 64.7%
+   * - band
+     - M2, M4, M6
+     - 2,559
+     - 409
+     - 36.1%
+
+Late changes need free tracks of their own. The ECO routes its nets again with
+every other wire held, on M4 to M7 and under the same adjustments, so it finds
+room only where the first route left some. The largest ECO so far routed 40
+nets again (run R24, 32 in func and 8 in shift), which is 9% of the 436 M5 and
+M7 tracks of the spine's narrowest cut. A region must therefore keep 10% of the tracks free at
+every cut on M4 to M7, counted after the adjustments.
+
+``make track-budget`` measures this with ``scripts/track_budget.py``, which
+reads the global router's capacity and usage of every cell and the guides
+from the global-route database, and the wires from the detailed-route
+database when it is there. It writes ``runs/track_budget.txt`` and fails when
+the narrowest cut of a region falls below the reserve. On the release build
+(RUN) it fails at the spine: 6.9% is free on M5 and M7 at y = 273.6 um, and 14
+of the spine's 901 cuts, from y = 271.9 to 279.3 um, stay below 10%. The gaps
+keep at least 55.6%, the band 63.6% and the slices 27.3% (the router itself
+halves M7 over a slice). ``make track-budget-fault`` fills the gap between
+slices 0 and 1 to its capacity and must see the check fail there.
+
+The detailed route of the same build left two M6 violations at the spine
+edge of slices 0 and 1, so it was measured on ``7_route_failed.odb``, the
+database that the route-fix stage takes. Its wires leave 20.2% of the M5 and
+M7 tracks free at the spine's narrowest cut (y = 278.2 um: 304 wires and 44
+tracks under the straps, of 436), because the detailed router is not held to
+the adjustments. Every other region keeps at least 64.1% on M4 to M7. The
+ECO's own global route, however, applies the adjustments again to what is
+left.
+
+The adjustments cannot make the missing room. They already hold 144 of the
+spine's 769 tracks at the cut, and the global route needed 32 extra
+iterations to clear its overflow. Lowering them gives the tracks to the
+routes, and raising M5 and M7 by the 14 tracks that the reserve lacks pushes
+routes to M3, which has 4 free. The channel limit of 12 um rules out a wider
+spine. The room has to come from the demand at the cut, where 122 of the
+145 nets beside the walk buses belong to the control fence, which stands
+inside the pin band of slices 1 and 4.
 
 Power grid
 ----------

@@ -81,8 +81,19 @@ reason = "the IEEE 1149.1 TAP reset, asynchronous to TCK, resets the TAP's own r
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["req_valid", "req_data", "u_request.*", "u_result.rsp_valid", "u_result.rsp_data"]
-reason = "in shift every core register runs on scan_clk through the clock controller, whose clk branch stays gated off for the whole shift; the request and result ports and scan_out are timed against scan_clk, and with scan_en high the registers take their scan inputs, not req_data. Stitching ends the top chains on request-block registers near the west edge (request words in R22, a walk word too in R18 and R24), so the entry names the whole request block"
+from = [
+  "req_valid", "req_data",
+  "u_request.request[64]", "u_request.request[65]", "u_request.request[66]", "u_request.request[67]",
+  "u_request.request[68]", "u_request.request[69]", "u_request.request[70]", "u_request.request[71]",
+  "u_request.request[72]", "u_request.request[73]", "u_request.request[74]", "u_request.request[75]",
+  "u_request.request[76]", "u_request.request[77]", "u_request.request[78]", "u_request.request[79]",
+  "u_request.request[80]", "u_request.request[81]", "u_request.request[82]", "u_request.request[83]",
+  "u_request.request[84]", "u_request.request[85]", "u_request.request[86]", "u_request.request[87]",
+  "u_request.request[88]", "u_request.request[89]", "u_request.request[90]", "u_request.request[91]",
+  "u_request.request[92]", "u_request.request[93]", "u_request.request[94]", "u_request.request[95]",
+  "u_result.rsp_valid", "u_result.rsp_data",
+]
+reason = "in shift every core register runs on scan_clk through the clock controller, whose clk branch stays gated off for the whole shift; the request and result ports and scan_out are timed against scan_clk, and with scan_en high the registers take their scan inputs, not req_data. Stitching ends top chain c on u_request.request[64 + c] and fails if it cannot, so these 32 bits are the only core registers that drive a scan_out"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,9 +109,17 @@ reason = "MBIST done and aborted into TCK"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_sequencer.pass", "g_slice*"]
+from = [
+  "u_mbist_sequencer.pass",
+  "g_slice[0].u_slice.mbist_fail", "g_slice[0].u_slice.mbist_fail_addr",
+  "g_slice[1].u_slice.mbist_fail", "g_slice[1].u_slice.mbist_fail_addr",
+  "g_slice[2].u_slice.mbist_fail", "g_slice[2].u_slice.mbist_fail_addr",
+  "g_slice[3].u_slice.mbist_fail", "g_slice[3].u_slice.mbist_fail_addr",
+  "g_slice[4].u_slice.mbist_fail", "g_slice[4].u_slice.mbist_fail_addr",
+  "g_slice[5].u_slice.mbist_fail", "g_slice[5].u_slice.mbist_fail_addr",
+]
 to = ["u_tap.dr_shift*"]
-reason = "pass and the records are captured only while the synchronized done is high, and hold still from the edge that sets done"
+reason = "pass and the records, which are the slices' mbist_fail and mbist_fail_addr outputs straight from their comparator registers, are captured only while the synchronized done is high, and hold still from the edge that sets done"
 
 # result bits that both response formats hold at zero
 [[allow]]

@@ -477,6 +477,61 @@ if {$level eq "slice"} {
   }
   puts $report "$rehung top flops hung on a nearer leaf net"
 
+  # Leaf nets of the core clock with the mean arrival of their flops at SS.
+  proc core_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match clkbuf_leaf*core_clk* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        set arrival [sink_arrival $net]
+        if {$arrival ne ""} {
+          lassign [$inst getLocation] lx ly
+          lappend leaves [list $net $arrival $lx $ly]
+        }
+      }
+    }
+    return $leaves
+  }
+
+  # Hang a flop's clock pin on another leaf net and log the move.
+  proc rehang {inst net line} {
+    global report
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts $line
+    puts $report $line
+  }
+
+  # Remove each buffer whose output net has no load, then its driver in turn
+  # if that empties its net. The leaf moves above can leave a tree buffer or
+  # repeater driving nothing (R24's wire6522), and flat timing fails on a
+  # driver without parasitics. The tree's dummy loads (clkload) have no
+  # output net and stay.
+  set removed 1
+  set unloaded 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      set line "buffer [$inst getName] ($master) drives no load: removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      puts $line
+      puts $report $line
+      incr removed
+      incr unloaded
+    }
+  }
+  puts $report "$unloaded buffers without load removed"
+
   # Repair the clock nets that the moves lengthened.
   estimate_parasitics -placement
   repair_clock_nets
@@ -485,6 +540,156 @@ if {$level eq "slice"} {
   foreach line [clock_summary "balanced"] {
     puts $report $line
   }
+
+  # Route the die globally, as the global-route stage will, and balance
+  # again on those routes. Placement estimates put the slices' registers
+  # about 80 ps later than the routed tree and miss single leaves behind a
+  # detour (R27: a request register 91 ps after a walk register of the same
+  # block), so the flat window and the port registers are judged here on
+  # global-route parasitics. The global-route stage routes again from
+  # scratch with the slices' margin strips closed.
+  source [file join [file dirname [info script]] top_layers.tcl]
+  global_route
+  estimate_parasitics -global_routing
+  foreach line [clock_summary "global routes"] {
+    puts $report $line
+  }
+  global_route -start_incremental
+  # Keep every top flop inside the flat skew window. Flat timing holds the
+  # core clock's arrival at every register of the top and the slices within
+  # 100 ps at SS, a slice register standing at its clock pin's arrival plus
+  # its latency inside the slice (earliest and latest from the slice's clock
+  # report). A top flop outside the window, less a 25 ps margin for the
+  # routed wires, is hung on the nearest leaf net within 60 um whose flops
+  # arrive within 15 ps of the slices' mean, at most six flops added to a
+  # net. Until R26 only the ECO did this, on sign-off's parasitics, and hung
+  # up to 57 flops.
+  estimate_parasitics -global_routing
+  set stream [open $::env(SLICE_BUILD)/reports/13_clock_slow.txt]
+  if {![regexp {clock arrival ([-\d.]+) to ([-\d.]+) ps, mean ([-\d.]+) ps} [read $stream] -> \
+    slice_earliest slice_latest slice_mean]} {
+    error "no clock arrivals in the slice's slow clock report"
+  }
+  close $stream
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slice_pins [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  set skew_limit 100.0
+  set skew_margin 25.0
+  set window_low [expr {[tcl::mathfunc::max {*}$slice_pins] + $slice_latest - $skew_limit + $skew_margin}]
+  set window_high [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_earliest + $skew_limit - $skew_margin}]
+  set skew_target [expr {[tcl::mathop::+ {*}$slice_pins] / [llength $slice_pins] + $slice_mean}]
+  puts $report [format "slice registers at SS %.1f to %.1f ps (mean %.1f), top flops kept within %.1f to %.1f ps" \
+    [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_earliest}] \
+    [expr {[tcl::mathfunc::max {*}$slice_pins] + $slice_latest}] $skew_target $window_low $window_high]
+  set leaves [core_leaves]
+  set added {}
+  set skew_rehung 0
+  set skew_left 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_clock_controller.* [$inst getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival >= $window_low && $arrival <= $window_high} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_arrival lx ly
+      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+      if {$leaf_net eq $net || $distance > 60 || abs($leaf_arrival - $skew_target) > 15
+          || ([dict exists $added [$leaf_net getName]] && [dict get $added [$leaf_net getName]] >= 6)} {
+        continue
+      }
+      if {![llength $best] || $distance < [lindex $best 2]} {
+        set best [list $leaf_net $leaf_arrival $distance]
+      }
+    }
+    if {![llength $best]} {
+      set line [format "flop %s: %.1f ps, outside the window, no leaf net near the slices' mean within 60 um" \
+        [$inst getName] $arrival]
+      puts $line
+      puts $report $line
+      incr skew_left
+      continue
+    }
+    dict incr added [[lindex $best 0] getName]
+    incr skew_rehung
+    rehang $inst [lindex $best 0] [format "flop %s: %.1f ps, now on %s %.0f um away (flops there %.1f ps)" \
+      [$inst getName] $arrival [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1]]
+  }
+  puts $report "$skew_rehung top flops hung on a leaf net nearer the slices' mean, $skew_left left outside the window"
+
+  # Hold the registers on the request and result port paths within 4% of the
+  # period of their own mean arrival at SS, inside sign-off's 5% for port
+  # registers. The tree aims every flop at the slices' mean, and R24's put
+  # three port registers on a late leaf, 59 ps after their mean.
+  estimate_parasitics -global_routing
+  set period [get_property [get_clocks clk] period]
+  set port_registers {}
+  foreach pin [concat [get_fanout -flat -endpoints_only -from [get_ports {req_valid req_data*}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports {rsp_valid rsp_data*}]]] {
+    if {![regsub {/[^/]+$} [get_full_name $pin] {} name]} {
+      continue
+    }
+    # the database keeps the brackets of bus registers escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] $inst
+    }
+  }
+  if {![dict size $port_registers]} {
+    error "no register found on the request and result port paths"
+  }
+  set arrivals {}
+  dict for {name inst} $port_registers {
+    lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set port_limit [expr {0.04 * $period}]
+  puts $report [format "port registers: %d, mean arrival %.1f ps at SS, hung when more than %.1f ps off" \
+    [dict size $port_registers] $port_mean $port_limit]
+  set leaves [core_leaves]
+  set port_rehung 0
+  dict for {name inst} $port_registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {abs($arrival - $port_mean) <= $port_limit} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_arrival lx ly
+      if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
+        continue
+      }
+      if {![llength $best] || abs($leaf_arrival - $port_mean) < abs([lindex $best 1] - $port_mean)} {
+        set best [list $leaf_net $leaf_arrival]
+      }
+    }
+    if {![llength $best] || abs([lindex $best 1] - $port_mean) >= abs($arrival - $port_mean)} {
+      error [format "port register %s: %.1f ps against a mean of %.1f ps, with no nearer leaf net within 60 um" \
+        $name $arrival $port_mean]
+    }
+    incr port_rehung
+    rehang $inst [lindex $best 0] [format "port register %s: %.1f ps against a mean of %.1f ps, now on %s (flops there %.1f ps)" \
+      $name $arrival $port_mean [[lindex $best 0] getName] [lindex $best 1]]
+  }
+  puts $report "$port_rehung port registers hung on a leaf net nearer their mean"
+
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach line [clock_summary "rebalanced"] {
+    puts $report $line
+  }
+  estimate_parasitics -placement
 }
 
 # sum the standard cell area in um2

@@ -221,6 +221,63 @@ if {$level eq "slice"} {
   # nets would detour around the spine.
   global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
+  # Bring back the cells that global placement left far from everything they
+  # connect to. When its spine region diverges, the placer returns to an
+  # earlier iteration at about 21% overflow, and cells stay where that
+  # iteration had them: in R27 an XNOR of the request hash, whose inputs and
+  # load stand in the band, was left 200 um away beside the east column, and
+  # its path missed setup by 119 ps at global route. A cell outside a fence
+  # that stands more than 30 um outside the box of the pins it connects to
+  # (on nets of under 40 pins) is moved to their median, and detailed
+  # placement legalizes it there.
+  set dbu [$block getDbUnitsPerMicron]
+  set stranded 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [$other getAvgXY] found x y
+          if {$found} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set outside [expr {max([lindex $xs 0] - $x, 0, $x - [lindex $xs end]) + max([lindex $ys 0] - $y, 0, $y - [lindex $ys end])}]
+    if {$outside > 30 * $dbu} {
+      set middle [expr {[llength $xs] / 2}]
+      $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+      incr stranded
+      puts [format "cell %s: %.1f um outside its pins' box, moved to %.1f %.1f um" [$inst getName] \
+        [expr {$outside / double($dbu)}] [expr {[lindex $xs $middle] / double($dbu)}] [expr {[lindex $ys $middle] / double($dbu)}]]
+    }
+  }
+  puts "$stranded cells moved back beside the pins they connect to"
+
   # Drop the fences once their cells stand in the spine. Detailed placement would
   # keep every other cell out of them, the repair buffers among them.
   foreach group [concat [list $spine_group $control_group] $record_groups] \

@@ -177,18 +177,34 @@ if {$level eq "slice"} {
     return [expr {1e12 + double($column) * 1e7 + $across}]
   }
 
-  # Keep the westmost flops to end the chains, one each, so that every
-  # scan_out is launched by a top flop near the west edge. A synchronizer's
-  # first stage never ends a chain.
-  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [centre [$inst getBBox]] 0]}]]
+  # Set aside the flops that end the chains: chain c ends on bit 64 + c of
+  # the request register, whose 32 upper bits load from the westmost req_data
+  # pins. The ends are named, not taken as the westmost flops, because those
+  # change with placement and the shift-mode crossing entry lists the ends by
+  # name. Stop if one is missing or is no scan flop.
+  set tail_register u_request.request
+  set tail_base 64
+  set tail_names {}
+  for {set c 0} {$c < $chains} {incr c} {
+    dict set tail_names "$tail_register\[[expr {$tail_base + $c}]\]" $c
+  }
   set tails {}
   set body {}
-  foreach item $by_x {
-    set inst [lindex $item 0]
-    if {[llength $tails] < $chains && ![string match *sync_stage1* [$inst getName]]} {
-      lappend tails $inst
-    } else {
+  foreach inst $flops {
+    regsub {\$.*} [string map {\\ ""} [$inst getName]] "" register
+    if {![dict exists $tail_names $register]} {
       lappend body $inst
+      continue
+    }
+    set c [dict get $tail_names $register]
+    if {[dict exists $tails $c]} {
+      error "$register is held by both [[dict get $tails $c] getName] and [$inst getName]"
+    }
+    dict set tails $c $inst
+  }
+  dict for {register c} $tail_names {
+    if {![dict exists $tails $c]} {
+      error "chain $c must end on $register, which is no scan flop of the top"
     }
   }
 
@@ -244,13 +260,9 @@ if {$level eq "slice"} {
     error "[llength $keyed] body flops, $start handed out"
   }
 
-  # The tails go to the chains in the order in which their stretches end.
-  set tail_order [lsort -integer -index 1 [lmap c [dict keys $paths] {
-    list $c [lindex [centre [[lindex [dict get $paths $c] end] getBBox]] 1]
-  }]]
-  set tails_by_y [lsort -integer -index 1 [lmap inst $tails {list $inst [lindex [centre [$inst getBBox]] 1]}]]
-  foreach item $tail_order tail $tails_by_y {
-    dict lappend paths [lindex $item 0] [lindex $tail 0]
+  # close each chain with its own tail
+  for {set c 0} {$c < $chains} {incr c} {
+    dict lappend paths $c [dict get $tails $c]
   }
 
   # Take a pin off its net, and remove a tie that is left with no load.
@@ -311,7 +323,7 @@ proc new_net {name} {
 # slice chains, each closed by the slice's own lockup latch, so the chain
 # enters a slice only from a port or from another slice's latch and never from
 # the top's tree. Check those links, buffer the chain input at its pin, and
-# append the top flops, the last near the west edge, ahead of scan_out.
+# append the top flops, the chain's own tail last, ahead of scan_out.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set removed_ties 0
 foreach chain $chain_order {
@@ -655,6 +667,19 @@ if {$level eq "slice"} {
 }
 legalize repair
 
+# Check that each top chain's own tail still drives its scan_out, through
+# buffers alone, after repair.
+if {$level eq "top"} {
+  foreach chain $chain_order {
+    set tail [dict get $tails $chain]
+    set driver [[source_net [$block findBTerm "scan_out\[$chain\]"]] getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] ne $tail || [[$driver getMTerm] getName] ne "QN"} {
+      error "scan_out\[$chain\] is not driven by [$tail getName] through buffers"
+    }
+  }
+  puts "every top chain ends on its own bit of $tail_register, $tail_base and up"
+}
+
 # list a chain's flops in shift order, at their origins in um
 proc report_flops {report path} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -726,6 +751,8 @@ if {$level eq "slice"} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
   }
 
+  puts $report "Chain c ends on $tail_register\[$tail_base + c\], which drives scan_out\[c\] through buffers."
+  puts $report ""
   puts $report [format "%-5s %5s  %-9s  %11s  %9s  %9s  %8s  %s" chain flops parity "slice flops" "top flops" \
     "top wire" "tail x" "slice chains"]
   set top_wire 0.0

@@ -65,6 +65,75 @@ if {$step eq "repair"} {
   # tree hung spine[809] 150 um from its buffer, 162.5 ps of clock slew at
   # sign-off). Done in the first mode only.
   if {$mode eq [lindex $::env(ECO_MODES) 0]} {
+    # Balance the slices' clock pins. The tree stage delays the slices next to
+    # the clock controller with a buffer at their clock pin, sized on
+    # placement estimates, which read the long trunk wires to the other
+    # slices about 35 ps slower than sign-off's parasitics do. In R27 the
+    # delayed slices 1 and 4 then reached their pins at 571.3 and 552.4 ps
+    # against 526.7 to 542.5 ps for the others, the slices' registers alone
+    # spread over 97 ps of the 100 ps flat limit, and 66 top flops fell
+    # outside the window below. Each delay buffer is resized, or removed with
+    # the slice pin joined to its input net, whichever brings its slice
+    # nearest the mean of the slices without one.
+    set db [ord::get_db]
+    set undelayed {}
+    set delayed {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match g_slice* [$inst getName]]} {
+        set buffer [$block findInst [$inst getName]_clock_delay_buffer]
+        if {$buffer eq "NULL"} {
+          lappend undelayed [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        } else {
+          lappend delayed [list $inst $buffer]
+        }
+      }
+    }
+    if {[llength $undelayed]} {
+      set pin_target [expr {[tcl::mathop::+ {*}$undelayed] / [llength $undelayed]}]
+      puts $report [format "slice clock pins without a delay buffer: mean %.1f ps at SS" $pin_target]
+      foreach pair $delayed {
+        lassign $pair slice buffer
+        set name [$slice getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {abs($arrival - $pin_target) <= 8} {
+          continue
+        }
+        set original [[$buffer getMaster] getName]
+        set best [list [expr {$arrival - $pin_target}] $original]
+        foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+          $buffer swapMaster [$db findMaster $master]
+          set measured [get_property [get_pins $name/clk] arrival_max_rise]
+          if {abs($measured - $pin_target) < abs([lindex $best 0])} {
+            set best [list [expr {$measured - $pin_target}] $master]
+          }
+        }
+        $buffer swapMaster [$db findMaster $original]
+
+        # Without the buffer the pin stands at the buffer's input, 4 um away,
+        # whose arrival the parasitics give; a pin joined to a net here would
+        # be timed at the net's driver.
+        set measured [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        if {abs($measured - $pin_target) < abs([lindex $best 0])} {
+          set source [[$buffer findITerm A] getNet]
+          set pin [$slice findITerm clk]
+          set delay_net [$pin getNet]
+          $pin disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delay_net
+          $pin connect $source
+          lappend moved_pins [$source getName]
+          set line [format "slice %s: clock pin %.1f ps against %.1f ps, delay buffer removed: %.1f ps" $name $arrival \
+            $pin_target $measured]
+        } else {
+          $buffer swapMaster [$db findMaster [lindex $best 1]]
+          set line [format "slice %s: clock pin %.1f ps against %.1f ps, delay buffer %s now %s: %.1f ps" $name $arrival \
+            $pin_target $original [lindex $best 1] [expr {$pin_target + [lindex $best 0]}]]
+        }
+        puts $line
+        puts $report $line
+      }
+    }
+
     set leaves {}
     set arrivals {}
     foreach inst [$block getInsts] {
@@ -138,10 +207,14 @@ if {$step eq "repair"} {
     # and latest from the slice's clock report). R24's tree, balanced on
     # placement estimates, left five leaf nets of top flops 10 to 45 ps after
     # the latest slice register once routed, and the spread at 117.9 ps. Each
-    # top flop outside the window that keeps 20 ps of that limit is hung on
+    # top flop outside the window that keeps 10 ps of that limit is hung on
     # the nearest leaf net within 60 um whose flops arrive within 15 ps of the
     # slices' mean, at most six flops added to a net. A leaf buffer left
-    # without flops is removed below.
+    # without flops is removed below. The window reads the same parasitics as
+    # the skew check, so its margin covers only the wires of flops hung here,
+    # which have none in this session; with 20 ps, R27's window hung 49 flops
+    # that stood 1 to 7 ps past it, 13 ps or more inside the limit, and their
+    # routing failed in the spine.
     set stream [open $::env(SLICE_BUILD)/reports/13_clock_slow.txt]
     if {![regexp {clock arrival ([-\d.]+) to ([-\d.]+) ps, mean ([-\d.]+) ps} [read $stream] -> \
       slice_earliest slice_latest slice_mean]} {
@@ -158,7 +231,7 @@ if {$step eq "repair"} {
       error "no slice clock pin found"
     }
     set skew_limit 100.0
-    set skew_margin 20.0
+    set skew_margin 10.0
     set window_low [expr {[tcl::mathfunc::max {*}$slice_pins] + $slice_latest - $skew_limit + $skew_margin}]
     set window_high [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_earliest + $skew_limit - $skew_margin}]
     set skew_target [expr {[tcl::mathop::+ {*}$slice_pins] / [llength $slice_pins] + $slice_mean}]

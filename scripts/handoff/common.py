@@ -40,26 +40,39 @@ def relative(name):
     return os.path.relpath(os.path.abspath(name), ROOT)
 
 
-# Name a database or report by its level folder and file, with its date and a
-# short checksum, so that a document says what it was generated from without
-# naming the checkout it was run in.
-def stamp(name):
-    need_file(name, "input")
+# Name a database or report by its level folder and file, with a short
+# checksum of its content, so that a document says what it was generated from
+# without naming the checkout it was run in, and an equal build writes an
+# equal document. A database's bytes differ between equal builds, so a
+# database is named by the DEF written from it in the same session (the fill
+# stage writes 6_final.def beside 6_final.odb); the DEF must be there.
+def digest_of(name):
     digest = hashlib.sha256()
     with open(name, "rb") as data:
         for block in iter(lambda: data.read(1 << 22), b""):
             digest.update(block)
+    return digest.hexdigest()[:16]
+
+
+def stamp(name):
+    need_file(name, "input")
     parts = os.path.abspath(name).split(os.sep)
     if "build" in parts:
         label = "/".join(parts[len(parts) - 1 - parts[::-1].index("build"):])
     else:
         label = relative(name)
-    modified = datetime.datetime.fromtimestamp(os.path.getmtime(name), datetime.timezone.utc)
-    return {"file": label, "modified": modified.strftime("%Y-%m-%d %H:%M UTC"), "sha256": digest.hexdigest()[:16]}
+    if name.endswith(".odb"):
+        design = name[:-len(".odb")] + ".def"
+        need_file(design, "DEF written with the database")
+        if os.path.getmtime(design) < os.path.getmtime(name) - 300:
+            raise SystemExit(f"{design} is older than {name}: write the database and its DEF again")
+        return {"file": label, "content": "DEF", "sha256": digest_of(design)}
+    return {"file": label, "content": "file", "sha256": digest_of(name)}
 
 
 def source_line(stamps):
-    return "; ".join(f"{item['file']} of {item['modified']} (sha256 {item['sha256']})" for item in stamps)
+    return "; ".join(f"{item['file']} ({'its DEF, ' if item.get('content') == 'DEF' else ''}sha256 {item['sha256']})"
+                     for item in stamps)
 
 
 def generator(script):
