@@ -148,3 +148,43 @@ script that is still to come is marked as such.
        clk edge and rsp_valid comes from a register.
      - bench run ``core_reset`` (rsp_valid sampled around every clk edge while
        rst_n falls at several phases), and the output budget in every mode
+   * - DR-12
+     - The tree stage balanced the top on placement estimates and delayed the
+       slices next to the controller with a buffer at their pins. On sign-off's
+       parasitics the long trunk wires to the far slices were about 35 ps faster
+       than estimated, so the delayed slices arrived late, the slices' registers
+       alone spread over 97 of the 100 ps, and the ECO hung 66 top flops whose
+       routing then failed in the spine (R27).
+     - serious
+     - The tree stage removes buffers without load and judges the flat window
+       and the port registers on a global route of its own. The ECO resizes the
+       slices' clock delay buffers on sign-off's parasitics before it judges the
+       window, with a margin of 10 ps. The trunk's latency budget is in the plan;
+       a trunk built to it is still to come.
+     - run R28 (the ECO's report: buffers resized, flops hung), ``make skew``
+   * - DR-13
+     - The walk buses, the control fence's nets and the clock fill the spine's
+       vertical tracks at the row of slices 1 and 4, so late changes find no room
+       there, and every ECO reroute since R23 failed its first attempt.
+     - moderate
+     - A reserve of 10% of the tracks on M4 to M7 at every cut of each region,
+       checked at global route. It is not met in the spine (6.9% at R27's
+       narrowest cut); the room has to come from the control fence's nets.
+     - ``make track-budget`` (``runs/track_budget.txt``), fails at the spine;
+       ``make track-budget-fault``
+   * - DR-14
+     - The plan puts the TAP beside the west test pins, but placement left its
+       flops about 80 um east, and the TDO path took two long-wire repeaters.
+     - minor
+     - A placement region for the TAP beside the test pins. Not in the release:
+       still to come.
+     - still to come
+   * - DR-15
+     - Stitching ended each top chain on whichever top flops stood westmost, so
+       the registers that drive scan_out changed with every placement, and the
+       shift-mode crossing entry had to name the whole request block.
+     - moderate
+     - Stitching ends top chain c on ``u_request.request[64+c]`` and fails if it
+       cannot; the shift entry names those 32 registers and the qualified entry
+       names the slices' MBIST record pins.
+     - run R28 (the chain report and sign-off's crossings check)

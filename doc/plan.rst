@@ -418,11 +418,11 @@ rounds what is left down to whole tracks, so a cell of 16 M3 tracks keeps 12,
 one of 12 M5 tracks keeps 10 and one of 9 M7 tracks keeps 8. The M7 straps and
 the via stacks below them hold a further 76 of the spine's vertical tracks.
 The table gives the spine's narrowest cut on the release build's global route
-(RUN, ``build/mfib/6_groute.odb``), at y = 273.6 um, the south end of the
+(R27, ``build/mfib/6_groute.odb``), at y = 273.6 um, the south end of the
 control fence and inside the pin band of slices 1 and 4. Needed is the routes
 that cross the cut.
 
-.. list-table:: Spine, narrowest cut of the global route (RUN)
+.. list-table:: Spine, narrowest cut of the global route (R27)
    :header-rows: 1
 
    * - Layer
@@ -465,7 +465,7 @@ that cross the cut.
 which 122 have a pin inside the control fence. The other regions, counted the
 same way at their own narrowest cuts, are far from their limits:
 
-.. list-table:: Narrowest cut of each region, all open layers (RUN)
+.. list-table:: Narrowest cut of each region, all open layers (R27)
    :header-rows: 1
 
    * - Region
@@ -510,8 +510,8 @@ every cut on M4 to M7, counted after the adjustments.
 reads the global router's capacity and usage of every cell and the guides
 from the global-route database, and the wires from the detailed-route
 database when it is there. It writes ``runs/track_budget.txt`` and fails when
-the narrowest cut of a region falls below the reserve. On the release build
-(RUN) it fails at the spine: 6.9% is free on M5 and M7 at y = 273.6 um, and 14
+the narrowest cut of a region falls below the reserve. On the build of run
+R27 it fails at the spine: 6.9% is free on M5 and M7 at y = 273.6 um, and 14
 of the spine's 901 cuts, from y = 271.9 to 279.3 um, stay below 10%. The gaps
 keep at least 55.6%, the band 63.6% and the slices 27.3% (the router itself
 halves M7 over a slice). ``make track-budget-fault`` fills the gap between
@@ -534,6 +534,86 @@ routes to M3, which has 4 free. The channel limit of 12 um rules out a wider
 spine. The room has to come from the demand at the cut, where 122 of the
 145 nets beside the walk buses belong to the control fence, which stands
 inside the pin band of slices 1 and 4.
+
+Clock tree
+----------
+
+The core clock enters at the ``clk`` pin on the south edge and climbs the
+spine to the clock controller at its centre. The controller's clock gate and
+select pass it to one tree, which feeds the band's and spine's registers
+directly and each slice through its ``clk`` pin. Inside a slice the slice's own
+tree adds about 210 ps at SS (mean 209.8 ps, 170.3 to 222.6 ps, in its slow
+clock report). The flat skew limit of 100 ps covers both levels, so the
+slices' pins, each slice's own spread of 52 ps and the top's leaves all share
+it.
+
+The table gives the latency of each part at SS on sign-off's parasitics of
+run R27's routed top (``7_route_fix.odb``), traced from the ``clk`` port to
+the slices' pins.
+
+.. list-table:: Core clock latency at SS (R27)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Arrival at its end (ps)
+     - Share (ps)
+   * - port to the controller, 273 um up the spine
+     - three repeaters and the root buffer
+     - 163.0
+     - 163.0
+   * - controller
+     - clock gate and select (ICG, OR2)
+     - 339.2
+     - 176.2
+   * - controller to the slices' pins
+     - three buffer levels, wires up to 100 um
+     - 526.7 to 571.3
+     - 188 to 232
+   * - inside a slice
+     - the slice's own tree
+     - about 740 to 780 (register mean)
+     - 210
+
+The core clock thus reaches the registers about 750 ps after the pin, 80% of
+the period. Only the part after the last buffer that two registers share costs
+margin, since sign-off's 5% OCV is taken back on the common part (clock
+reconvergence pessimism removal). The tree branches to the slices and to the
+top's leaves at ``clkbuf_0_core_clk``, 392 ps after the pin. A path between a
+slice register and a top flop therefore has about 355 ps of clock on each side
+that is not shared, and OCV costs it 0.05 x (355 + 365), about 36 ps of setup
+at SS, and about 19 ps of hold at FF, where the latencies are about half. A
+path inside a slice shares all but the slice's own last levels and loses under
+6 ps.
+
+The budget for the top's path from the pin to the slices' pins is therefore
+set by what it costs after the branch point, not by its length:
+
+- Port to controller and controller: 340 ps at most, all of it shared. It
+  costs no margin, but every ps of it counts twice against the 943 ps period
+  on the setup check of the ports' registers, whose budgets are taken against
+  the mean clock arrival.
+- Controller to the slices' pins: 190 ps at most, with the six pins within
+  10 ps of each other on sign-off's parasitics. The branch to the slices
+  should leave the top's leaves as late as it can, so that this part is shared
+  by as many paths as possible.
+- The top's leaves: their flops within the window that the slices' registers
+  leave of the 100 ps limit, less 10 ps.
+
+The trunk from the controller to the slices' pins runs up to 200 um of wire
+in the spine, beside the walk buses. The tree stage estimates those wires at
+M5's resistance, and the routed wires came out about 35 ps faster than that
+estimate on sign-off's parasitics (R27). The tree stage delays the slices next
+to the controller (slices 1 and 4) with a buffer at their pins to match the
+far ones, so the routed slices 1 and 4 arrived 18 to 37 ps after the others
+and the slices' registers alone spread over 97 ps. The tree stage now judges
+the flat window and the port registers again on a global route of its own,
+and the ECO resizes the two delay buffers on sign-off's parasitics before it
+judges the window. A trunk built to the budget above, on M7 with a
+non-default rule of double width and spacing and one buffer a slice row,
+would remove both corrections. It has not been built, and it would take more
+of the spine's tracks, which the track budget above shows are short at the
+row of slices 1 and 4.
 
 Power grid
 ----------

@@ -382,3 +382,14 @@ the core. A dash means that the stage did not produce the figure.
      - 0 (router); 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r26_merged_stages
+   * - R27
+     - 6c9437f
+     - both
+     - slice signed off; top stopped in the ECO's routing
+     - -119.4 (top, global route); +12.1 (slice, sign-off)
+     - -129.4 (top, global route)
+     - +5.1 (FF, slice sign-off)
+     - 0
+     - top: 2 after detailed route, cleared by the route-fix; the ECO's reroute failed
+     - 120,470 (die)
+     - r27_repeatable_stages

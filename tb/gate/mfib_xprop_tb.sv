@@ -80,14 +80,18 @@ module mfib_xprop_tb;
     end
   end
 
-  // Note the first edge with rsp_valid known, then hold every control output known
-  always @(posedge clk) begin
+  // count rising edges of clk
+  always @(posedge clk)
     cycle++;
+
+  // Sample the core's outputs a quarter period after the falling edge of clk.
+  // The registers change on the rising edge and the bench drives rst_n and the
+  // request on the falling edge, so a sample taken on either edge would depend
+  // on the order of events within that time step.
+  always @(negedge clk) begin
+    #(CLK_PERIOD_NS / 4.0);
     if (first_known_edge < 0 && !unknown({63'b0, rsp_valid}))
       first_known_edge = cycle;
-  end
-
-  always @(negedge clk) begin
     if (core_checked) begin
       samples++;
       if (unknown({63'b0, rsp_valid}))
@@ -118,6 +122,7 @@ module mfib_xprop_tb;
 
   // Count responses, and compare the two that the bench expects
   always @(negedge clk) begin
+    #(CLK_PERIOD_NS / 4.0);
     if (core_checked && rsp_valid === 1'b1) begin
       responses++;
       if (responses == 1 && rsp_data !== {8'h82, WORD_DATA})
@@ -127,13 +132,16 @@ module mfib_xprop_tb;
     end
   end
 
-  // TAP driver: TMS and TDI change on the falling edge of TCK
+  // TAP driver: TMS and TDI change on the falling edge of TCK. TDO is sampled
+  // halfway to the rising edge at which the tester takes it, since the TAP's
+  // registers change within the time step of that edge.
   task automatic tap_clock(input logic tms, input logic tdi, output logic tdo);
     @(negedge jtag_tck);
     jtag_tms = tms;
     jtag_tdi = tdi;
-    @(posedge jtag_tck);
+    #(TCK_HALF_NS / 2.0);
     tdo = jtag_tdo;
+    @(posedge jtag_tck);
   endtask
 
   task automatic read_idcode(output logic [31:0] value);

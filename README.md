@@ -239,23 +239,34 @@ steps), a clone of 96eb20b passed in 1,900 s and one of 356de4c in 2,543 s,
 each with R24's build running beside it, and one of 97ce5cb (R25's ECO
 and bench) in 1,830 s beside the slice's release run.
 
-`make signoff` builds both levels to GDS (each stage only when its key
-changed), then runs `signoff run` at each level, the project's own checks
-(`make own-checks`) and the hand-off package (`make handoff`, written to
-`build/handoff` and described in `doc/integration.rst`) side by side, with
-each step's log and exit status in `build/signoff`, and fails if any step
-did. Use `make signoff TOP_ECO=1 SIGNOFF_TOP_ARGS=--record`, which writes
-the top's sign-off figures to `runs/signoff.csv`. The slice runs at 8
-threads and the top at 12 (`SLICE_THREADS`, `TOP_THREADS`), and the two
-sign-off runs take 6 and 8 cores (`SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`).
+`make signoff` builds the released design: both levels to GDS (each stage
+only when its key changed), the top's route-fix where detailed routing needs
+it and its ECO. The slice's `signoff run` starts as soon as the slice is
+built and runs beside the top's build on 3 cores
+(`SIGNOFF_SLICE_BESIDE_CORES`). Once the top is built, the top's `signoff
+run`, the project's own checks (`make own-checks`), the timed capture check
+(`make capture-sdf`) and the hand-off package (`make handoff`, written to
+`build/handoff` and described in `doc/integration.rst`) run side by side,
+with each step's log and exit status in `build/signoff` and the time at which
+each ended in `build/signoff/times.txt`. If the build fails, none of them
+runs. The target fails if any step did. Both sign-off runs apply the release
+bars (`SIGNOFF_ARGS=--release`), which compare the figures with
+`runs/signoff.csv`. The command writes that record only in a run of its own:
+after a change that moves the figures, run `make signoff-record` on the
+built databases (or `make signoff SIGNOFF_ARGS=--record`), commit
+`runs/signoff.csv`, and sign off again. The slice runs at 8 threads and the
+top at 12 (`SLICE_THREADS`, `TOP_THREADS`), and the two sign-off runs take 6
+and 8 cores (`SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`).
 
-The hand-off step compares the committed test and integration descriptions
-with the ones generated from the databases just built, so after a new layout
-it fails until you run `make test-docs` and commit its output. A release then
-takes these steps: `make signoff` from an empty build folder, `make
-test-docs` and `make handoff`, commit the descriptions and
-`runs/signoff.csv`, and `signoff run --release` at each level on the same
-databases. Run R25 followed them from R24's build folder (see Status).
+The hand-off step generates the test and integration descriptions from the
+databases that it packs, puts those in the package, and compares them line
+for line with the committed ones in `doc/` and `doc/test/`. Each description
+names its generator and the SHA-256 of its inputs' content (a database by the
+DEF written with it), not their dates, so an equal build writes equal files.
+On a difference the step fails and names the file, what it describes (the
+scan chains, the pins, the MBIST map, the constraints or the power grid) and
+the first line that differs; after a new layout, run `make test-docs` and
+commit its output.
 
 Detailed routing of the top stops after 30 iterations; if violations are
 left it writes `7_route_failed.odb` and its report and fails. `make
@@ -270,11 +281,13 @@ attempts. With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
 database. `make signoff` sets it by itself: when detailed routing fails and
 leaves a failed database newer than the route stage's key, that database is
 taken as the route stage's result (not routed again) and the route-fix stage
-runs; the choice is written to `build/signoff.route_fix`. When you run a
-later stage by hand, give the same `TOP_ROUTE_FIX` and `TOP_ECO` as the
-build, or make rebuilds the fill from another database.
+runs; the choice is written to `build/mfib/route_fix.choice`, which later
+targets read. The ECO is on by default (`TOP_ECO=1`). The fill records the
+database it filled and refuses to fill another one over the final database,
+so a later target run with other settings stops instead of replacing the
+built design; remove `build/mfib/6_final.odb` to build it again.
 
-`make top-eco TOP_ECO=1` repairs slew, load, setup and hold in every mode on
+`make top-eco` repairs slew, load, setup and hold in every mode on
 sign-off's parasitics of the database before it, one mode a session (slew
 margin 5%, hold margin 5 ps), hangs a top flop more than 40 um from its leaf
 clock buffer on a nearer leaf net, legalizes only new and resized cells, and
@@ -286,13 +299,16 @@ SPEF files, with their date lines blanked, go to `build/mfib/eco_parasitics`.
 The fill and everything after it then take the ECO's database. Run R23 made
 its parasitics by hand in the same way, before this rule existed; the rule,
 run on the same database afterwards, gave the same SPEF files apart from the
-date line (`runs/r23_top_eco.rst`). In its first mode the ECO also hangs
+date line (`runs/r23_top_eco.rst`). In its first mode the ECO first
+resizes the tree stage's delay buffers at the slices' clock pins (or removes
+one, joining the pin to the buffer's input net) to bring each delayed slice
+nearest the mean of the others (R27). It also hangs
 each register on the core clock's port paths that stands more than 4% of the
 period from their mean arrival at SS on the leaf net within 60 um whose flops
 arrive nearest that mean (R24). Before that, each top flop whose arrival
 lies outside the flat skew window is hung on the nearest leaf net within 60
 um whose flops arrive within 15 ps of the slices' mean (six at most to a
-net). The window is 20 ps inside the 100 ps limit and is computed from the
+net). The window is 10 ps inside the 100 ps limit and is computed from the
 slices' clock pins and the slice's slow clock report. After these moves,
 each buffer whose output net has no load is removed (R25). When its repair
 changes no net, the ECO's database is its input.
@@ -305,9 +321,14 @@ corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
 `check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
-(4 minutes, in CI) and `mutant-proofs-fault`, and `capture-sdf` (about
-23 minutes, not among the own checks) with `capture-sdf-fault`. Build output
-goes to `build/`, which is best made a link to a cache folder.
+(4 minutes, in CI) and `mutant-proofs-fault`, `capture-sdf` (all eight
+patterns at SS and FF in eight runs of two patterns, four at a time,
+`SDF_JOBS`) with `capture-sdf-fault`, `track-budget` with
+`track-budget-fault` (the spine's and gaps' free tracks at global route,
+plan, Track budget; not among the own checks, since it fails, see Open), and
+`test-docs-faults` (each description generator and the hand-off comparison
+on a bad input). Build output goes to `build/`, which is best made a link to
+a cache folder.
 
 Tools that the project needs, all installed on the build machine:
 - `signoff` 1.6 (1.6d used in R22 to R25), the project's sign-off command
@@ -343,8 +364,9 @@ change to `flow/scripts/route.tcl` reruns routing at both levels and every
 stage after it, which includes the slice views and so the whole top. A change to `constraints/mfib_slice` reruns placement and the
 stages after it and keeps synthesis through scan insertion. Synthesis does
 not read the constraints, since mapping takes its clock period from the
-configuration. With `TOP_ECO=1` the fill is keyed on the ECO's key instead
-of the route's, so switching it reruns the fill and the stages after it.
+configuration. With `TOP_ECO=1` (the default) the fill is keyed on the ECO's key, and
+with `TOP_ECO=0` on the route's; the fill refuses to replace a final
+database that it filled from the other.
 Note that the thread counts are part of the key: a build made with
 `SLICE_THREADS=4` is not reused by a run with the slice's default of 8, nor
 a top built at 8 threads (R23 and before) by one with the top's default of
