@@ -167,6 +167,51 @@ track-budget-fault:
 	grep "^FAIL  $(TRACK_BUDGET_GAP) " $(TRACK_BUDGET_FAULTS)/full_gap.log
 	@echo "track_budget.py failed on the filled gap, as it must"
 
+# The detailed router's checker over the whole die of each final database.
+# Any marker fails the target. With ROUTER_MARKERS_CONFIRM=1 each marker is
+# first checked again in the checker tiles that own it, and only the markers
+# found again fail (scripts/router_markers.py).
+ROUTER_MARKERS = build/checks/router_markers
+ROUTER_MARKERS_THREADS ?= 4
+ROUTER_MARKERS_CONFIRM ?= 0
+ROUTER_MARKERS_RUN = openroad -python -exit -no_splash -threads $(ROUTER_MARKERS_THREADS) scripts/router_markers.py -- \
+  --check $(if $(filter 1,$(ROUTER_MARKERS_CONFIRM)),--confirm)
+SLICE_MARKER_LAYERS = --layers "-signal M2-M6 -clock M4-M6"
+TOP_MARKER_LAYERS = --layers "-signal M2-M7 -clock M4-M7" \
+  $(addprefix --rerouted ,$(wildcard $(TOP_BUILD)/route_fix/nets.txt $(TOP_BUILD)/eco_route/nets.txt))
+
+.PHONY: router-markers router-markers-fault
+router-markers:
+	mkdir -p $(ROUTER_MARKERS)
+	failed=""; \
+	$(ROUTER_MARKERS_RUN) $(SLICE_MARKER_LAYERS) --csv $(ROUTER_MARKERS)/mfib_slice.csv $(SLICE_BUILD)/6_final.odb \
+	  $(ROUTER_MARKERS)/mfib_slice.rpt > $(ROUTER_MARKERS)/mfib_slice.log 2>&1 || failed="$$failed mfib_slice"; \
+	tail -1 $(ROUTER_MARKERS)/mfib_slice.log; \
+	$(ROUTER_MARKERS_RUN) $(TOP_MARKER_LAYERS) --csv $(ROUTER_MARKERS)/mfib.csv $(TOP_BUILD)/6_final.odb \
+	  $(ROUTER_MARKERS)/mfib.rpt > $(ROUTER_MARKERS)/mfib.log 2>&1 || failed="$$failed mfib"; \
+	tail -1 $(ROUTER_MARKERS)/mfib.log; \
+	if [ -n "$$failed" ]; then echo "router markers:$$failed (see $(ROUTER_MARKERS))"; exit 1; fi
+
+# The check above, seen to fail on the slice's routed database with a planted
+# M3 wire, in both modes, and on a report with a line it does not know.
+ROUTER_MARKERS_FAULT = $(ROUTER_MARKERS)/fault
+router-markers-fault: | $(SLICE_BUILD)/11_route.odb
+	rm -rf $(ROUTER_MARKERS_FAULT) && mkdir -p $(ROUTER_MARKERS_FAULT)
+	$(OPENROAD_PY) tests/faults/router_marker.py -- $(SLICE_BUILD)/11_route.odb $(ROUTER_MARKERS_FAULT)/planted.odb
+	! $(ROUTER_MARKERS_RUN) $(SLICE_MARKER_LAYERS) $(ROUTER_MARKERS_FAULT)/planted.odb $(ROUTER_MARKERS_FAULT)/planted.rpt \
+	  > $(ROUTER_MARKERS_FAULT)/planted.log 2>&1
+	grep -q "^  marker: .* router_marker_fault" $(ROUTER_MARKERS_FAULT)/planted.log
+	! $(ROUTER_MARKERS_RUN) --confirm $(SLICE_MARKER_LAYERS) $(ROUTER_MARKERS_FAULT)/planted.odb \
+	  $(ROUTER_MARKERS_FAULT)/planted_confirm.rpt > $(ROUTER_MARKERS_FAULT)/planted_confirm.log 2>&1
+	grep -q "^  marker: .* confirmed .* router_marker_fault" $(ROUTER_MARKERS_FAULT)/planted_confirm.log
+	grep -q "^FAIL  .* found again in their own tiles" $(ROUTER_MARKERS_FAULT)/planted_confirm.log
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M3\nmarkers end here\n' \
+	  > $(ROUTER_MARKERS_FAULT)/unread.rpt
+	! openroad -python -exit -no_splash scripts/router_markers.py -- $(SLICE_BUILD)/11_route.odb $(ROUTER_MARKERS_FAULT)/unread.rpt \
+	  > $(ROUTER_MARKERS_FAULT)/unread.log 2>&1
+	grep -q "^FAIL  .*unread.rpt:4: line not understood: markers end here" $(ROUTER_MARKERS_FAULT)/unread.log
+	@echo "router_markers.py failed on the planted wire, in both modes, and on the unknown line, as it must"
+
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

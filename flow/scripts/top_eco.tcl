@@ -382,7 +382,10 @@ if {$step eq "repair"} {
   set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
   set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
   repair_design -slew_margin $slew_margin -cap_margin 5
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  # Pin swapping is left out: it moves nets between the inputs of a cell
+  # that keeps its master, whose nets are not routed again, so the old wires
+  # would short on the swapped pins.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   set stage repaired
   puts $report [eval $summary]

@@ -75,6 +75,34 @@ proc report_violations {file} {
   return $list
 }
 
+# The checker's whole-die run works in tiles and also reports markers at the
+# rim of a tile's extended box, where the tile holds only part of the wiring.
+# A marker counts only when a check of its own box finds it again.
+proc confirmed_violations {violations work} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set kept {}
+  foreach violation $violations {
+    lassign $violation type layer box
+    if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+      error "box $box not understood"
+    }
+    set corners [list [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
+      [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
+    file delete -force $work/check_again.rpt
+    drt::check_drc -box $corners -output_file $work/check_again.rpt
+    foreach again [report_violations $work/check_again.rpt] {
+      lassign $again again_type again_layer again_box
+      regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $again_box -> a1 b1 a2 b2
+      if {$again_type eq $type && $again_layer eq $layer
+          && $a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
+        lappend kept $violation
+        break
+      }
+    }
+  }
+  return $kept
+}
+
 if {$step eq "nets"} {
   read_db $::env(ECO_IN)
   set block [ord::get_db_block]
@@ -89,12 +117,26 @@ if {$step eq "nets"} {
     if {![llength $violations]} {
       error "$::env(ECO_ROUTER_REPORT) lists no violation"
     }
+    # A supply net in a violation keeps its wires, and the signal net beside
+    # it is routed again (R28: VSS and net6429 on M3 in the spine). A
+    # violation with no signal net cannot be mended here.
     foreach violation $violations {
       puts "left by the router: $violation"
+      set signal_nets 0
       foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
-        if {[regsub {^net:} $source {} source]} {
-          lappend names $source
+        if {![regsub {^net:} $source {} source]} {
+          continue
         }
+        set net [$block findNet $source]
+        if {$net ne "NULL" && ([$net getSigType] in {POWER GROUND} || [$net isSpecial])} {
+          puts "supply net $source held"
+          continue
+        }
+        lappend names $source
+        incr signal_nets
+      }
+      if {!$signal_nets} {
+        error "a violation names no signal net to route again: $violation"
       }
     }
   }
@@ -375,7 +417,7 @@ if {$step eq "hold"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set before [report_violations $work/check_before.rpt]
   drt::check_drc -output_file $work/check_after.rpt
-  set after [report_violations $work/check_after.rpt]
+  set after [confirmed_violations [report_violations $work/check_after.rpt] $work]
   set on_routed 0
   set keepouts {}
   foreach violation $after {
@@ -420,12 +462,14 @@ if {$step eq "hold"} {
     }
   }
   set after_other [expr {[llength $after] - $on_routed}]
-  set line "check of the die: [llength $before] violations before ($before_other not on the nets routed again), [llength $after] after ($on_routed on the routed nets)"
+  set line "check of the die: [llength $before] violations before ($before_other not on the nets routed again), [llength $after] after found again in their own tiles ($on_routed on the routed nets)"
   puts $line
   set report [open $build/reports/7_eco.txt a]
   puts $report $line
   close $report
-  if {$on_routed || $after_other > $before_other} {
+  # Every marker found again fails, on any net: the repair sessions can break
+  # rules on nets that are not routed again, and ECO_IN already holds those.
+  if {[llength $after]} {
     write_db $build/7_eco_failed.odb
     error "the routed nets break the router's rules: $line"
   }
