@@ -178,9 +178,11 @@ endef
 # Every pattern at each corner: the pattern groups of SDF_GROUPS, each at each
 # corner a run of its own in runs/CORNER_GROUP, SDF_JOBS runs at a time, so
 # that no run nears the time-out (the eight patterns in one run stopped at
-# 3,600 s after six captures, R25). The target fails unless every run passed,
-# and prints each run's verdict.
-SDF_GROUPS ?= 0,1 2,3 4,5 6,7
+# 3,600 s after six captures, R25). Each run must show that the valid lookups
+# reach every part, so every group carries pattern 1, the lookups with two
+# pulses (R28: the groups without it failed on that rule). The target fails
+# unless every run passed, and prints each run's verdict.
+SDF_GROUPS ?= 0,1 1,2,3 1,4,5 1,6,7
 SDF_JOBS ?= 4
 
 capture-sdf:
