@@ -514,7 +514,9 @@ the narrowest cut of a region falls below the reserve. On the build of run
 R27 it fails at the spine: 6.9% is free on M5 and M7 at y = 273.6 um, and 14
 of the spine's 901 cuts, from y = 271.9 to 279.3 um, stay below 10%. The gaps
 keep at least 55.6%, the band 63.6% and the slices 27.3% (the router itself
-halves M7 over a slice). ``make track-budget-fault`` fills the gap between
+halves M7 over a slice). On the release build (R28) the spine has 8.0% free at
+the same cut (y = 273.6 um), and 11 of its 901 cuts stay below 10%, so the
+check still fails there; ``runs/track_budget.txt`` holds R28's figures. ``make track-budget-fault`` fills the gap between
 slices 0 and 1 to its capacity and must see the check fail there.
 
 The detailed route of the same build left two M6 violations at the spine

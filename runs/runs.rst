@@ -393,3 +393,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 2 after detailed route, cleared by the route-fix; the ECO's reroute failed
      - 120,470 (die)
      - r27_repeatable_stages
+   * - R28
+     - 9374cd7, 051c203, 51b1e12
+     - both
+     - release 1.0.1: sign-off with --record and --release, own checks, timed capture, hand-off
+     - +16.3 (top, sign-off); +12.1 (slice)
+     - 0
+     - +6.6 (FF, sign-off; slice +5.1)
+     - 0
+     - top: 4 after detailed route, cleared by the route-fix; 0 router markers found again after the route-fix and the ECO; 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r28_release_1_0_1

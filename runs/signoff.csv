@@ -4,34 +4,34 @@ mfib,bench_full_rate_start_ns,2713.48
 mfib,bench_latency_cycles,106
 mfib,bench_mbist_cycles,5345
 mfib,bench_results_per_cycle,1
-mfib,cell_area_um2,1682.27
+mfib,cell_area_um2,1720.91
 mfib,core_area_um2,118805
 mfib,die_area_um2,120470
 mfib,excepted_endpoints,5865
 mfib,exceptions,30
-mfib,hold_slack_ns,0.007013
-mfib,max_delays_ns,19.2298
+mfib,hold_slack_ns,0.006576
+mfib,max_delays_ns,19.2451
 mfib,period_ns,0.943
-mfib,power_mw,248.408
-mfib,setup_slack_ns,0.102718
+mfib,power_mw,249.017
+mfib,setup_slack_ns,0.016264
 mfib,synth_cells,5729
 mfib,timed_endpoints,19596
-mfib,wire_length_um,245927
+mfib,wire_length_um,290820
 mfib_slice,bench_full_rate_end_ns,6384.58
 mfib_slice,bench_full_rate_start_ns,2713.48
 mfib_slice,bench_latency_cycles,106
 mfib_slice,bench_mbist_cycles,5345
 mfib_slice,bench_results_per_cycle,1
-mfib_slice,cell_area_um2,2507.15
+mfib_slice,cell_area_um2,2511.42
 mfib_slice,core_area_um2,16043.8
 mfib_slice,die_area_um2,16612.3
 mfib_slice,excepted_endpoints,144
 mfib_slice,exceptions,10
-mfib_slice,hold_slack_ns,0.006255
+mfib_slice,hold_slack_ns,0.005098
 mfib_slice,max_delays_ns,0.943
 mfib_slice,period_ns,0.943
-mfib_slice,power_mw,39.9194
-mfib_slice,setup_slack_ns,0.007729
+mfib_slice,power_mw,39.9354
+mfib_slice,setup_slack_ns,0.012098
 mfib_slice,synth_cells,13756
 mfib_slice,timed_endpoints,34367
-mfib_slice,wire_length_um,143836
+mfib_slice,wire_length_um,144020
