@@ -166,3 +166,13 @@ database and checked every marker again in a box of its own: the top has 92
 markers (57 in the spine, most of them end-of-line keep-out, 4 over fill
 cells) and the slice 150 (106 end-of-line keep-out, 27 metal spacing), all on
 the checker's tile edges, and none is found again at either level.
+
+More DRC draws
+--------------
+
+``signoff run signoff/mfib.toml --only drc --seed 2`` and ``--seed 3``, each
+with its own ``--out`` and 3 cores, ran on R28's top: each judged 247 of the
+die's 1,232 windows and passed (0 judged markers; 295,720 and 298,771 markers
+in the 19 rules that stock blocks break too, not judged), in 2,757 s and
+2,860 s. With the release runs' draw that makes 741 window runs; how far the
+three draws overlap was not counted, and the rest of the die was not run.

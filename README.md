@@ -19,7 +19,7 @@ abstracts, the walk buses fill the spine, and the M7 wires over the slices
 carry the scan inputs), drawn by `flow/scripts/image.tcl` from the final
 databases.
 
-**Status: release 1.0.1, the commit that adds run R28's record. Both levels are signed off on
+**Status: release 1.0.1, commit 52c3644. Both levels are signed off on
 the databases of run R28: SIGNOFF PASS at `mfib_slice` and at `mfib`, each
 with `--record` and again with `--release`, and the own checks, the timed
 capture check with all eight patterns and the hand-off package pass on the
@@ -178,7 +178,10 @@ Open:
   show a gap; the checker's own cause was not found in its code. The raw
   count is not 0, and `make router-markers` without the confirmation fails.
 - DRC is sampled: sign-off's deck judged 247 of the top's 1,232 windows and 38
-  of the slice's 187. DRC_SEEDS The rest of each die was not run, so
+  of the slice's 187. Two more draws at the top (`--seed 2` and `--seed 3`,
+  `--only drc`, on R28's databases) each judged another 247 windows with no
+  marker (741 window runs in all; how far the draws overlap was not counted).
+  The rest of each die was not run, so
   "clean" is not claimed.
 - The TAP is not beside its pins: in R28 its flops stand 44 to 191 um from
   the west edge (108 um on average, the status register's record bits among
