@@ -226,7 +226,8 @@ configuration) passed all ten steps in 1,646 s with 4 threads, and one of
 1,654 s beside the top's release run. With the mutant proofs added (twelve
 steps), a clone of 96eb20b passed in 1,900 s and one of 356de4c in 2,543 s,
 each with R24's build running beside it, and one of 97ce5cb (R25's ECO
-and bench) in 1,830 s beside the slice's release run.
+and bench) in 1,830 s beside the slice's release run; a clone of 52c3644 (release 1.0.1)
+passed all twelve in 1,098 s beside R28's DRC draws.
 
 `make signoff` builds the released design: both levels to GDS (each stage
 only when its key changed), the top's route-fix where detailed routing needs
