@@ -404,3 +404,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 4 after detailed route, cleared by the route-fix; 0 router markers found again after the route-fix and the ECO; 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r28_release_1_0_1
+   * - R29
+     - 604d112
+     - both
+     - release 1.0.1 again: one default make signoff from an empty folder, every step passed; final DEF, netlists and GDS equal to R28's
+     - +16.3 (top, sign-off); +12.1 (slice)
+     - 0
+     - +6.6 (FF, sign-off; slice +5.1)
+     - 0
+     - top: 4 after detailed route, as in R28, cleared by the route-fix; 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r29_release_repeat

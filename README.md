@@ -29,7 +29,12 @@ same databases.** The build ran from an empty folder: `make signoff` at
 only the route-fix and the stages after it ran. Commit 51b1e12 mended the
 timed capture check's pattern groups and changes no stage input, and the
 release commit adds R28's descriptions, record and these notes. See
-`runs/r28_release_1_0_1.rst`.
+`runs/r28_release_1_0_1.rst`. Run R29 then ran the default `make signoff`
+once, from an empty folder, at 604d112 (release 1.0.1's stage inputs; the
+later commit changes only the README and R28's record): every step passed in
+one invocation of 2 h 59 min, with SIGNOFF PASS under the release bars at
+both levels, and its final DEF, netlists and GDS are equal to R28's
+(`runs/r29_release_repeat.rst`).
 
 ## RTL
 
@@ -95,10 +100,18 @@ and a 1.08 um margin. The record is in `runs/r06_slice_signoff.rst`.
 
 ## What is closed and what is open
 
-Closed in release 1.0.1 (R28):
+Closed in release 1.0.1 (R28, and R29 at the same stage inputs):
 - `mfib_slice` and `mfib`: SIGNOFF PASS with `--record` and with
   `--release`, each in a run of its own, on the databases that the own checks,
   the timed capture check and the hand-off package pass.
+- The default `make signoff` from an empty folder passes end to end in one
+  invocation (R29, 10,764 s): both levels built, both signed off with the
+  release bars against the committed record, the own checks, the timed
+  capture check with all eight patterns at SS and FF, and the hand-off step
+  with all 13 descriptions equal to the committed ones.
+- Two builds from empty folders on one machine (R28 and R29) gave byte-equal
+  final DEF and netlists at both levels, SPEF equal but for its date line,
+  GDS equal by `strmcmp` (their headers' dates differ), and equal reports.
 - The release machinery. `make signoff` with no variables builds the
   released configuration (the ECO on, the route-fix chosen by itself), signs
   both levels off with the release bars, and runs the own checks, the timed
@@ -108,14 +121,10 @@ Closed in release 1.0.1 (R28):
   configuration over another's final database.
 - Repeatable stages. `optimize_mirroring` is no longer run (it broke ties by
   memory address); it shortened the slice's placed wire estimate by 0.8%, and
-  the routed slice has 0.13% more wire than R25's. Three slice builds from
-  empty folders (R27 twice, R28) gave byte-equal stage databases up to the
-  tree stage and equal final DEF, netlist, views and reports (the SPEF equal
-  but for its date line). A second top build from an empty folder at 9374cd7,
-beside R28's, gave byte-equal top stage databases up to the tree stage, equal
-global-route reports and the same violation count at each of the detailed
-router's first 24 iterations; it was stopped there for memory, so the top's
-final databases of two builds were not compared (see Open).
+  the routed slice has 0.13% more wire than R25's. Four slice builds from
+  empty folders (R27 twice, R28, R29) gave byte-equal stage databases up to
+  the tree stage and equal final DEF, netlist, views and reports (the SPEF
+  equal but for its date line), and R29's top equals R28's (above).
 - Descriptions. Each names its generator and its inputs' content (a database
   by its DEF), not their dates, and the hand-off step compares them line for
   line with the committed ones and names what differs (`make
@@ -150,11 +159,6 @@ final databases of two builds were not compared (see Open).
   above, and the mutant proofs (R21, in CI).
 
 Open:
-- `make signoff` at the release commit was not run end to end in one
-  invocation. R28 ran it twice over one folder (the route-fix was mended in
-  between), ran the timed capture check alone after its groups were mended,
-  ran the hand-off package again after `make test-docs`, and ran `--release`
-  at each level as runs of their own. Each step passed on the same databases.
 - The core clock's trunk is not built to the latency budget in the plan
   (Clock tree). The tree stage still delays slices 1 and 4 on placement
   estimates, the ECO resizes those buffers on sign-off's parasitics, and the
@@ -189,9 +193,7 @@ Open:
   on R27's inputs to global route (TDO path 223.7 to 6.7 um of wire, slack at
   global route +282 ps, the chain tails 50 to 88 um from the west edge); it
   was not in the release build.
-- Two builds of the top were not compared to their final databases (R28's
-  second build stopped in detailed routing, equal until then).
-- Builds repeat on one machine at a fixed thread count. R26's machine gave the
+- Builds repeat on one machine at a fixed thread count (R28 and R29). R26's machine gave the
   top +102.7 ps from the same stage keys that gave +35.3 ps on two others; the
   cause was not found. The global placer's divergence and return to an
   earlier iteration (R27) makes the top's placement sensitive to small
