@@ -396,6 +396,20 @@ result buses are on the south edge, test pins on the west edge. The top uses
 M1 to M7, and M8 and M9 carry the power mesh from bumps on a 50 um pitch. The die
 size follows from the slice outline and is derived by the floorplan script.
 
+The TAP is held beside the JTAG pins during global placement, so that TDO and
+its enable reach their pins without long-wire repeaters. Its fence takes the
+TAP's registers, except the status bits that capture the MBIST records and stand
+beside their slices, every register that drives a test output, and the gates
+that feed those registers or lie between them and the ports. Gates that also
+feed the record bits, such as the shift and capture enables, stay outside it, so
+that their buffer trees do not stretch from the TAP to every slice. The fence is
+a square that these cells fill to 20%, centred on the JTAG pins and kept at
+least 2.16 um clear of the core's west and south edges, which leaves a channel
+for the port buffers and for repair. Placement fails if a TAP register stands
+outside the fence after legalization. The registers that end the top chains
+(``u_request.request[64+c]``) are not fenced, and stand where placement puts
+the request register.
+
 Track budget
 ------------
 

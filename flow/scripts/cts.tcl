@@ -413,11 +413,11 @@ if {$level eq "slice"} {
   detailed_placement {*}$displacement
 
   # Hang each top flop that the builder left on a trunk net or behind a repeater,
-  # or on a leaf buffer more than 40 um away, on the leaf net within 60 um whose
-  # registers arrive nearest the target. The builder's clustering hung
-  # spine[809] at y 498 um on a leaf buffer at y 349 um, 150 um away, whose
-  # other eleven flops stand within 20 um of it; sign-off then read a clock slew
-  # of 162.5 ps at its pin (run R22). In R22 every other top flop stood within
+  # or on a leaf buffer more than 40 um away, on the leaf net within 40 um
+  # (60 um if none is that near) whose registers arrive nearest the target. The
+  # builder's clustering hung spine[809] at y 498 um on a leaf buffer at y
+  # 349 um, 150 um away, whose other eleven flops stand within 20 um of it;
+  # sign-off then read a clock slew of 162.5 ps at its pin (run R22). In R22 every other top flop stood within
   # 30 um of its leaf buffer.
   set dbu [$block getDbUnitsPerMicron]
   set leaf_nets {}
@@ -448,14 +448,22 @@ if {$level eq "slice"} {
     if {!$core || ($on_leaf && !$far)} {
       continue
     }
+    # Choose within the ECO's 40 um, so that the ECO finds no far flop to hang
+    # again. R28's tree stage hung spine[1133] on a leaf buffer 59 um away, and
+    # the ECO moved it once more.
     set best {}
-    foreach leaf $leaf_nets {
-      lassign $leaf net leaf_arrival lx ly
-      if {$leaf_arrival eq "" || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
-        continue
+    foreach reach {40 60} {
+      foreach leaf $leaf_nets {
+        lassign $leaf net leaf_arrival lx ly
+        if {$leaf_arrival eq "" || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > $reach} {
+          continue
+        }
+        if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $leaf_arrival]
+        }
       }
-      if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $leaf_arrival]
+      if {[llength $best]} {
+        break
       }
     }
     if {![llength $best]} {
@@ -560,7 +568,7 @@ if {$level eq "slice"} {
   # 100 ps at SS, a slice register standing at its clock pin's arrival plus
   # its latency inside the slice (earliest and latest from the slice's clock
   # report). A top flop outside the window, less a 25 ps margin for the
-  # routed wires, is hung on the nearest leaf net within 60 um whose flops
+  # routed wires, is hung on the nearest leaf net within 40 um whose flops
   # arrive within 15 ps of the slices' mean, at most six flops added to a
   # net. Until R26 only the ECO did this, on sign-off's parasitics, and hung
   # up to 57 flops.
@@ -603,7 +611,7 @@ if {$level eq "slice"} {
     foreach leaf $leaves {
       lassign $leaf leaf_net leaf_arrival lx ly
       set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
-      if {$leaf_net eq $net || $distance > 60 || abs($leaf_arrival - $skew_target) > 15
+      if {$leaf_net eq $net || $distance > 40 || abs($leaf_arrival - $skew_target) > 15
           || ([dict exists $added [$leaf_net getName]] && [dict get $added [$leaf_net getName]] >= 6)} {
         continue
       }
@@ -612,7 +620,7 @@ if {$level eq "slice"} {
       }
     }
     if {![llength $best]} {
-      set line [format "flop %s: %.1f ps, outside the window, no leaf net near the slices' mean within 60 um" \
+      set line [format "flop %s: %.1f ps, outside the window, no leaf net near the slices' mean within 40 um" \
         [$inst getName] $arrival]
       puts $line
       puts $report $line
@@ -665,13 +673,18 @@ if {$level eq "slice"} {
     set net [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     set best {}
-    foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_arrival lx ly
-      if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
-        continue
+    foreach reach {40 60} {
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_arrival lx ly
+        if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > $reach} {
+          continue
+        }
+        if {![llength $best] || abs($leaf_arrival - $port_mean) < abs([lindex $best 1] - $port_mean)} {
+          set best [list $leaf_net $leaf_arrival]
+        }
       }
-      if {![llength $best] || abs($leaf_arrival - $port_mean) < abs([lindex $best 1] - $port_mean)} {
-        set best [list $leaf_net $leaf_arrival]
+      if {[llength $best] && abs([lindex $best 1] - $port_mean) <= $port_limit} {
+        break
       }
     }
     if {![llength $best] || abs([lindex $best 1] - $port_mean) >= abs($arrival - $port_mean)} {

@@ -152,6 +152,7 @@ if {$level eq "top"} {
   set record_regions {}
   set record_groups {}
   set record_cells 0
+  set record_flops {}
   set core_box [$block getCoreArea]
   for {set k 0} {$k < $count} {incr k} {
     set slice [$block findInst "g_slice\\\[$k\\\].u_slice"]
@@ -168,6 +169,7 @@ if {$level eq "top"} {
     if {![llength $flops]} {
       error "no status register bit of the TAP captures the records of slice $k"
     }
+    lappend record_flops {*}$flops
     set cone {}
     foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -flat -only_cells] {
       dict set cone [get_full_name $cell] 1
@@ -210,6 +212,126 @@ if {$level eq "top"} {
       [llength $flops] [dict size $members] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
       [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
   }
+
+  # Fence the TAP beside the JTAG pins at the west end of the band. Placed
+  # freely, its registers drifted about 80 um east (R24), and TDO crossed that
+  # distance through long-wire repeaters. The fence takes the TAP's registers
+  # except the record bits fenced above, every register that drives a test
+  # output port, the gates that feed those registers and the gates between
+  # them and the ports. The scan_out ports are tied off until stitching, which
+  # ends top chain c on u_request.request[64+c] beside the request pins, so
+  # their tie cells are left out.
+  set fenced {}
+  foreach group [concat [list $spine_group $control_group] $record_groups] {
+    foreach inst [$group getInsts] {
+      dict set fenced $inst 1
+    }
+  }
+  set tap_registers {}
+  set tap_flops {}
+  foreach cell [get_cells u_tap.*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![dict exists $fenced $inst]} {
+      dict set tap_registers $inst 1
+      lappend tap_flops $cell
+    }
+  }
+  set tdo_drivers {}
+  foreach port {jtag_tdo jtag_tdo_en scan_out*} {
+    foreach cell [get_fanin -to [get_ports $port] -flat -startpoints_only -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {[dict exists $fenced $inst]} {
+        error "[$inst getName] drives $port but stands in another fence"
+      }
+      if {![dict exists $tap_registers $inst]} {
+        dict set tap_registers $inst 1
+        lappend tap_flops $cell
+      }
+      if {$port ne "scan_out*"} {
+        dict set tdo_drivers $inst $port
+      }
+    }
+  }
+  foreach port {jtag_tdo jtag_tdo_en} {
+    if {$port ni [dict values $tdo_drivers]} {
+      error "no register drives $port"
+    }
+  }
+
+  # Leave free the gates that also feed the record bits, such as the shift and
+  # capture enables and their buffer trees. Fenced here, they stretched those
+  # trees from the TAP to every record fence.
+  set shared {}
+  foreach cell [get_fanin -to [get_pins -of_objects $record_flops -filter "direction == input"] -flat -only_cells] {
+    dict set shared [get_full_name $cell] 1
+  }
+  set tap_cells $tap_registers
+  foreach cell [concat [get_fanin -to [get_pins -of_objects $tap_flops -filter "direction == input"] -flat -only_cells] \
+    [get_fanin -to [get_ports {jtag_tdo jtag_tdo_en scan_out*}] -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
+        && ![string match TIE* [[$inst getMaster] getName]] && ![dict exists $fenced $inst]
+        && ![dict exists $shared [get_full_name $cell]]} {
+      dict set tap_cells $inst 1
+    }
+  }
+  set tap_registers [dict keys $tap_registers]
+  set tap_area 0
+  foreach inst [dict keys $tap_cells] {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * double([$master getHeight])}]
+  }
+
+  # Size the fence as a square filled to a fifth, in whole rows and sites, and
+  # centre it on the JTAG pins. It stands at least 2.16 um clear of the core's
+  # west and south edges, a channel for the port buffers and later repair.
+  set jtag_low [$core_box yMax]
+  set jtag_high [$core_box yMin]
+  foreach bterm [$block getBTerms] {
+    if {[string match jtag_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set jtag_low [expr {min($jtag_low, [$box yMin])}]
+      set jtag_high [expr {max($jtag_high, [$box yMax])}]
+    }
+  }
+  if {$jtag_low > $jtag_high} {
+    error "no JTAG pin found"
+  }
+  set tap_utilization 0.2
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set tap_side [expr {sqrt($tap_area / $tap_utilization)}]
+  set tap_height [expr {int(ceil($tap_side / $row_height)) * $row_height}]
+  set tap_width [expr {int(ceil($tap_area / $tap_utilization / $tap_height / $site_width)) * $site_width}]
+  set channel [expr {round(2.16 * $dbu)}]
+  set tap_left [expr {[$core_box xMin] + $channel}]
+  set tap_bottom [expr {max([$core_box yMin] + $channel, ($jtag_low + $jtag_high - $tap_height) / 2)}]
+  set tap_bottom [expr {[$core_box yMin] + ($tap_bottom - [$core_box yMin]) / $row_height * $row_height}]
+  set tap_fence [list $tap_left $tap_bottom [expr {$tap_left + $tap_width}] [expr {$tap_bottom + $tap_height}]]
+  if {[lindex $tap_fence 3] > [$west yMin] - $channel} {
+    error "the TAP's fence of [expr {$tap_height / double($dbu)}] um does not fit in the band"
+  }
+  foreach region $record_regions {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] < [lindex $tap_fence 2] && [lindex $tap_fence 0] < [$box xMax]
+          && [$box yMin] < [lindex $tap_fence 3] && [lindex $tap_fence 1] < [$box yMax]} {
+        error "the TAP's fence overlaps the fence [$region getName]"
+      }
+    }
+  }
+  set tap_region [odb::dbRegion_create $block tap]
+  odb::dbBox_create $tap_region {*}$tap_fence
+  set tap_group [odb::dbGroup_create $tap_region tap]
+  foreach inst [dict keys $tap_cells] {
+    $tap_group addInst $inst
+  }
+  puts [format "TAP: %d registers, %d cells, %.1f um2 fenced at %.0f%% in %.2f %.2f %.2f %.2f um" \
+    [llength $tap_registers] [dict size $tap_cells] [expr {$tap_area / double($dbu * $dbu)}] \
+    [expr {100 * $tap_utilization}] {*}[lmap value $tap_fence {expr {$value / double($dbu)}}]]
 }
 
 if {$level eq "slice"} {
@@ -278,10 +400,10 @@ if {$level eq "slice"} {
   }
   puts "$stranded cells moved back beside the pins they connect to"
 
-  # Drop the fences once their cells stand in the spine. Detailed placement would
+  # Drop the fences once their cells stand in place. Detailed placement would
   # keep every other cell out of them, the repair buffers among them.
-  foreach group [concat [list $spine_group $control_group] $record_groups] \
-    region [concat [list $spine_region $control_region] $record_regions] {
+  foreach group [concat [list $spine_group $control_group $tap_group] $record_groups] \
+    region [concat [list $spine_region $control_region $tap_region] $record_regions] {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
@@ -343,6 +465,33 @@ if {$level eq "top"} {
   puts "$outside of [llength $spine_registers] spine registers lie outside the spine"
   if {$outside} {
     lappend problems "$outside spine registers lie outside the spine"
+  }
+
+  # Every TAP register, the drivers of jtag_tdo and jtag_tdo_en among them,
+  # must stand with its centre inside the TAP's fence.
+  lassign $tap_fence tap_left tap_bottom tap_right tap_top
+  set outside 0
+  set distances {}
+  foreach inst $tap_registers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {($x - [[$block getDieArea] xMin]) / double($dbu)}]
+    lappend distances $distance
+    if {$x < $tap_left || $x > $tap_right || $y < $tap_bottom || $y > $tap_top} {
+      incr outside
+      puts [format "TAP register %s stands outside the TAP's fence at %.2f %.2f um" [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {[dict exists $tdo_drivers $inst]} {
+      puts [format "%s drives %s from %.2f um east of the west edge" [$inst getName] \
+        [dict get $tdo_drivers $inst] $distance]
+    }
+  }
+  puts [format "TAP registers %.2f to %.2f um east of the west edge, %d of %d outside the TAP's fence" \
+    [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] $outside [llength $tap_registers]]
+  if {$outside} {
+    lappend problems "$outside TAP registers lie outside the TAP's fence"
   }
 
   # Every tie cell must stand within 20 um of each of its loads.

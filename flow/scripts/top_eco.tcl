@@ -60,10 +60,10 @@ if {$step eq "repair"} {
   set moved_pins {}
 
   # A top flop more than 40 um from the leaf buffer that drives its clock is
-  # hung on the leaf net within 60 um whose flops arrive nearest the mean
-  # arrival of the top's flops at SS (the rule of the clock-tree stage; R22's
-  # tree hung spine[809] 150 um from its buffer, 162.5 ps of clock slew at
-  # sign-off). Done in the first mode only.
+  # hung on the leaf net within 40 um (60 um if none is that near) whose flops
+  # arrive nearest the mean arrival of the top's flops at SS (the rule of the
+  # clock-tree stage; R22's tree hung spine[809] 150 um from its buffer,
+  # 162.5 ps of clock slew at sign-off). Done in the first mode only.
   if {$mode eq [lindex $::env(ECO_MODES) 0]} {
     # Balance the slices' clock pins. The tree stage delays the slices next to
     # the clock controller with a buffer at their clock pin, sized on
@@ -176,13 +176,18 @@ if {$step eq "repair"} {
         continue
       }
       set best {}
-      foreach leaf $leaves {
-        lassign $leaf leaf_net leaf_arrival lx ly
-        if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > 60} {
-          continue
+      foreach reach {40 60} {
+        foreach leaf $leaves {
+          lassign $leaf leaf_net leaf_arrival lx ly
+          if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > $reach} {
+            continue
+          }
+          if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $leaf_net $leaf_arrival]
+          }
         }
-        if {![llength $best] || abs($leaf_arrival - $target) < abs([lindex $best 1] - $target)} {
-          set best [list $leaf_net $leaf_arrival]
+        if {[llength $best]} {
+          break
         }
       }
       if {![llength $best]} {
