@@ -159,9 +159,13 @@ script that is still to come is marked as such.
      - The tree stage removes buffers without load and judges the flat window
        and the port registers on a global route of its own. The ECO resizes the
        slices' clock delay buffers on sign-off's parasitics before it judges the
-       window, with a margin of 10 ps. The trunk's latency budget is in the plan;
-       a trunk built to it is still to come.
-     - run R28 (the ECO's report: buffers resized, flops hung), ``make skew``
+       window, with a margin of 10 ps. Both choose a new leaf within 40 um,
+       where the ECO calls a flop far from its leaf. The trunk's latency
+       budget is in the plan; a trunk built to it is still to come, and the
+       global route still reads the slices' registers 26 ps later than
+       sign-off's parasitics, so the ECO hung 12 flops by the window in R30.
+     - runs R28 and R30 (the ECO's report: buffers resized, flops hung),
+       ``make skew``
    * - DR-13
      - The walk buses, the control fence's nets and the clock fill the spine's
        vertical tracks at the row of slices 1 and 4, so late changes find no room
@@ -176,9 +180,13 @@ script that is still to come is marked as such.
      - The plan puts the TAP beside the west test pins, but placement left its
        flops about 80 um east, and the TDO path took two long-wire repeaters.
      - minor
-     - A placement region for the TAP beside the test pins. Not in the release:
-       still to come.
-     - still to come
+     - Placement fences the TAP's registers (the record bits aside), the
+       drivers of the test outputs and the gates that feed them beside the
+       JTAG pins, and fails if a TAP register ends outside the fence. Not in
+       release 1.0.1.
+     - run R30 (placement's report: 29 registers 3.9 to 12.4 um from the west
+       edge; TDO 79.2 ps from flop to port at global route against R28's
+       291.3 ps; the four-state bench on R30's gate netlist)
    * - DR-15
      - Stitching ended each top chain on whichever top flops stood westmost, so
        the registers that drive scan_out changed with every placement, and the

@@ -415,3 +415,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 4 after detailed route, as in R28, cleared by the route-fix; 0 judged in 247 of 1,232 windows (sign-off)
      - 120,470 (die)
      - r29_release_repeat
+   * - R30
+     - 9e20375
+     - mfib
+     - TAP fence and leaf choices within 40 um, on a folder started from R28's slice: sign-off with --record and --release, own checks, timed capture, hand-off; not a release
+     - +61.3 (top, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 0
+     - top: 1 after detailed route, cleared by the route-fix; 0 router markers found again; 0 judged in 247 of 1,232 windows (sign-off)
+     - 120,470 (die)
+     - r30_tap_fence

@@ -34,7 +34,9 @@ once, from an empty folder, at 604d112 (release 1.0.1's stage inputs; the
 later commit changes only the README and R28's record): every step passed in
 one invocation of 2 h 59 min, with SIGNOFF PASS under the release bars at
 both levels, and its final DEF, netlists and GDS are equal to R28's
-(`runs/r29_release_repeat.rst`).
+(`runs/r29_release_repeat.rst`). Main has since changed the top's
+placement and tree stage (commit 9e20375, run R30, listed below), so a build
+of main is not release 1.0.1.
 
 ## RTL
 
@@ -158,21 +160,51 @@ Closed in release 1.0.1 (R28, and R29 at the same stage inputs):
 - Own checks on R28's final netlists and parasitics, as listed in the table
   above, and the mutant proofs (R21, in CI).
 
+Closed on main after release 1.0.1, not yet in a release build (R30):
+- The TAP beside its pins. Placement fences the TAP's registers (the record
+  bits aside), the drivers of `jtag_tdo` and `jtag_tdo_en` and the gates that
+  feed them in a square beside the JTAG pins (plan, Floorplan), and fails if
+  a TAP register ends outside it. In R30 the 29 registers stand 3.9 to 12.4
+  um from the west edge, and TDO's path from its flop to the port fell from
+  291.3 to 79.2 ps at global route, with no long-wire repeater (two in R28).
+  The four-state bench passes on R30's gate netlist.
+- Leaf choices within 40 um. The tree stage and the ECO hang a flop on a leaf
+  net within 40 um of it (60 um only if none is that near), and in R30 the
+  ECO's far-leaf rule found nothing to move.
+- R30 was signed off on its own build: SIGNOFF PASS at the top with
+  `--record` and with `--release` (setup +61.3 ps at SS, hold +5.9 ps at
+  FF), and the own checks, the timed capture check with all eight patterns
+  and the hand-off package pass. That build started from copies of R28's
+  slice and top floorplan, so it is not a release. The descriptions in
+  `doc/test` and the top's row of `runs/signoff.csv` are R30's; release
+  1.0.1's are at 52c3644.
+
 Open:
 - The core clock's trunk is not built to the latency budget in the plan
   (Clock tree). The tree stage still delays slices 1 and 4 on placement
   estimates, the ECO resizes those buffers on sign-off's parasitics, and the
-  slices' registers still take 75.4 of the 78.6 ps of flat skew. The ECO also
-  hung one flop (`spine[1133]`) that stood 59 um from its leaf buffer, so
-  "the ECO hangs no flop" is not met. Its hold margin stays at 5 ps: 15 and
-  25 ps more than doubled the nets that it routes again (R27).
+  slices' registers still take 75.4 of the 78.6 ps of flat skew. In R28 the
+  ECO hung one flop (`spine[1133]`) that stood 59 um from its leaf buffer.
+  On main the tree stage and the ECO choose leaves within 40 um, and in R30
+  the far-leaf rule moved nothing, but the ECO's window rule hung 12 spine
+  flops (769.3 ps against its window's 760.9 ps): the global route put the
+  slices' registers 26 ps later than sign-off's parasitics do, more than the
+  tree stage's 25 ps margin. So "the ECO hangs no flop" is not met, and R30's
+  flat skew is 87.3 ps at SS. The ECO's hold margin stays at 5 ps: 15 and 25
+  ps more than doubled the nets that it routes again (R27).
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
   narrowest cut on R28's global route, against the 10% reserve (`make
-  track-budget`, plan, Track budget). The room has to come from the control
-  fence's nets at the row of slices 1 and 4.
+  track-budget`, plan, Track budget); R30 has 6.0%. The room has to come
+  from the control fence's nets at the row of slices 1 and 4. A trial that
+  moved the control fence into the gap below the middle row passed the
+  budget at global route (12.2% at the narrowest cut, every region passing),
+  but the core clock reached the slices about 50 ps later and the tree stage
+  hung 33 flops to keep the window; it was not routed and is not in the flow
+  (`runs/r30_tap_fence.rst`, `runs/r30_control_fence.patch`).
 - The top's detailed route does not converge: R28 left 4 violations after 30
   iterations (three at slice 1's spine edge on M6, one against VSS on M3), and
-  the route-fix cleared them.
+  the route-fix cleared them. R30 left 1, an M6 spacing against slice 0's
+  abstract at its east edge, the same class.
 - The router's checker, run over the whole die, still lists markers that a
   check of their own box does not find: 92 on R28's final top (57 in the
   spine, most of them end-of-line keep-out) and 150 on the final slice
@@ -187,12 +219,10 @@ Open:
   marker (741 window runs in all; how far the draws overlap was not counted).
   The rest of each die was not run, so
   "clean" is not claimed.
-- The TAP is not beside its pins: in R28 its flops stand 44 to 191 um from
-  the west edge (108 um on average, the status register's record bits among
-  them), and TDO runs from its flop through two long-wire repeaters. A placement fence beside the JTAG pins was tried
-  on R27's inputs to global route (TDO path 223.7 to 6.7 um of wire, slack at
-  global route +282 ps, the chain tails 50 to 88 um from the west edge); it
-  was not in the release build.
+- Release 1.0.1 does not have the TAP beside its pins: in R28 its flops other than the
+  record bits stand 48 to 192 um from the west edge, and TDO runs from its flop through two
+  long-wire repeaters. Main fences it there (R30, below), but no release build
+  has been made from main.
 - Builds repeat on one machine at a fixed thread count (R28 and R29). R26's machine gave the
   top +102.7 ps from the same stage keys that gave +35.3 ps on two others; the
   cause was not found. The global placer's divergence and return to an
@@ -229,7 +259,9 @@ configuration) passed all ten steps in 1,646 s with 4 threads, and one of
 steps), a clone of 96eb20b passed in 1,900 s and one of 356de4c in 2,543 s,
 each with R24's build running beside it, and one of 97ce5cb (R25's ECO
 and bench) in 1,830 s beside the slice's release run; a clone of 52c3644 (release 1.0.1)
-passed all twelve in 1,098 s beside R28's DRC draws.
+passed all twelve in 1,098 s beside R28's DRC draws, and one of 9e20375
+(R30's flow, whose top placement carries the TAP fence) in 1,363 s beside
+R30's checks.
 
 `make signoff` builds the released design: both levels to GDS (each stage
 only when its key changed), the top's route-fix where detailed routing needs
@@ -284,7 +316,7 @@ built design; remove `build/mfib/6_final.odb` to build it again.
 `make top-eco` repairs slew, load, setup and hold in every mode on
 sign-off's parasitics of the database before it, one mode a session (slew
 margin 5%, hold margin 5 ps, no pin swaps), hangs a top flop more than 40 um from its leaf
-clock buffer on a nearer leaf net, legalizes only new and resized cells, and
+clock buffer on a leaf net within 40 um (60 um if none is that near), legalizes only new and resized cells, and
 routes the changed nets again in the same way as the route-fix. Its
 parasitics come from `make top-eco-parasitics`, which make runs first: the
 database before the ECO is filled in `build/mfib/eco_input` and sign-off's
