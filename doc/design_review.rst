@@ -161,9 +161,10 @@ script that is still to come is marked as such.
        slices' clock delay buffers on sign-off's parasitics before it judges the
        window, with a margin of 10 ps. Both choose a new leaf within 40 um,
        where the ECO calls a flop far from its leaf. The trunk's latency
-       budget is in the plan; a trunk built to it is still to come, and the
-       global route still reads the slices' registers 26 ps later than
-       sign-off's parasitics, so the ECO hung 12 flops by the window in R30.
+       budget is in the plan; a trunk built to it is still to come. The
+       global route reads the trunk to the north row 26 ps slow and to the
+       south row 17 ps fast against sign-off's parasitics, so the ECO hung 12
+       flops by the window in R30.
      - runs R28 and R30 (the ECO's report: buffers resized, flops hung),
        ``make skew``
    * - DR-13

@@ -90,8 +90,42 @@ arrive at 769.3 ps against the window's 760.9 ps, which keeps 10 ps of the
 not with its margin. The tree stage had seen every top flop inside its own
 window on its global route, where the slices' registers stood 26 ps later
 (696.8 to 785.9 ps) than on sign-off's parasitics. So "the ECO hangs no flop"
-is still not met: the global route's estimate of the trunk to the slices is
-too slow by more than the tree stage's 25 ps margin. The ECO routed 16 nets
+is still not met. A probe of the tree stage's database (``5_cts.odb``) with a
+global route of its own, against sign-off's parasitics of the database before
+the ECO, both at SS with the func constraints, shows where the estimate
+goes wrong:
+
+.. list-table:: Core clock at SS, global route against sign-off's parasitics (R30)
+   :header-rows: 1
+
+   * - Clock pin
+     - Global route
+     - Sign-off
+     - Change
+   * - slices 2 and 3 (north row)
+     - 527.4, 526.7 ps
+     - 501.0, 500.4 ps
+     - -26 ps
+   * - slices 1 and 4 (middle row, delay buffers)
+     - 554.7, 545.7 ps
+     - 550.1, 542.3 ps
+     - -4 ps
+   * - slices 0 and 5 (south row)
+     - 517.8, 518.1 ps
+     - 534.7, 535.1 ps
+     - +17 ps
+   * - ``spine[1014]``, ``spine[1020]``, ``spine[1027]``
+     - 758.0 ps
+     - 769.3 ps
+     - +11 ps
+
+The error is not one offset that a margin could cover: the trunk to the
+north row, the longest, reads 26 ps slow on the global route, and the one to
+the south row 17 ps fast, so the slices' pins spread over 50 ps on sign-off's
+parasitics against 37 ps on the global route. The earliest slice register,
+in the north row, sets the window's late edge. A trunk whose wires the tree
+stage builds on known layers and widths, so that its estimate holds, is the
+fix still to make (plan, Clock tree). The ECO routed 16 nets
 again; the first attempt left 1 marker found again on them, the second none.
 
 Final report: setup +61.3 ps at SS and hold +5.9 ps at FF (shift), every mode

@@ -187,9 +187,11 @@ Open:
   ECO hung one flop (`spine[1133]`) that stood 59 um from its leaf buffer.
   On main the tree stage and the ECO choose leaves within 40 um, and in R30
   the far-leaf rule moved nothing, but the ECO's window rule hung 12 spine
-  flops (769.3 ps against its window's 760.9 ps): the global route put the
-  slices' registers 26 ps later than sign-off's parasitics do, more than the
-  tree stage's 25 ps margin. So "the ECO hangs no flop" is not met, and R30's
+  flops (769.3 ps against its window's 760.9 ps): on the tree stage's
+  global route the trunk to the north row of slices reads 26 ps slow and the
+  one to the south row 17 ps fast against sign-off's parasitics, so no
+  margin of the tree stage covers it, and the trunk has to be built on known
+  layers and widths. So "the ECO hangs no flop" is not met, and R30's
   flat skew is 87.3 ps at SS. The ECO's hold margin stays at 5 ps: 15 and 25
   ps more than doubled the nets that it routes again (R27).
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
