@@ -123,7 +123,15 @@ The error is not one offset that a margin could cover: the trunk to the
 north row, the longest, reads 26 ps slow on the global route, and the one to
 the south row 17 ps fast, so the slices' pins spread over 50 ps on sign-off's
 parasitics against 37 ps on the global route. The earliest slice register,
-in the north row, sets the window's late edge. A trunk whose wires the tree
+in the north row, sets the window's late edge. The layers are not the
+cause: the global route's guides and the detailed route put the branch to
+the north row (``clknet_1_1_1_core_clk``, slices 2, 3 and 4) on M7 (175.0
+and 173.8 um) and the branch to the south row (``clknet_1_0_1_core_clk``,
+slices 0, 1 and 5) mostly on M5 and M3 (133.4 and 129.7 um on M5, 30.8 and
+27.7 um on M3). The estimate takes each layer's resistance and capacitance
+from the platform's correlation table, which gives M7 12.5 ohm/um against
+M5's 19.3; how far that table departs from the extraction rules on M3, M5
+and M7 was not measured, and is the likely cause. A trunk whose wires the tree
 stage builds on known layers and widths, so that its estimate holds, is the
 fix still to make (plan, Clock tree). The ECO routed 16 nets
 again; the first attempt left 1 marker found again on them, the second none.
