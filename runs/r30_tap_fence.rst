@@ -128,10 +128,13 @@ cause: the global route's guides and the detailed route put the branch to
 the north row (``clknet_1_1_1_core_clk``, slices 2, 3 and 4) on M7 (175.0
 and 173.8 um) and the branch to the south row (``clknet_1_0_1_core_clk``,
 slices 0, 1 and 5) mostly on M5 and M3 (133.4 and 129.7 um on M5, 30.8 and
-27.7 um on M3). The estimate takes each layer's resistance and capacitance
-from the platform's correlation table, which gives M7 12.5 ohm/um against
-M5's 19.3; how far that table departs from the extraction rules on M3, M5
-and M7 was not measured, and is the likely cause. A trunk whose wires the tree
+27.7 um on M3). Nor is M7's resistance: sign-off's SPEF
+gives the north branch 2,647 ohm in all over its 175.5 um (15.1 ohm/um with
+its vias), more than the 12.5 ohm/um of M7 in the platform's table that the
+estimate uses, which would make the estimate fast there, not slow. The cause
+was not found; the capacitance of each branch and the clock wire setting
+that the tree stage applies (``set_wire_rc -clock -layer M5``) are still to
+be compared with the extraction. A trunk whose wires the tree
 stage builds on known layers and widths, so that its estimate holds, is the
 fix still to make (plan, Clock tree). The ECO routed 16 nets
 again; the first attempt left 1 marker found again on them, the second none.
