@@ -190,8 +190,8 @@ Open:
   flops (769.3 ps against its window's 760.9 ps): on the tree stage's
   global route the trunk to the north row of slices reads 26 ps slow and the
   one to the south row 17 ps fast against sign-off's parasitics, so no
-  margin of the tree stage covers it, and the trunk has to be built on known
-  layers and widths. So "the ECO hangs no flop" is not met, and R30's
+  margin of the tree stage covers it. Both routes put the two branches on
+  the same layers; the cause of the misreading was not found (R30). So "the ECO hangs no flop" is not met, and R30's
   flat skew is 87.3 ps at SS. The ECO's hold margin stays at 5 ps: 15 and 25
   ps more than doubled the nets that it routes again (R27).
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
