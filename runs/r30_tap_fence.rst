@@ -128,13 +128,31 @@ cause: the global route's guides and the detailed route put the branch to
 the north row (``clknet_1_1_1_core_clk``, slices 2, 3 and 4) on M7 (175.0
 and 173.8 um) and the branch to the south row (``clknet_1_0_1_core_clk``,
 slices 0, 1 and 5) mostly on M5 and M3 (133.4 and 129.7 um on M5, 30.8 and
-27.7 um on M3). Nor is M7's resistance: sign-off's SPEF
-gives the north branch 2,647 ohm in all over its 175.5 um (15.1 ohm/um with
-its vias), more than the 12.5 ohm/um of M7 in the platform's table that the
-estimate uses, which would make the estimate fast there, not slow. The cause
-was not found; the capacitance of each branch and the clock wire setting
-that the tree stage applies (``set_wire_rc -clock -layer M5``) are still to
-be compared with the extraction. A trunk whose wires the tree
+27.7 um on M3). Along the path the two
+readings part as follows (SS, arrival at each point, global route against
+sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - North branch
+     - South branch
+   * - branch buffer output (``clkbuf_1_1_1``, ``clkbuf_1_0_1``)
+     - 480.2 against 465.5 ps
+     - 484.8 against 470.8 ps
+   * - branch wire to the slices' pins (2 and 3; 0 and 5)
+     - 47 against 35 ps
+     - 33 against 64 ps
+
+The path from the port to the branch buffers reads about 14 ps slow on both
+branches, and the last wire reads 12 ps slow to the north row and 31 ps fast
+to the south row. Sign-off's SPEF has more resistance per um than the
+platform's table on both branch nets (15.1 ohm/um on the north branch,
+nearly all M7, against the table's 12.5; 23.1 ohm/um on the south branch
+against 21.2 for its mix of M5, M3 and M7), so the layer values alone do not
+explain the north branch. The estimate's own tree of each branch net, against
+the routed one, is the next thing to compare; the cause was not found. A trunk whose wires the tree
 stage builds on known layers and widths, so that its estimate holds, is the
 fix still to make (plan, Clock tree). The ECO routed 16 nets
 again; the first attempt left 1 marker found again on them, the second none.
