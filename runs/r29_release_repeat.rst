@@ -1,5 +1,5 @@
 R29: release 1.0.1 again, one ``make signoff`` from an empty folder
-==================================================================
+===================================================================
 
 ``make signoff`` ran with no variables at 604d112 in a fresh clone with an
 empty build folder, on the machine of R28 (15 cores; slice at 8 threads, top

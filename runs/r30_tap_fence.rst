@@ -1,5 +1,5 @@
 R30: the TAP beside its pins, and leaf choices within 40 um
-==========================================================
+===========================================================
 
 Two changes to the top's flow (commit 9e20375), tried on a build through
 sign-off:
