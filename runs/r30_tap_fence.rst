@@ -231,6 +231,20 @@ SIGNOFF PASS (30 checks, record 20 of 20).
 The flat skew grew by 8.7 ps against R28 and stays within the limit, with
 the 22,053 register clock pins arriving from 632.8 to 720.1 ps at SS.
 
+The ECO with a hold margin of 15 ps
+-----------------------------------
+
+The ECO stage ran again on a copy of R30's folder with ``ECO_HOLD_MARGIN=15``
+(one margin on every path; the stage has no separate margin for
+slice-launched paths), from the same route-fix database and sign-off
+parasitics. Its repair brought hold to +15.0 ps in every mode, but it changed
+89 cells (28 in func, 61 in shift) and had 182 nets to route again, against 6
+cells and 16 nets at 5 ps. Its first routing attempt failed: the router left
+3 shorts on M2 between net4587 and three other nets at y = 2.2 um, x = 104.2
+to 106.3 um, at the south edge of the band (``the router left 3 violations on
+the nets it routed``), and the stage stopped. The margin therefore stays at 5
+ps; a larger ECO needs room that the held wiring in the band does not give.
+
 A second trial: the control fence in a gap
 ------------------------------------------
 

@@ -193,7 +193,9 @@ Open:
   margin of the tree stage covers it. Both routes put the two branches on
   the same layers; the cause of the misreading was not found (R30). So "the ECO hangs no flop" is not met, and R30's
   flat skew is 87.3 ps at SS. The ECO's hold margin stays at 5 ps: 15 and 25
-  ps more than doubled the nets that it routes again (R27).
+  ps more than doubled the nets that it routes again (R27), and on R30's
+  database 15 ps changed 89 cells, gave 182 nets to route again (16 at 5 ps)
+  and failed on 3 M2 shorts in the band.
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
   narrowest cut on R28's global route, against the 10% reserve (`make
   track-budget`, plan, Track budget); R30 has 6.0%. The room has to come
