@@ -286,6 +286,9 @@ The track budget passes there, but the core clock reaches the slices about
 50 ps later. The same move built on R28's inputs (without the TAP fence, at 4
 threads) left the clock select (``u_select``) at y = 251.6 um, near the
 spine's middle, so the clock gate in the gap drove some 45 um more wire to
-it. The tree's spread grew by 32 ps. It was not routed, and it is not in the flow. Its
+it. In the trial with the TAP fence, the select stood inside the control
+fence after placement, at (84.7, 206.6) um beside the clock gates, and at
+(106.3, 252.4) um after the tree stage, so a step of the tree stage moves it
+about 68 um; which step does was not traced. The tree's spread grew by 32 ps. It was not routed, and it is not in the flow. Its
 change to ``flow/scripts/place.tcl`` is kept in
 ``runs/r30_control_fence.patch`` (``git apply``).
