@@ -375,15 +375,16 @@ if {$level eq "slice"} {
   }
   puts $report "$moved late leaf buffers moved to earlier tree nets"
 
-  # Delay the early slices with a buffer at their clock pin, chosen from a few
-  # sizes, until each stands within a few ps of the latest slice.
+  # Give every slice a buffer at its clock pin. The trunk nets then drive
+  # only buffers, so the global router counts them as clock nets and keeps
+  # them on the clock layers (top_layers.tcl); a net that reaches a slice pin
+  # counts as a leaf and took M5 or M7 by congestion, which swapped between
+  # this stage's route and the global-route stage's (R30: the north branch on
+  # M5 here and on M7 when routed, the south one the other way round).
   set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   lassign [arrivals slow] top slices
-  set latest [tcl::mathfunc::max {*}[dict values $slices]]
+  set latest [expr {[tcl::mathfunc::max {*}[dict values $slices]] + 15.0}]
   dict for {name arrival} $slices {
-    if {$latest - $arrival < 8} {
-      continue
-    }
     set slice [$block findInst $name]
     set pin [$slice findITerm clk]
     set source [$pin getNet]
@@ -411,6 +412,23 @@ if {$level eq "slice"} {
       [lindex $best 1] [lindex $best 0]]
   }
   detailed_placement {*}$displacement
+
+  # Route the trunk nets at the root's double spacing.
+  set trunk_rule [[$block findNet clknet_0_core_clk] getNonDefaultRule]
+  if {$trunk_rule eq "NULL"} {
+    error "the clock root net has no non-default rule"
+  }
+  set trunk_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match *_clock_delay_buffer [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {[$net getName] ni $trunk_nets} {
+        $net setNonDefaultRule $trunk_rule
+        lappend trunk_nets [$net getName]
+      }
+    }
+  }
+  puts $report "trunk nets at [$trunk_rule getName]: [lsort $trunk_nets]"
 
   # Hang each top flop that the builder left on a trunk net or behind a repeater,
   # or on a leaf buffer more than 40 um away, on the leaf net within 40 um
@@ -563,6 +581,41 @@ if {$level eq "slice"} {
     puts $report $line
   }
   global_route -start_incremental
+
+  # Size the slices' pin buffers on the global routes, each slice nearest the
+  # mean of the six pins.
+  set pin_buffers {}
+  set pin_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pin_buffers [list [$inst getName] [$block findInst [$inst getName]_clock_delay_buffer]]
+      lappend pin_arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  set pin_target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+  puts $report [format "slice clock pins on global routes: %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $pin_target]
+  foreach pair $pin_buffers {
+    lassign $pair name buffer
+    set original [[$buffer getMaster] getName]
+    set best {}
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+      $buffer swapMaster [$db findMaster $master]
+      estimate_parasitics -global_routing
+      set measured [get_property [get_pins $name/clk] arrival_max_rise]
+      if {![llength $best] || abs($measured - $pin_target) < abs([lindex $best 0])} {
+        set best [list [expr {$measured - $pin_target}] $master]
+      }
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 1]]
+    puts $report [format "slice %s: pin buffer %s now %s, %.1f ps from the mean" $name $original [lindex $best 1] [lindex $best 0]]
+  }
+  detailed_placement {*}$displacement
+  estimate_parasitics -global_routing
+  foreach line [clock_summary "pins sized"] {
+    puts $report $line
+  }
+
   # Keep every top flop inside the flat skew window. Flat timing holds the
   # core clock's arrival at every register of the top and the slices within
   # 100 ps at SS, a slice register standing at its clock pin's arrival plus

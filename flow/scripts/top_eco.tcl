@@ -88,9 +88,16 @@ if {$step eq "repair"} {
         }
       }
     }
-    if {[llength $undelayed]} {
-      set pin_target [expr {[tcl::mathop::+ {*}$undelayed] / [llength $undelayed]}]
-      puts $report [format "slice clock pins without a delay buffer: mean %.1f ps at SS" $pin_target]
+    # With a buffer at every slice pin the target is the mean of all six.
+    set reference $undelayed
+    set reference_name "without a delay buffer"
+    if {![llength $reference]} {
+      set reference [lmap pair $delayed {get_property [get_pins [[lindex $pair 0] getName]/clk] arrival_max_rise}]
+      set reference_name "all buffered"
+    }
+    if {[llength $reference]} {
+      set pin_target [expr {[tcl::mathop::+ {*}$reference] / [llength $reference]}]
+      puts $report [format "slice clock pins %s: mean %.1f ps at SS" $reference_name $pin_target]
       foreach pair $delayed {
         lassign $pair slice buffer
         set name [$slice getName]
@@ -392,6 +399,49 @@ if {$step eq "repair"} {
   # would short on the swapped pins.
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
+
+  # Paths that a slice launches read hold better here, through the slice's
+  # timing view, than flat timing reads them: walk_out[52] of slice 5 into
+  # spine[1024] had +14.2 ps at sign-off and -1.8 ps flat at FF (R33), a gap
+  # of 16 ps. They keep the global-route stage's 25 ps: a second pass leaves
+  # out the paths that the top's own registers and the input ports launch,
+  # and those exceptions are taken off after it. The ports are left out
+  # through their nets, not by -from, since removing a -from exception also
+  # removes the constraints' own exceptions that start at the same ports.
+  set slice_margin [expr {[info exists ::env(ECO_SLICE_HOLD_MARGIN)] ? $::env(ECO_SLICE_HOLD_MARGIN) : 25}]
+  set top_starts [get_pins -quiet -hierarchical */CLK]
+  foreach pin $top_starts {
+    if {[string match {g_slice*} [get_full_name $pin]]} {
+      error "slice pin [get_full_name $pin] among the top's own launch pins"
+    }
+  }
+  if {[llength $top_starts] < 1000} {
+    error "only [llength $top_starts] clock pins of the top's own registers found"
+  }
+  set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
+  if {[llength $port_nets] < 100} {
+    error "only [llength $port_nets] nets of the input ports found"
+  }
+  set top_hold_paths [llength [find_timing_paths -path_delay min -from $top_starts -group_path_count 10]]
+  set_false_path -hold -from $top_starts
+  set_false_path -hold -through $port_nets
+  set slice_worst [worst_slack -min -scene fast]
+  puts "hold repair at $slice_margin ps on slice-launched paths:\
+    [llength $top_starts] clock pins of the top's registers and [llength $port_nets] input port nets\
+    left out, worst slack [format %.1f $slice_worst] ps before"
+  repair_timing -hold -hold_margin $slice_margin
+  puts $report [format "%-8s slice-launched paths: hold WNS %.1f ps before and %.1f ps after the %s ps pass (FF)" \
+    $mode $slice_worst [worst_slack -min -scene fast] $slice_margin]
+  unset_path_exceptions -hold -from $top_starts
+  unset_path_exceptions -hold -through $port_nets
+  if {[llength [find_timing_paths -path_delay min -from $top_starts -group_path_count 10]] != $top_hold_paths} {
+    error "the top's own hold paths did not come back after the slice-launched pass"
+  }
+  foreach port {rst_n jtag_trst_n} {
+    if {[llength [find_timing_paths -path_delay min -from [get_ports $port]]]} {
+      error "the hold exception from $port did not stand after the slice-launched pass"
+    }
+  }
   set stage repaired
   puts $report [eval $summary]
 

@@ -259,7 +259,7 @@ if {$step eq "hold"} {
   source [file join [file dirname [info script]] top_layers.tcl]
   # Alone on the die, the nets would take the lowest layers; the first route
   # gave such long nets M4 and up.
-  set_routing_layers -signal M4-M8 -clock M4-M7
+  set_routing_layers -signal M4-M8 -clock M6-M7
   global_route -verbose
   foreach name $names {
     if {[llength [[$block findNet $name] getGuides]] == 0} {

@@ -14,7 +14,7 @@
 # reach the slices' walk pins, and it binds: with 30% of M3 and 15% of M4 to M7
 # held back for the detailed router, 50 extra iterations left 14 overflow at
 # the spine's edges (run R18). M3 keeps 20%, M4 to M6 10% and M7 5%.
-set_routing_layers -signal M2-M8 -clock M4-M7
+set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M6 0.1
