@@ -418,7 +418,14 @@ if {$step eq "repair"} {
   if {[llength $top_starts] < 1000} {
     error "only [llength $top_starts] clock pins of the top's own registers found"
   }
-  set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
+  set port_nets {}
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {![llength $net]} {
+      error "input port [get_full_name $port] has no net of its name"
+    }
+    lappend port_nets $net
+  }
   if {[llength $port_nets] < 100} {
     error "only [llength $port_nets] nets of the input ports found"
   }
