@@ -75,6 +75,36 @@ proc report_violations {file} {
   return $list
 }
 
+# Markers of a report that name a routed net, each grown by 0.1 um, are
+# added to $work/keepouts.txt, which the next routing attempt keeps clear of
+# its layer, and $work/retry is written. Returns how many there were.
+proc keep_out {violations names work} {
+  set keepouts {}
+  foreach violation $violations {
+    foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
+      regsub {^net:} $source {} source
+      if {[lsearch -exact -sorted $names $source] >= 0} {
+        puts "on a routed net: $violation"
+        lassign $violation - layer box
+        if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+          error "box $box not understood"
+        }
+        lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
+        break
+      }
+    }
+  }
+  if {[llength $keepouts]} {
+    set stream [open $work/keepouts.txt a]
+    foreach keepout $keepouts {
+      puts $stream $keepout
+    }
+    close $stream
+    close [open $work/retry w]
+  }
+  return [llength $keepouts]
+}
+
 # The checker's whole-die run works in tiles and also reports markers at the
 # rim of a tile's extended box, where the tile holds only part of the wiring.
 # A marker counts only when a check of its own box finds it again.
@@ -292,7 +322,11 @@ if {$step eq "hold"} {
   set router_violations [string trim [read $stream]]
   close $stream
   if {$router_violations != 0} {
-    error "the router left $router_violations violations on the nets it routed, see $work/drc.rpt"
+    # The router's own markers that name a routed net are kept clear by the
+    # next attempt, as the checker's are below (R34's trial: a short on M2
+    # between a new hold buffer's net and a held net).
+    set kept [keep_out [report_violations $work/drc.rpt] $names $work]
+    error "the router left $router_violations violations on the nets it routed ($kept kept out for the next attempt), see $work/drc.rpt"
   }
 
   # each routed net's entry in the NETS section of routed.def
@@ -418,34 +452,10 @@ if {$step eq "hold"} {
   set before [report_violations $work/check_before.rpt]
   drt::check_drc -output_file $work/check_after.rpt
   set after [confirmed_violations [report_violations $work/check_after.rpt] $work]
-  set on_routed 0
-  set keepouts {}
-  foreach violation $after {
-    foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
-      regsub {^net:} $source {} source
-      if {[lsearch -exact -sorted $names $source] >= 0} {
-        puts "on a routed net: $violation"
-        incr on_routed
-        lassign $violation - layer box
-        if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
-          error "box $box not understood"
-        }
-        lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
-        break
-      }
-    }
-  }
   # The router does not see every rule against held wires (R22's first try:
-  # a corner spacing on M4 to a held net). Each such marker, grown by 0.1 um,
-  # is kept out of its layer for the next routing attempt.
-  if {[llength $keepouts]} {
-    set stream [open $work/keepouts.txt a]
-    foreach keepout $keepouts {
-      puts $stream $keepout
-    }
-    close $stream
-    close [open $work/retry w]
-  }
+  # a corner spacing on M4 to a held net). Each such marker is kept out of
+  # its layer for the next routing attempt.
+  set on_routed [keep_out $after $names $work]
   # Before routing, the routed nets' old wires, destroyed since, can touch
   # new or moved cells; only the other violations are compared.
   set before_other 0
