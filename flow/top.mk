@@ -159,7 +159,8 @@ $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.od
 # Routing again a few nets of a routed database, every other wire held
 # (top_eco_route.tcl): the nets, the router's check of the input, the held
 # design, then up to four attempts of routing and applying, each attempt
-# keeping clear the markers that the one before left on a routed net.
+# keeping clear the markers that the checker found on a routed net in the one
+# before, and routing again the held nets that the router's own markers named.
 # $(1): input database, $(2): work folder, $(3): output, $(4): settings of the
 # nets step.
 define top_eco_route
@@ -171,6 +172,12 @@ define top_eco_route
 	    $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
 	done
 	for attempt in 1 2 3 4; do \
+	  if [ -f $(2)/released.txt ]; then \
+	    $(4) ECO_ROUTE_STEP=nets ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/nets_$$attempt.log \
+	      $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
+	    ECO_ROUTE_STEP=hold ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/hold_$$attempt.log \
+	      $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
+	  fi; \
 	  ECO_ROUTE_STEP=route ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/route_$$attempt.log \
 	    $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
 	  rm -f $(2)/retry; \

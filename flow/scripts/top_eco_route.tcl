@@ -28,9 +28,12 @@
 #          router left a violation, if a net has no wire, or if the check
 #          finds a violation on a routed net or more violations on the other
 #          nets than before.
-#          Where a violation lies on a routed net, its marker is written to
-#          $work/keepouts.txt, which the next routing attempt keeps clear,
-#          and $work/retry is written.
+#          Where a checker's violation lies on a routed net, its marker is
+#          written to $work/keepouts.txt, which the next routing attempt
+#          keeps clear; where the router's own marker names a held signal
+#          net, that net is written to $work/released.txt, and the next
+#          attempt routes it again with the others. Either way $work/retry
+#          is written.
 
 set build $::env(TOP_BUILD)
 set work $::env(ECO_WORK)
@@ -168,6 +171,13 @@ if {$step eq "nets"} {
       if {!$signal_nets} {
         error "a violation names no signal net to route again: $violation"
       }
+    }
+  }
+  # held nets that an earlier attempt's router markers named
+  if {[file exists $work/released.txt]} {
+    foreach name [read_names $work/released.txt] {
+      puts "released by an earlier attempt: $name"
+      lappend names $name
     }
   }
   set kept {}
@@ -322,11 +332,32 @@ if {$step eq "hold"} {
   set router_violations [string trim [read $stream]]
   close $stream
   if {$router_violations != 0} {
-    # The router's own markers that name a routed net are kept clear by the
-    # next attempt, as the checker's are below (R34's trial: a short on M2
-    # between a new hold buffer's net and a held net).
-    set kept [keep_out [report_violations $work/drc.rpt] $names $work]
-    error "the router left $router_violations violations on the nets it routed ($kept kept out for the next attempt), see $work/drc.rpt"
+    # A held signal net that the router's markers name is routed again in
+    # the next attempt, its wires taken off with the others (R34: a new hold
+    # buffer's pin was reached on M2 only across a held net, and keeping the
+    # marker's box clear left the same short in four attempts).
+    set released {}
+    foreach violation [report_violations $work/drc.rpt] {
+      foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
+        if {![regsub {^net:} $source {} source] || [lsearch -exact -sorted $names $source] >= 0} {
+          continue
+        }
+        set net [$block findNet $source]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+          continue
+        }
+        lappend released $source
+      }
+    }
+    set released [lsort -unique $released]
+    if {[llength $released]} {
+      set stream [open $work/released.txt a]
+      puts $stream [join $released "\n"]
+      close $stream
+      close [open $work/retry w]
+    }
+    error "the router left $router_violations violations on the nets it routed, see $work/drc.rpt;\
+      [llength $released] held nets that they name are routed again in the next attempt: $released"
   }
 
   # each routed net's entry in the NETS section of routed.def
