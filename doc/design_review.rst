@@ -168,10 +168,11 @@ script that is still to come is marked as such.
        the legs' layers: the two global routes put them on M5 and M7 the
        other way round. A buffer at every slice pin and M6 to M7 for clock
        nets put every leg on M7 in a trial (R33), where the ECO hung no flop
-       but flat hold missed by 1.8 ps into a spine flop; it is a patch, not
-       yet in the flow.
-     - runs R28, R30, R32 and R33 (the ECO's report: buffers resized, flops
-       hung), ``make skew``
+       but flat hold missed by 1.8 ps into a spine flop, which the slice's
+       timing view read 16 ps better. The flow now builds that trunk, and
+       the ECO repairs hold to 25 ps on slice-launched paths (R34, R35).
+     - runs R28, R30, R32, R33, R34 and R35 (the ECO's report: buffers
+       resized, flops hung), ``make skew``, ``make flat-timing``
    * - DR-13
      - The walk buses, the control fence's nets and the clock fill the spine's
        vertical tracks at the row of slices 1 and 4, so late changes find no room

@@ -627,9 +627,10 @@ the flat window and the port registers again on a global route of its own,
 and the ECO resizes the two delay buffers on sign-off's parasitics before it
 judges the window. A trunk built to the budget above, on M7 with a
 non-default rule of double width and spacing and one buffer a slice row,
-would remove both corrections. It has not been built into the flow, and it
-would take more of the spine's tracks, which the track budget above shows are
-short at the row of slices 1 and 4.
+would remove both corrections. A trunk of double width has not been built
+into the flow, since it would take more of the spine's tracks, which the
+track budget above shows are short at the row of slices 1 and 4; the trunk
+that the flow builds (below) keeps the root's rule of double spacing.
 
 The misreading comes from the layers of the last trunk nets, not from the
 estimate itself. A net that reaches a slice's clock pin counts as a leaf to
@@ -643,8 +644,19 @@ to M6 and M7 every leg is on M7 in both routes. Run R33 tried that as a patch:
 the six pins came within 8.3 ps of each other on sign-off's parasitics, and
 the ECO resized no pin buffer and hung no flop. Flat timing then missed hold
 by 1.8 ps at FF on a path from a slice into a spine flop that the window
-rule had moved in earlier builds, so slice-launched paths into the spine need
-their own hold margin before the trunk goes into the flow.
+rule had moved in earlier builds (walk_out[52] of slice 5 into spine[1024]),
+which sign-off, reading the slice through its timing view, put at +14.2 ps.
+The flow now has R33's trunk (a buffer at every slice pin, clock nets on M6
+and M7, the branch nets on the root's rule, the pin buffers sized on the
+tree stage's global route), and the ECO repairs hold to 25 ps on the paths
+that the slices launch, the global-route stage's margin for them, against 5
+ps on the others. On R33's database that pass added 9 hold buffers, one in
+front of each spine flop under 25 ps (R34).
+
+A new hold buffer's pin can be reachable only across a held wire. The ECO's
+routing step then routes again, in its next attempt, each held signal net
+that the router's own markers name; keeping the marker's box clear instead
+left the same M2 short in four attempts (R34).
 
 Power grid
 ----------

@@ -459,3 +459,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 1 after detailed route, cleared by the route-fix
      - 120,470 (die)
      - r33_trunk_layers
+   * - R34
+     - 222069a, then 5be5f03, a95a031 and 9862231 from the ECO on
+     - both
+     - development build of R33's trunk in the flow with the ECO's 25 ps pass on slice-launched paths, from an empty folder in three invocations; ECO hung no flop and added 9 hold buffers; SIGNOFF PASS at both levels (--release); flat hold +5.0 ps at FF (func and shift run); timed capture stopped
+     - +57.3 (top, sign-off); +12.1 (slice)
+     - 0
+     - +7.2 (FF, sign-off; slice +5.1)
+     - 0
+     - top: 1 after detailed route, cleared by the route-fix; 0 router markers found again after the ECO's third routing attempt
+     - 120,470 (die)
+     - r34_trunk_in_flow

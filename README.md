@@ -188,28 +188,24 @@ Closed in release 1.0.2 (R32, at 9ba8cd5; first built as R30):
   before and after.
 
 Open:
-- The ECO hangs 12 spine flops by its window rule (769.3 ps against its
-  window's 760.9 ps) and resizes the delay buffers of slices 1 and 4, so "the
-  ECO hangs no flop" is not met in release 1.0.2, and the flat skew is 87.3
-  ps at SS (78.6 in release 1.0.1). The cause is found: the last trunk nets
-  reach the slices' clock pins, so the global router takes them for leaf
-  nets and lets congestion choose M5 or M7 for their 96 um legs, and the
-  tree stage's own global route and the global-route stage chose the other
-  way round for the north and south rows (plan, Clock tree). A trial (R33,
-  `runs/r33_trunk_layers.patch`, not in the flow) buffers every slice pin,
-  gives clock nets M6 and M7 and sizes the pin buffers on the tree stage's
-  global route: the six pins came within 8.3 ps of each other on sign-off's
-  parasitics (49.7 ps in R30 before the ECO), and the ECO resized no pin
-  buffer and hung no flop, and the flat skew fell to 77.1 ps at SS; but flat
-  timing then missed hold by 1.8 ps at FF into `spine[1024]`, a flop that the
-  window rule used to move, so the patch needs a hold margin on
-  slice-launched paths first. It was built on a folder started from R30's
-  stitched top, not from empty, and its own checks were not run, so it is
-  not a release. The trunk is not built to the plan's latency budget with
-  its own non-default width. The ECO's hold margin stays at 5 ps: 15 and 25
-  ps more than doubled the nets that it routes again (R27), and on R30's
-  database 15 ps changed 89 cells, gave 182 nets to route again (16 at 5 ps)
-  and failed on 3 M2 shorts in the band.
+- "The ECO hangs no flop" is met on main's flow (R34) but not in release
+  1.0.2, where the ECO hangs 12 spine flops by its window rule and resizes
+  the delay buffers of slices 1 and 4 (flat skew 87.3 ps at SS). The cause
+  was the last trunk nets' layers (plan, Clock tree). Since 222069a the tree
+  stage puts a buffer at every slice pin, clock nets take M6 and M7 and the
+  pin buffers are sized on the tree stage's global route (R33's trial), and
+  the ECO repairs hold to 25 ps on slice-launched paths, which the slice's
+  timing view read 16 ps better than flat timing (R33: -1.8 ps flat into
+  `spine[1024]`). In R34 the ECO hung no flop and no port register, resized
+  no pin buffer and added 9 hold buffers in front of spine flops; flat hold
+  at FF passed (+5.1 ps func, +5.0 ps shift) and both levels signed off
+  (`runs/r34_trunk_in_flow.rst`). R34 is a development build: two fixes to
+  the ECO were pulled in while it ran, and its timed capture check was
+  stopped. The trunk has no non-default width of its own (it keeps the
+  root's double spacing). The ECO keeps 5 ps on the paths that the top's
+  own registers and the ports launch: 15 ps there changed 89 cells on R30's
+  database, gave 182 nets to route again and failed on 3 M2 shorts in the
+  band (R30).
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
   narrowest cut on R28's global route, against the 10% reserve (`make
   track-budget`, plan, Track budget); release 1.0.2 has 6.0%, and R33's
@@ -338,9 +334,13 @@ built design; remove `build/mfib/6_final.odb` to build it again.
 
 `make top-eco` repairs slew, load, setup and hold in every mode on
 sign-off's parasitics of the database before it, one mode a session (slew
-margin 5%, hold margin 5 ps, no pin swaps), hangs a top flop more than 40 um from its leaf
+margin 5%, hold margin 5 ps, then 25 ps on the paths that the slices launch,
+no pin swaps), hangs a top flop more than 40 um from its leaf
 clock buffer on a leaf net within 40 um (60 um if none is that near), legalizes only new and resized cells, and
-routes the changed nets again in the same way as the route-fix. Its
+routes the changed nets again in the same way as the route-fix (where the
+router's own markers name a held net, the next of its four attempts routes
+that net again too; where the checker finds a marker on a routed net, the
+next attempt keeps its box clear). Its
 parasitics come from `make top-eco-parasitics`, which make runs first: the
 database before the ECO is filled in `build/mfib/eco_input` and sign-off's
 parasitics check runs on it there (`-D final=build/mfib/eco_input`); the two
@@ -349,9 +349,10 @@ The fill and everything after it then take the ECO's database. Run R23 made
 its parasitics by hand in the same way, before this rule existed; the rule,
 run on the same database afterwards, gave the same SPEF files apart from the
 date line (`runs/r23_top_eco.rst`). In its first mode the ECO first
-resizes the tree stage's delay buffers at the slices' clock pins (or removes
-one, joining the pin to the buffer's input net) to bring each delayed slice
-nearest the mean of the others (R27). It also hangs
+resizes the tree stage's buffers at the slices' clock pins (or removes one,
+joining the pin to the buffer's input net) to bring each slice nearest the
+mean of the six (R27; with a buffer at every pin since R34, the mean of all
+six pins is the target). It also hangs
 each register on the core clock's port paths that stands more than 4% of the
 period from their mean arrival at SS on the leaf net within 60 um whose flops
 arrive nearest that mean (R24). Before that, each top flop whose arrival
