@@ -5,8 +5,9 @@ R30 left the ECO to hang 12 spine flops by its window rule, because the tree
 stage's global route read the trunk to the north row of slices 26 ps slow and
 the one to the south row 17 ps fast against sign-off's parasitics. This run
 found the cause and tried a fix. The fix is kept as
-``runs/r33_trunk_layers.patch`` against 9ba8cd5; it is not in the flow on
-main and not in release 1.0.2.
+``runs/r33_trunk_layers.patch`` against 9ba8cd5; it is not in release
+1.0.2. It went into the flow on main at 222069a, with a hold pass for
+slice-launched paths in the ECO (``runs/r34_trunk_in_flow.rst``).
 
 Cause
 -----

@@ -30,9 +30,12 @@ beside its pins and the leaf choices within 40 um (first built as R30) to
 release 1.0.1 (commit 52c3644, runs R28 and R29). R30, R31 (a first
 from-empty run at 177b849, whose top sign-off stopped on a race between two
 makes over one stage key, since mended) and R32 give byte-equal final DEF and
-netlists at both levels. See `runs/r32_release_1_0_2.rst`. Later commits on
-main change only run records and documents; a trial fix of the clock trunk
-(R33) is kept as a patch and is not in the flow.
+netlists at both levels. See `runs/r32_release_1_0_2.rst`. Since then main's flow
+builds the clock trunk of R33's trial, with a buffer at every slice pin,
+and the ECO keeps 25 ps of hold on slice-launched paths (commits 222069a to
+9862231); its development build R34 signed off both levels with the ECO
+hanging no flop (`runs/r34_trunk_in_flow.rst`), but no release has been
+built from that flow.
 
 ## RTL
 
