@@ -170,7 +170,11 @@ script that is still to come is marked as such.
        nets put every leg on M7 in a trial (R33), where the ECO hung no flop
        but flat hold missed by 1.8 ps into a spine flop, which the slice's
        timing view read 16 ps better. The flow now builds that trunk, and
-       the ECO repairs hold to 25 ps on slice-launched paths (R34, R35).
+       the ECO repairs hold to 25 ps on slice-launched paths (R34, R35). In
+       release 1.0.3 (R35) the ECO hung no flop and no port register, and
+       flat skew was 77.1 ps at SS before and after it; flat hold before it
+       still missed by 1.8 ps at one spine flop, which its 25 ps pass mended
+       with 9 hold buffers.
      - runs R28, R30, R32, R33, R34 and R35 (the ECO's report: buffers
        resized, flops hung), ``make skew``, ``make flat-timing``
    * - DR-13
@@ -180,7 +184,8 @@ script that is still to come is marked as such.
      - moderate
      - A reserve of 10% of the tracks on M4 to M7 at every cut of each region,
        checked at global route. It is not met in the spine (6.9% at R27's
-       narrowest cut); the room has to come from the control fence's nets.
+       narrowest cut, 6.4% in release 1.0.3, R35); the room has to come from
+       the control fence's nets.
      - ``make track-budget`` (``runs/track_budget.txt``), fails at the spine;
        ``make track-budget-fault``
    * - DR-14

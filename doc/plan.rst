@@ -651,7 +651,11 @@ and M7, the branch nets on the root's rule, the pin buffers sized on the
 tree stage's global route), and the ECO repairs hold to 25 ps on the paths
 that the slices launch, the global-route stage's margin for them, against 5
 ps on the others. On R33's database that pass added 9 hold buffers, one in
-front of each spine flop under 25 ps (R34).
+front of each spine flop under 25 ps (R34). Release 1.0.3 (R35) is built
+that way: on its database before the ECO, flat skew is 77.1 ps at SS and
+flat hold misses by 1.8 ps at FF on the same path into spine[1024], so the
+global route's 25 ps on slice-launched paths is not yet enough to leave the
+ECO only residue; the ECO's pass mends it.
 
 A new hold buffer's pin can be reachable only across a held wire. The ECO's
 routing step then routes again, in its next attempt, each held signal net

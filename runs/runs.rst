@@ -470,3 +470,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 1 after detailed route, cleared by the route-fix; 0 router markers found again after the ECO's third routing attempt
      - 120,470 (die)
      - r34_trunk_in_flow
+   * - R35
+     - feb1aa5
+     - both
+     - release 1.0.3: default make signoff from an empty folder, every step passed in 8,340 s; final DEF and netlists equal to R34's; ECO hung no flop, flat skew 77.1 ps; flat hold -1.8 ps at FF on the database before the ECO, +5.0 ps after; record of both levels written on its databases
+     - +57.3 (top, sign-off); +12.1 (slice)
+     - 0
+     - +7.2 (FF, sign-off; slice +5.1)
+     - 0
+     - top: 1 after detailed route, cleared by the route-fix; 0 router markers found again after the ECO's third routing attempt
+     - 120,470 (die)
+     - r35_release_1_0_3

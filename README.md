@@ -13,29 +13,28 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top and slice of run R32, release 1.0.2
+The pictures are the routed top and slice of run R35, release 1.0.3
 (216.6 x 556.2 um and 101.2 x 164.2 um; the slices are shown as their
 abstracts, the walk buses fill the spine, and the M7 wires over the slices
 carry the scan inputs), drawn by `flow/scripts/image.tcl` from the final
 databases.
 
-**Status: release 1.0.2, commit 9ba8cd5. Run R32 ran the default `make
+**Status: release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
-every step passed in one invocation of 6,116 s: both levels built, SIGNOFF
+every step passed in one invocation of 8,340 s: both levels built, SIGNOFF
 PASS under the release bars (`--release`) at `mfib_slice` (29 checks) and
 at `mfib` (30, record 20 of 20), the own checks, the timed capture check
 with all eight patterns at SS and FF, and the hand-off package with all 13
-descriptions equal to the committed ones.** Release 1.0.2 adds the TAP
-beside its pins and the leaf choices within 40 um (first built as R30) to
-release 1.0.1 (commit 52c3644, runs R28 and R29). R30, R31 (a first
-from-empty run at 177b849, whose top sign-off stopped on a race between two
-makes over one stage key, since mended) and R32 give byte-equal final DEF and
-netlists at both levels. See `runs/r32_release_1_0_2.rst`. Since then main's flow
-builds the clock trunk of R33's trial, with a buffer at every slice pin,
-and the ECO keeps 25 ps of hold on slice-launched paths (commits 222069a to
-9862231); its development build R34 signed off both levels with the ECO
-hanging no flop (`runs/r34_trunk_in_flow.rst`), but no release has been
-built from that flow.
+descriptions equal to the committed ones.** Release 1.0.3 adds R33's clock
+trunk (a buffer at every slice clock pin, clock nets on M6 and M7, the pin
+buffers sized on the tree stage's global route) and the ECO's 25 ps hold
+pass on slice-launched paths to release 1.0.2 (commit 9ba8cd5, run R32). In
+R35 the ECO hung no flop and no port register; flat skew is 77.1 ps at SS
+(release 1.0.2: 87.3 ps). R35's final DEF and netlists equal those of the
+development build R34 at both levels, and its slice equals release 1.0.2's.
+See `runs/r35_release_1_0_3.rst`. The items that stay open are listed
+below; the first is that flat hold on the database before the ECO misses
+by 1.8 ps at one endpoint, which the ECO mends.
 
 ## RTL
 
@@ -57,35 +56,35 @@ check:
 
 ## Targets and results
 
-Figures come from run R32, the release build of 1.0.2: sign-off at both
+Figures come from run R35, the release build of 1.0.3: sign-off at both
 levels with `--release`, the flow's final report, the own checks, the timed
-capture check and the hand-off step, all on the same databases. The record
-that the release bars compare with was written by R30, whose databases are
-byte-equal to R32's. Runs
-are in `runs/runs.rst`.
+capture check and the hand-off step, all on the same databases. The release
+bars in R35 compared with the record of release 1.0.2 (R30); the record now
+committed in `runs/signoff.csv` (both rows) was written by `--record` runs
+on R35's databases (the slice's row is unchanged, since its databases equal release 1.0.2's; the top's setup slack moved from +61.3 to +57.3 ps and its hold from +5.9 to +7.2 ps). Runs are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R32 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R32 |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R32 |
-| slice timing, extracted, four modes | met at SS and FF | setup +12.1 ps SS, hold +5.1 ps FF | R32 |
-| top timing, extracted, four modes | met at SS and FF | setup +61.3 ps SS, hold +5.9 ps FF (sign-off's worst over all modes and corners) | R32 |
-| flat timing across both levels | met in every mode | setup +11.9 ps SS, hold +5.1 ps FF (every mode), every net annotated | `make flat-timing`, R32 |
-| core-clock skew across the hierarchy | 100 ps | 87.3 ps at SS, 70.4 ps at FF (22,053 register clock pins) | `make skew`, R32 |
-| hold buffers | under 10% of cell area | 5.10% of the whole design | `make hold-area`, R32 |
-| SLVT cells | at most 25% | 7.69% of 111,646 standard cells | `make slvt`, R32 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.286%, top 1.47% (VSS; VDD 1.26%) (the worse rail, static) | R32 |
-| power | | top 248.9 mW with its six slices, slice 39.9 mW (sign-off's estimate) | R32 |
-| slew | 320 ps | met at both levels (sign-off's electrical check) | R32 |
-| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R32 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R32 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R32 |
-| cells | about 172,000; slice at most 56,000 | 111,646 standard cells placed in all, 13,756 a slice at synthesis | R32 |
-| coverage | 90% of lines and branches | 100% and 100% | R32 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R32 |
-| DRC | no class of error beyond a stock block's | sampled: 0 judged markers in 247 of the top's 1,232 windows and in 38 of the slice's 187 (300,548 and 18,489 markers in 19 and 14 rules that stock blocks break too are not judged); the rest of each die was not run | R32 |
-| LVS | clean | the GDS's metal and vias traced to the cells' pins at both levels (the kit has no LVS deck) | R32 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R35 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R35 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R35 |
+| slice timing, extracted, four modes | met at SS and FF | setup +12.1 ps SS, hold +5.1 ps FF | R35 |
+| top timing, extracted, four modes | met at SS and FF | setup +57.3 ps SS, hold +7.2 ps FF (sign-off's worst over all modes and corners) | R35 |
+| flat timing across both levels | met in every mode | setup +12.2 ps SS, hold +5.0 ps FF (every mode), every net annotated; on the database before the ECO hold misses by 1.8 ps at one endpoint (see Open) | `make flat-timing`, R35 |
+| core-clock skew across the hierarchy | 100 ps | 77.1 ps at SS, 52.1 ps at FF (22,053 register clock pins), the same on the database before the ECO | `make skew`, R35 |
+| hold buffers | under 10% of cell area | 5.08% of the whole design | `make hold-area`, R35 |
+| SLVT cells | at most 25% | 7.69% of 111,622 standard cells | `make slvt`, R35 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.286%, top 1.47% (VSS; VDD 1.26%) (the worse rail, static) | R35 |
+| power | | top 248.9 mW with its six slices, slice 39.9 mW (sign-off's estimate) | R35 |
+| slew | 320 ps | met at both levels (sign-off's electrical check) | R35 |
+| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R35 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R35 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R35 |
+| cells | about 172,000; slice at most 56,000 | 111,622 standard cells placed in all, 13,756 a slice at synthesis | R35 |
+| coverage | 90% of lines and branches | 100% and 100% | R35 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R35 |
+| DRC | no class of error beyond a stock block's | sampled: 0 judged markers in 247 of the top's 1,232 windows and in 38 of the slice's 187 (300,301 and 18,489 markers in 19 and 14 rules that stock blocks break too are not judged); the rest of each die was not run | R35 |
+| LVS | clean | the GDS's metal and vias traced to the cells' pins at both levels (the kit has no LVS deck) | R35 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -190,29 +189,60 @@ Closed in release 1.0.2 (R32, at 9ba8cd5; first built as R30):
   images` on R32's databases, and the top's `6_final.odb` was byte-equal
   before and after.
 
+Closed in release 1.0.3 (R35, at feb1aa5; first built as R34):
+- The default `make signoff` from an empty folder at the release commit
+  passes end to end in one invocation (R35, 8,340 s), with the release bars
+  at both levels, the own checks, the timed capture check with all eight
+  patterns at SS and FF (eight runs, all passing, the longest 1,501 s) and
+  the hand-off step with all 13 descriptions equal to the committed ones.
+- The ECO hangs no flop. The tree stage puts a buffer at every slice clock
+  pin, clock nets take M6 and M7 and the pin buffers are sized on the tree
+  stage's global route (plan, Clock tree). On sign-off's parasitics of the
+  database before the ECO the slice pins arrive at a mean of 539.2 ps at SS,
+  the ECO hangs no top flop by its window rule and no port register (all 159
+  within 37.7 ps, 4% of the period, of their mean), and resizes no pin
+  buffer. Flat skew is 77.1 ps at SS and 52.1 ps at FF, on the database
+  before the ECO as on the final one (release 1.0.2: 87.3 ps, with 12 flops
+  hung by the ECO).
+- The ECO repairs hold to 25 ps on slice-launched paths, as the global-route
+  stage does: on R35 it added 9 hold buffers in front of spine flops and
+  resized 3 cells, and flat hold at FF passes (+5.1 ps func, +5.0 ps shift).
+  Its exception check is seen to fail on a copy of the script that leaves
+  the top's registers excepted (`runs/r34_trunk_in_flow.rst`).
+- The ECO's routing routes again a held signal net that the router's own
+  markers name; in R34 and R35 it ended with 0 markers found again on the
+  die, in its third attempt.
+- Two builds of one flow (R34 in three invocations, R35 from empty) gave
+  byte-equal final DEF and netlists at both levels and equal ECO and final
+  reports; the descriptions in `doc/test` and `doc` (commit 263b9cf, from
+  R34's databases) are therefore R35's. The pictures were drawn by `make
+  images` on R35's databases, and both `6_final.odb` were byte-equal before
+  and after.
+
 Open:
-- "The ECO hangs no flop" is met on main's flow (R34) but not in release
-  1.0.2, where the ECO hangs 12 spine flops by its window rule and resizes
-  the delay buffers of slices 1 and 4 (flat skew 87.3 ps at SS). The cause
-  was the last trunk nets' layers (plan, Clock tree). Since 222069a the tree
-  stage puts a buffer at every slice pin, clock nets take M6 and M7 and the
-  pin buffers are sized on the tree stage's global route (R33's trial), and
-  the ECO repairs hold to 25 ps on slice-launched paths, which the slice's
-  timing view read 16 ps better than flat timing (R33: -1.8 ps flat into
-  `spine[1024]`). In R34 the ECO hung no flop and no port register, resized
-  no pin buffer and added 9 hold buffers in front of spine flops; flat hold
-  at FF passed (+5.1 ps func, +5.0 ps shift) and both levels signed off
-  (`runs/r34_trunk_in_flow.rst`). R34 is a development build: two fixes to
-  the ECO were pulled in while it ran, and its timed capture check was
-  stopped. The trunk has no non-default width of its own (it keeps the
-  root's double spacing). The ECO keeps 5 ps on the paths that the top's
-  own registers and the ports launch: 15 ps there changed 89 cells on R30's
+- Flat timing on the database before the ECO misses hold by 1.8 ps at FF at
+  one endpoint (`spine[1024]`, from a walk_out bit of slice 5; every mode;
+  setup and skew pass there). The global-route stage repairs slice-launched
+  paths to 25 ps on its estimates; after detailed routing sign-off's
+  parasitics read them 14.2 ps at FF through the slice's view, and flat
+  timing about 16 ps worse again. The ECO's 25 ps pass mends it (R35,
+  `runs/r35_release_1_0_3.rst`), so the ECO is not yet residue-only in the
+  issue's sense. A margin above 25 ps on slice-launched paths at global
+  route was not tried; 25 ps on every path there took 1,081 hold buffers and
+  broke the spine's routing in R22. The trunk has no non-default width of its own (it keeps the root's
+  double spacing). The ECO keeps 5 ps on the paths that the top's own
+  registers and the ports launch: 15 ps there changed 89 cells on R30's
   database, gave 182 nets to route again and failed on 3 M2 shorts in the
   band (R30).
+- The ECO's routing needs three attempts (R34, R35): the first leaves an M2
+  short against a held net, the second routes that net again and leaves 7
+  checker markers on routed nets, which the third keeps clear.
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
   narrowest cut on R28's global route, against the 10% reserve (`make
-  track-budget`, plan, Track budget); release 1.0.2 has 6.0%, and R33's
-  trial 6.4%. The room has to come
+  track-budget`, plan, Track budget); release 1.0.2 has 6.0%, and release
+  1.0.3 (R35) 6.4% (13 of 901 cuts below; `runs/track_budget.txt`), while
+  R35's detailed route leaves 21.3% free at the spine's narrowest cut. The
+  room has to come
   from the control fence's nets at the row of slices 1 and 4. A trial that
   moved the control fence into the gap below the middle row passed the
   budget at global route (12.2% at the narrowest cut, every region passing),
@@ -223,13 +253,15 @@ Open:
   iterations (three at slice 1's spine edge on M6, one against VSS on M3), and
   the route-fix cleared them. Release 1.0.2 (R30 to R32) left 1, an M6
   spacing against slice 0's abstract at its east edge, the same class, and
-  so did R33.
+  so did R33. Release 1.0.3 (R34, R35) leaves 1, an M6 short of a signal
+  net against slice 1's abstract at (102.26, 280.32) um, which the
+  route-fix mends in one attempt.
 - The router's checker, run over the whole die, still lists markers that a
-  check of their own box does not find: 92 on the final top of R28 and of R30
-  (whose databases equal release 1.0.2's; 57 in the
-  spine, most of them end-of-line keep-out) and 150 on the final slice
-  (106 end-of-line keep-out, 27 metal spacing), 0 found again at either level
-  (`make router-markers ROUTER_MARKERS_CONFIRM=1`). All lie on the checker's
+  check of their own box does not find: on release 1.0.3 (R35) 72 on the
+  final top (49 end-of-line keep-out, 52 in the spine) and 150 on the final
+  slice (106 end-of-line keep-out, 27 metal spacing), 0 found again at
+  either level (`make router-markers ROUTER_MARKERS_CONFIRM=1`); 92 on the
+  final top of R28 and of R30. All lie on the checker's
   tile edges, and where they were looked at the layout has metal where they
   show a gap; the checker's own cause was not found in its code. The raw
   count is not 0, and `make router-markers` without the confirmation fails.
@@ -243,7 +275,8 @@ Open:
   the overlap was not counted.
   The rest of each die was not run, so
   "clean" is not claimed.
-- Builds repeat on one machine at a fixed thread count (R28 and R29; R30 to R32). R26's machine gave the
+- Builds repeat on one machine at a fixed thread count (R28 and R29; R30 to
+  R32; R34 and R35), but every such pair ran on one machine. R26's machine gave the
   top +102.7 ps from the same stage keys that gave +35.3 ps on two others; the
   cause was not found. The global placer's divergence and return to an
   earlier iteration (R27) makes the top's placement sensitive to small
@@ -283,7 +316,8 @@ and bench) in 1,830 s beside the slice's release run; a clone of 52c3644 (releas
 passed all twelve in 1,098 s beside R28's DRC draws, and one of 9e20375
 (R30's flow, whose top placement carries the TAP fence) in 1,363 s beside
 R30's checks. With the stage keys' race test (thirteen steps), a clone of
-9ba8cd5 (release 1.0.2) passed all thirteen in 932 s beside R33's sign-off.
+9ba8cd5 (release 1.0.2) passed all thirteen in 932 s beside R33's sign-off,
+and one of feb1aa5 (release 1.0.3) in 1,182 s beside R35's slice build.
 
 `make signoff` builds the released design: both levels to GDS (each stage
 only when its key changed), the top's route-fix where detailed routing needs
