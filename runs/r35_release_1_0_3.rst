@@ -157,8 +157,20 @@ ps), setup slack (+61.3 to +57.3 ps), power (248.852 to 248.866 mW), wire
 length (281,159 to 281,383 um) and ``max_delays_ns`` (19.2201 to
 19.2093). ``runs/signoff.csv`` (both rows) is this run's.
 
-A top ``--release`` run against this record on the same databases was
-started after it; its result is not in this commit.
+A top ``signoff run --release`` against this record, on the same
+databases, with its own ``--out`` (6 cores, after the record run): SIGNOFF
+PASS (30 checks, record 20 of 20; DRC 2,283 s).
+
+DRC with two more draws of windows
+----------------------------------
+
+``signoff run signoff/mfib.toml --only drc --seed 2`` and ``--seed 3`` on
+R35's databases, each with its own ``--out``, 3 cores each: PASS, 247 of
+1,232 windows each with no judged marker, 3,185 s and 3,270 s; 295,405 and
+296,333 markers in the 19 rules that stock blocks break too are not judged.
+With the release run's own draw that makes 741 window runs; how far the
+draws overlap, with each other or with R32's draws of the same seeds, was
+not counted. The rest of the die was not run.
 
 Builds that repeat
 ------------------

@@ -61,7 +61,8 @@ levels with `--release`, the flow's final report, the own checks, the timed
 capture check and the hand-off step, all on the same databases. The release
 bars in R35 compared with the record of release 1.0.2 (R30); the record now
 committed in `runs/signoff.csv` (both rows) was written by `--record` runs
-on R35's databases (the slice's row is unchanged, since its databases equal release 1.0.2's; the top's setup slack moved from +61.3 to +57.3 ps and its hold from +5.9 to +7.2 ps). Runs are in `runs/runs.rst`.
+on R35's databases, and a top `--release` run against it on the same
+databases passed, record 20 of 20 (the slice's row is unchanged, since its databases equal release 1.0.2's; the top's setup slack moved from +61.3 to +57.3 ps and its hold from +5.9 to +7.2 ps). Runs are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -272,7 +273,9 @@ Open:
   On release 1.0.2's databases (R32) the same two draws (`--seed 2` and
   `--seed 3`, `--only drc`) each judged 247 windows with no judged marker
   (1,925 s and 1,968 s), again 741 window runs with the release's own draw;
-  the overlap was not counted.
+  the overlap was not counted. On release 1.0.3's databases (R35) the same
+  two draws each judged 247 windows with no judged marker (3,185 s and
+  3,270 s on 3 cores each); the overlap was not counted.
   The rest of each die was not run, so
   "clean" is not claimed.
 - Builds repeat on one machine at a fixed thread count (R28 and R29; R30 to
