@@ -481,3 +481,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 1 after detailed route, cleared by the route-fix; 0 router markers found again after the ECO's third routing attempt
      - 120,470 (die)
      - r35_release_1_0_3
+   * - R36
+     - ff4b4e8 with runs/r36_slice_hold_margin.patch
+     - mfib
+     - trial: 30 ps of hold at global route on slice-launched paths (3 buffers), from R35's tree stage to the route-fix and sign-off's parasitics; flat hold before the ECO +0.6 ps at FF (R35 -1.8), skew 77.3 ps; ECO and sign-off not run
+     - +12.2 (flat, SS, before the ECO)
+     - 0
+     - +0.6 (flat, FF, before the ECO)
+     - 0
+     - top: 3 after detailed route, cleared by the route-fix in 1 attempt
+     - 120,470 (die)
+     - r36_slice_hold_margin

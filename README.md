@@ -227,10 +227,14 @@ Open:
   paths to 25 ps on its estimates; after detailed routing sign-off's
   parasitics read them 14.2 ps at FF through the slice's view, and flat
   timing about 16 ps worse again. The ECO's 25 ps pass mends it (R35,
-  `runs/r35_release_1_0_3.rst`), so the ECO is not yet residue-only in the
-  issue's sense. A margin above 25 ps on slice-launched paths at global
-  route was not tried; 25 ps on every path there took 1,081 hold buffers and
-  broke the spine's routing in R22. The trunk has no non-default width of its own (it keeps the root's
+  `runs/r35_release_1_0_3.rst`), so the ECO does more than mend residue.
+  A trial with 30 ps on slice-launched paths at global
+  route (R36, `runs/r36_slice_hold_margin.rst`, not in the flow) added 3
+  hold buffers there, and its route-fix database passed flat timing in func
+  and shift with hold +0.6 ps at FF, but its detailed route left 3
+  violations, and its ECO, sign-off and other modes were not run. 25 ps on
+  every path at global route took 1,081 hold buffers and broke the spine's
+  routing in R22. The trunk has no non-default width of its own (it keeps the root's
   double spacing). The ECO keeps 5 ps on the paths that the top's own
   registers and the ports launch: 15 ps there changed 89 cells on R30's
   database, gave 182 nets to route again and failed on 3 M2 shorts in the
