@@ -22,8 +22,9 @@ flow's; a copy of the script, so that the slice's stage keys stayed as they
 were), then ``make top-route-fix`` and ``make top-eco-parasitics
 TOP_ROUTE_FIX=1``, then ``scripts/sta/flat_run.py``, ``flat_timing.py`` and
 ``skew.py`` on the ECO's input (the route-fix database, filled, with
-sign-off's SPEF), in func and shift at SS and FF only. The ECO, the fill,
-sign-off and the other checks were not run.
+sign-off's SPEF), in func and shift at SS and FF only. The ECO's stage
+(``make top-eco TOP_ROUTE_FIX=1``) ran after that; the fill, sign-off and
+the other checks were not run.
 
 Results
 -------
@@ -43,13 +44,25 @@ Results
   flat timing in the two modes run, with 0.6 ps to spare, against R35's
   -1.8 ps.
 
+- The ECO (``build/mfib/reports/7_eco.txt``): setup +63.4 ps at SS (R35:
+  +57.3), slice pins at a mean of 541.0 ps, 0 top flops and 0 port
+  registers hung; slice-launched paths 17.0 ps before its 25 ps pass (R35:
+  14.2) and 26.0 ps after; 11 cells added or resized and 22 nets to route
+  again in func (R35: 12 and 24), none in the other modes. Its routing took
+  all four attempts (the checker found 6, then 1, then 0 markers on the
+  routed nets again) and ended with 0 found again on the die.
+
 What it shows
 -------------
 
-Three hold buffers at global route close the miss that R35's ECO mends, but
-with 0.6 ps of flat margin, so the ECO's 25 ps pass would still add buffers
-on the routed database, and the estimate of these paths at global route
-stays about 12 ps optimistic. The detailed route left 3 violations in place
-of 1. Neither the ECO, sign-off nor the capture and mbist modes were run on
-it, and it was not built from empty; it is a candidate for the next
-release, not a result of release 1.0.3.
+Three hold buffers at global route close the flat miss that R35's ECO
+mends, but with 0.6 ps of flat margin, and the ECO still added about as
+many cells as in R35, because its pass works on the slice's view, which
+reads these paths 16 ps better than flat timing, and the estimate of these
+paths at global route stays about 12 ps optimistic. The detailed route left
+3 violations in place of 1, and the ECO's routing needed four attempts in
+place of three. Sign-off and the capture and mbist modes were not run on
+it, and it was not built from empty; it is not a result of release 1.0.3.
+Closing the gap at its cause means correlating the global route's estimate
+of the walk_out nets with extraction, and the slice's view with flat timing
+on these paths.
