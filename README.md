@@ -232,7 +232,9 @@ Open:
   route (R36, `runs/r36_slice_hold_margin.rst`, not in the flow) added 3
   hold buffers there, and its route-fix database passed flat timing in func
   and shift with hold +0.6 ps at FF, but its detailed route left 3
-  violations, and its ECO, sign-off and other modes were not run. 25 ps on
+  violations, its ECO still added 11 cells (the slice's view reads these
+  paths 16 ps better than flat timing) and routed them in four attempts,
+  and sign-off and the other modes were not run. 25 ps on
   every path at global route took 1,081 hold buffers and broke the spine's
   routing in R22. The trunk has no non-default width of its own (it keeps the root's
   double spacing). The ECO keeps 5 ps on the paths that the top's own
