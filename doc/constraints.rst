@@ -140,7 +140,13 @@ Each hold is true for the whole of its mode:
   then carries no edge.
 - scan_en is low outside shift. In capture the controller issues its pulses
   only after it has synchronized the fall of scan_en, so every capture path
-  sees it settled.
+  sees it settled. In func and mbist the port may toggle (another engine may
+  shift), but the scan enable gate, shut by the controller's ``scan_allow``
+  register outside test mode, keeps every SE pin low, and the port's
+  synchronizer acts only in test mode.
+- In shift, the scan enable gate's ``B`` pin is held high: ``scan_allow``
+  rises one clk cycle after the last clk edge that reaches the core at
+  test-mode entry and stays high for the whole of test mode.
 - The controller's test_mode output is set from SCAN_CONFIG and is constant
   within a mode. When test mode ends, the controller starts a core reset and
   keeps test_mode high until that reset has reached every stage, so its fall
@@ -340,7 +346,8 @@ modes, so the scan flops inside the slices take D, but the slice's timing view
 has no case analysis and times scan_in like any input. The shift mode times
 these paths at 10 ns. ``scripts/check_scan_paths.py`` is the proof on the
 slice's final netlist: every scan_in reaches only the SI pin of a scan flop,
-through buffers, and every such flop's SE is scan_en through buffers alone. It
+through buffers, and every such flop's SE is the slice's scan_en through
+buffers alone, which the top drives from its scan enable gate. It
 is a make target (``check-scan-paths``) and is seen to fail on a slice whose
 scan input also reaches a D pin (``check-scan-paths-fault``).
 
@@ -436,9 +443,14 @@ which its view's setup arc on scan_en subtracts. This bound is tighter than the
 shift check on the same pins (6 ns after the 4 ns budget, at a 10 ns
 scan_clk), so it also covers the rise of scan_en before the first shift edge.
 
-The top plans the tree for this: a root buffer at the scan_en pin drives one
-branch for each slice, with the spine flops nearest it, and one for the band,
-which also feeds the synchronizer (``flow/scripts/stitch.tcl``).
+The top plans the tree for this: the scan enable gate and a root buffer at the
+scan_en pin drive one branch for each slice, with the spine flops nearest it,
+and one for the band. The synchronizer and the scan clock's gate hang on the
+port's own net (``flow/scripts/stitch.tcl``). ``scan_allow`` is constant in
+every mode, so no mode times it. At the mode changes it rises one clk period
+after the last clk edge that reaches the core and falls two periods before the
+first one, and the gate-level bench ``make scan-enable-gate`` runs both changes
+with ``scan_en`` high.
 
 Checks
 ------

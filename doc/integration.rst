@@ -92,7 +92,8 @@ Resets
 ------
 
 At power-up, hold ``jtag_trst_n`` low from the moment the supply ramps until
-it is stable, and release it with TMS high. The TAP's state register has no
+it is stable, and release it with TMS high. A ``jtag_trst_n`` low pulse of any
+width resets the TAP fully. The TAP's state register has no
 value outside the state diagram and reaches Test-Logic-Reset after five TCK
 cycles with TMS high from any power-up value. A four-state gate-level
 simulation with TMS alone, however, keeps the state unknown, and with it
@@ -158,7 +159,9 @@ each other. Each engine's scan ports get 4 ns of the 10 ns shift cycle outside
 the block, and the chip's wiring and pads must fit in that.
 
 Set test mode in every engine that you scan through its TAP (SCAN_CONFIG,
-above), and share ``scan_en`` and ``scan_clk`` between them. Each engine makes
+above), and share ``scan_en`` and ``scan_clk`` between them. An engine outside
+test mode ignores ``scan_en``, so the engines that you do not scan go on with
+lookups or MBIST while it toggles. Each engine makes
 its own capture pulses from its ``clk`` after it has synchronized the fall of
 ``scan_en``, so two engines can pulse one cycle apart. Paths from the chip
 into an engine are not at-speed tested by the engine's pulses. The sequence and

@@ -270,7 +270,8 @@ data in bits 55 to 0 and the SEC-DED check bits in bits 63 to 56.
      - reserved, write zero
    * - 2:1
      - class override, read only at the root of a source walk: 0 none, 1 the
-       group result is (\*,G/m), 2 or 3 the group result is a miss
+       group result is (\*,G/m), 2 or 3 the group result is a miss. It applies
+       even when the empty bit is set.
    * - 0
      - empty: the node matches nothing and has no child
 
@@ -418,19 +419,32 @@ three more registers to every stage. When ``rst_n`` is first sampled low at
 edge k, every stage is in reset from edge k + 5: the request register takes no
 request sampled at edge k + 5 or later, and ``rsp_valid`` is low from edge
 k + 5. Requests sampled at edges before k + 5 whose responses have not left by
-then are lost. When ``rst_n`` is first sampled high at edge m, every stage leaves
+then are lost. A write among them has either written its word or left it
+unchanged; the rest of the table is kept. When ``rst_n`` is first sampled high at edge m, every stage leaves
 reset together and the first request accepted is the one sampled at edge m + 5.
 Keep ``rst_n`` low for at least two cycles. A core reset keeps the table.
 
-``jtag_trst_n`` low, or the Test-Logic-Reset state, resets the TAP alone. It
-returns ``test_mode`` to 0, stops a running MBIST and clears its status. Lookups
-go on undisturbed.
+``jtag_trst_n`` low, or the Test-Logic-Reset state, resets the TAP alone. A
+``jtag_trst_n`` low pulse of any width resets the TAP fully. The reset returns
+``test_mode`` to 0, stops a running MBIST and clears its status. Lookups go on
+undisturbed.
+
+Outside test mode ``scan_en`` reaches no register, so it may toggle while
+lookups, configuration packets or MBIST run (another engine may be shifting).
+From edge 3 after the Update-DR that sets ``test_mode`` until the request port
+opens after the exit, no request is answered and ``rsp_valid`` and ``rsp_data``
+carry no responses: ``rsp_valid`` may be high and must be ignored. Responses due
+in that time are lost, and a write among them has either written its word or
+not.
 
 TAP
 ---
 
 The instruction register is 4 bits and captures 0001. IDCODE is selected after
-a TAP reset. Codes not listed select BYPASS.
+a TAP reset. Codes not listed select BYPASS. As IEEE 1149.1 has it, the
+instruction and the data registers' settings take effect on the falling edge of
+``jtag_tck`` in Update-IR and Update-DR, and a TAP reset on the falling edge in
+Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +476,7 @@ a TAP reset. Codes not listed select BYPASS.
 
 Data registers shift least significant bit first. SCAN_CONFIG captures its
 current value. MBIST_CONTROL captures 0. The IDCODE's manufacturer field (bits
-11 to 1) is 0, for the chip to set.
+11 to 1) is 0 and fixed in the netlist.
 
 MBIST_STATUS record r (0 to 53) is bits 3 + 9r to 11 + 9r: bits 7 to 0 of the
 record hold the first failing address and bit 8 is set once the macro has
@@ -476,8 +490,11 @@ MBIST
 -----
 
 Update-DR of MBIST_CONTROL with bit 0 set starts a run. The request port closes
-at once (requests are dropped, without a response, until the run ends), the
-pipeline drains for 128 cycles, and the sequencer then runs March C-
+when the sequencer sees the start, 4 ``clk`` cycles after the falling edge of
+``jtag_tck`` in Update-DR, and packets are dropped without a response until the
+run ends. A run clears done, pass, aborted and the records when it starts, and
+an Update-DR with a 1 during a run is ignored. The pipeline drains for 128
+cycles, and the sequencer then runs March C-
 
   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
@@ -489,7 +506,19 @@ ends with done set, pass set when no macro failed, and the request port open
 again. The table is overwritten: rewrite it before lookups.
 
 A core reset during a run aborts it: done stays 0, aborted is set, and the run
-does not restart. A TAP reset stops a run and clears the status.
+does not restart. A core reset leaves aborted as it is. A start meets a core
+reset when the stages are in reset (from edge k + 5 of a reset first sampled at
+edge k, see Latency and reset) at the edge at which the sequencer sees the start,
+4 ``clk`` cycles after the falling edge in Update-DR: that start is aborted in
+the same way. A reset whose stages leave reset before that edge lets the run
+start, and one that begins later aborts the run under way, so every start ends
+with done or aborted set.
+
+A TAP reset stops a run and clears the status. The request port opens again
+3 ``clk`` cycles after the TAP reset (the falling edge of ``jtag_tck`` in
+Test-Logic-Reset, or the fall of ``jtag_trst_n``), also when the reset comes
+before the sequencer has seen the start, which may then close the port for one
+cycle.
 
 A core reset after a run clears done, pass and the records. Pass and the
 records read as zero in every status captured from edge k + 5 of that reset

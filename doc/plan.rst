@@ -231,6 +231,17 @@ and after scan_en falls it passes one or two clk pulses, as SCAN_CONFIG sets.
 Its own registers, and the TAP's, are the only registers whose clock does not
 pass through it.
 
+Scan enable. Every SE pin, at the top and in the slices, is driven through one
+gate (``u_scan_enable_gate``) that passes scan_en only while a controller
+register, ``scan_allow``, is high. The register rises one clk cycle after the
+last clk edge that reaches the core at test-mode entry, and falls at the first
+clk edge after the synchronized fall of test_mode, two cycles before clk
+returns. Outside test mode scan_en therefore reaches no register, and the
+engines of one chip can share it. The gate and the root of the scan enable's
+tree stand at the scan_en pin. The register is constant in every mode, so no
+timing check covers it. Its margins at the mode changes are the one cycle and
+the two cycles above, against the delay of the scan enable's tree.
+
 Core reset. ``rst_n`` is sampled by two plain registers on clk in the clock
 controller. Both its assertion and its release are synchronous, so the ports
 change only after a clk edge. A third controller register drives the reset
@@ -242,9 +253,11 @@ two of those stages. The cycle counts are in the interface description. ASAP7
 has no scan flop with an asynchronous reset, so every core register uses the
 synchronous reset or none.
 
-TAP reset. ``jtag_trst_n`` or the Test-Logic-Reset state resets the TAP alone.
-test_mode returns to 0, and a synchronized copy of the reset stops MBIST and
-clears its status.
+TAP reset. ``jtag_trst_n`` or the Test-Logic-Reset state resets the TAP alone,
+the state on the falling edge of TCK in it, as IEEE 1149.1 has it. test_mode
+returns to 0, and a synchronized copy of the reset stops MBIST and clears its
+status. The instruction, SCAN_CONFIG and the MBIST start are latched on the
+falling edge of TCK in Update-IR or Update-DR.
 
 Leaving test mode. The registers hold the last scan pattern when test_mode
 falls. The controller synchronizes the fall, switches the clock back to clk
@@ -255,7 +268,8 @@ leftover pattern can never write the table or raise ``rsp_valid``.
 
 MBIST start. Update-DR of MBIST_CONTROL toggles a register in the TAP, and the
 sequencer detects the toggle through a synchronizer, so a run starts on a pulse
-and never on a level. A core reset during a run aborts it and cannot restart it.
+and never on a level. A core reset during a run aborts it and cannot restart it,
+and a start that the sequencer sees while the core is in reset is aborted too.
 A TAP reset, by jtag_trst_n or in Test-Logic-Reset, clears the toggle. It falls
 at the same TCK edge as the TAP reset level, which reaches the sequencer one
 cycle ahead of it, so the change never starts a run. The TAP state keeps its
@@ -276,10 +290,10 @@ Every change of mode is made through the TAP, with the core clock running.
    * - func to shift
      - SCAN_CONFIG with test_mode = 1, scan_en high, scan_clk parked low until
        the TAP's Update-DR has passed
-     - the controller synchronizes test_mode, masks the clk branch and passes
-       scan_clk; SRAM enables are off
+     - the controller synchronizes test_mode, masks the clk branch, passes
+       scan_clk and then lets scan_en reach the registers; SRAM enables are off
    * - shift to capture
-     - scan_en low for at least 6 clk cycles, scan_clk parked
+     - scan_en low for at least 8 clk cycles, scan_clk parked
      - the synchronized fall of scan_en starts one or two clk pulses about 3 to
        4 cycles later
    * - capture to shift
@@ -287,9 +301,10 @@ Every change of mode is made through the TAP, with the core clock running.
      - scan_clk is passed again
    * - shift or capture to func
      - SCAN_CONFIG with test_mode = 0, or a TAP reset
-     - the clock returns to clk, a 16-cycle core reset clears the scan pattern,
-       and the controller's test_mode output keeps the SRAMs off until then;
-       the request port opens once that reset has passed the fan-out
+     - scan_en stops reaching the registers, the clock returns to clk, a
+       16-cycle core reset clears the scan pattern, and the controller's
+       test_mode output keeps the SRAMs off until then; the request port opens
+       once that reset has passed the fan-out
    * - func to mbist
      - Update-DR of MBIST_CONTROL with bit 0 set
      - the request port closes, the pipeline drains for 128 cycles, the march

@@ -25,6 +25,8 @@ module mfib
   logic test_mode;
   logic test_mode_request;
   logic two_pulse_request;
+  logic scan_allow;
+  logic core_scan_en;
 
   // Clock controller
   mfib_clock_controller u_clock_controller (
@@ -36,7 +38,17 @@ module mfib
     .two_pulse_request (two_pulse_request),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .test_mode         (test_mode)
+    .test_mode         (test_mode),
+    .scan_allow        (scan_allow)
+  );
+
+  // Qualify scan_en with test mode. Every SE pin of the core, in the top and in
+  // the slices, is driven from this gate, so outside test mode scan_en reaches
+  // no register.
+  AND2x2_ASAP7_75t_R u_scan_enable_gate (
+    .A (scan_en),
+    .B (scan_allow),
+    .Y (core_scan_en)
   );
 
   logic [SLICES-1:0] slice_reset;
@@ -109,7 +121,7 @@ module mfib
       .walk_in         (spine[k]),
       .walk_out        (slice_walk_out[k]),
       .test_mode       (test_mode),
-      .scan_en         (scan_en),
+      .scan_en         (core_scan_en),
       .scan_in         (slice_scan_in[k*SLICE_CHAINS +: SLICE_CHAINS]),
       .scan_out        (slice_scan_out[k*SLICE_CHAINS +: SLICE_CHAINS]),
       .mbist_en        (mbist_en),

@@ -8,7 +8,8 @@ module mfib_clock_controller (
   input  logic two_pulse_request,
   output logic core_clk,
   output logic core_reset,
-  output logic test_mode
+  output logic test_mode,
+  output logic scan_allow
 );
 
   localparam int EXIT_RESET_CYCLES = 16;
@@ -98,6 +99,13 @@ module mfib_clock_controller (
     scan_select <= test_mode_sync;
     clock_enable <= (~test_mode_sync & ~scan_select) | (pulse_count != '0);
   end
+
+  // Open the gate of the core's scan enable one cycle after the clk branch is
+  // closed at test-mode entry, and shut it at the first edge after test mode
+  // ends, two cycles before clk returns, so that no clk edge ever reaches a
+  // register while its SE follows scan_en.
+  always_ff @(posedge clk)
+    scan_allow <= test_mode_sync & scan_select;
 
   mfib_clock_mux u_clock_mux (
     .clk          (clk),

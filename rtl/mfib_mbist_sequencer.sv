@@ -106,7 +106,8 @@ module mfib_mbist_sequencer
   always_ff @(posedge clk)
     any_fail <= |fail;
 
-  // Sequence the run
+  // Sequence the run. A core reset aborts a run under way and also a start that it meets, so that every start
+  // ends in done or in aborted.
   always_ff @(posedge clk) begin
     if (tap_reset) begin
       state <= IDLE;
@@ -119,7 +120,7 @@ module mfib_mbist_sequencer
       busy <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
-      aborted <= aborted | (state != IDLE);
+      aborted <= aborted | (state != IDLE) | start;
     end else begin
       case (state)
         IDLE: begin

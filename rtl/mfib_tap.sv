@@ -95,8 +95,9 @@ module mfib_tap
       state <= tms_reset ? TEST_LOGIC_RESET : next_state;
   end
 
-  // Hold the reset level one TCK cycle past Test-Logic-Reset, so that the core clock always sees it
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Drop the reset level on the falling edge of TCK in Test-Logic-Reset and raise it on the falling edge in the
+  // state after, so that it stays low for a whole TCK period and the core clock always sees it
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       tap_active <= 1'b0;
     else
@@ -106,20 +107,25 @@ module mfib_tap
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  // Instruction register
+  // Instruction shift register, on the rising edge of TCK
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       ir_shift <= IR_CAPTURE;
+    else if (state == CAPTURE_IR)
+      ir_shift <= IR_CAPTURE;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // Instruction, latched on the falling edge of TCK in Update-IR and reset to IDCODE on the falling edge in
+  // Test-Logic-Reset, as IEEE 1149.1 has it
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   logic select_idcode;
@@ -190,8 +196,9 @@ module mfib_tap
       dr_shift <= dr_shifted;
   end
 
-  // Update SCAN_CONFIG and toggle the MBIST start
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update SCAN_CONFIG on the falling edge of TCK in Update-DR, and clear it on the falling edge in
+  // Test-Logic-Reset
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode <= 1'b0;
       two_pulse <= 1'b0;
@@ -204,9 +211,10 @@ module mfib_tap
     end
   end
 
-  // Clear the toggle in Test-Logic-Reset as trst_n does. It falls at the same TCK edge as tap_active, and the
-  // sequencer sees the toggle one cycle after the TAP reset level, so the change cannot look like a start.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Toggle the MBIST start on the falling edge of TCK in Update-DR. Clear the toggle in Test-Logic-Reset as
+  // trst_n does: it falls at the same TCK edge as tap_active, and the sequencer sees the toggle one cycle after
+  // the TAP reset level, so the change cannot look like a start.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_start <= 1'b0;
     else if (state == TEST_LOGIC_RESET)

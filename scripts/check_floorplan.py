@@ -92,20 +92,28 @@ def check_layers(block, top_layer, script_layers):
 
 
 def source_port(net):
-    # Follow the net back through buffers to the port that drives it.
+    # Follow the net back through buffers to the port that drives it. Through
+    # the top's scan enable gate the port is named with the gate.
+    gated = ""
     for _ in range(32):
         if net is None:
             return None
         if any(term.getIoType() == "INPUT" for term in net.getBTerms()):
-            return next(term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT")
+            return next(term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT") + gated
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        if len(drivers) != 1:
             return None
-        net = drivers[0].getInst().findITerm("A").getNet()
+        inst = drivers[0].getInst()
+        # the top's scan enable gate passes scan_en on its A input, qualified with test mode on B
+        if inst.getName() == "u_scan_enable_gate":
+            gated = " through u_scan_enable_gate"
+        elif not inst.getMaster().getName().startswith("BUF"):
+            return None
+        net = inst.findITerm("A").getNet()
     return None
 
 
-def check_scan(block, outside):
+def check_scan(block, outside, enable="scan_en"):
     flops, scan, unconnected = 0, 0, []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -116,11 +124,11 @@ def check_scan(block, outside):
         flops += 1
         if master.startswith("SDF"):
             scan += 1
-            enable = inst.findITerm("SE")
-            if enable is None or source_port(enable.getNet()) != "scan_en":
+            pin = inst.findITerm("SE")
+            if pin is None or source_port(pin.getNet()) != enable:
                 unconnected.append(inst.getName())
     report("scan flops", flops > 0 and scan == flops, f"{scan} of {flops} flops are scan flops")
-    report("scan enable", not unconnected, "every SE on scan_en" if not unconnected else f"{len(unconnected)} not on scan_en, first {unconnected[0]}")
+    report("scan enable", not unconnected, f"every SE on {enable}" if not unconnected else f"{len(unconnected)} not on {enable}, first {unconnected[0]}")
 
 
 def cell_area(block):
@@ -250,7 +258,38 @@ def check_top(block):
                     if shape.getTechLayer() is not None:
                         mesh.add(shape.getTechLayer().getName())
     report("power mesh on M8 and M9", {"M8", "M9"} <= mesh, "supply layers " + " ".join(sorted(mesh)))
-    check_scan(block, [r".*u_tap\..*", r".*u_clock_controller\..*"])
+    check_scan(block, [r".*u_tap\..*", r".*u_clock_controller\..*"], "scan_en through u_scan_enable_gate")
+    check_scan_gate(block)
+
+
+def check_scan_gate(block):
+    # The gate passes scan_en only with the controller's scan_allow register on
+    # B (through buffers and inverters), and every slice's scan_en pin hangs on
+    # the gate's tree.
+    gate = block.findInst("u_scan_enable_gate")
+    driver = None
+    if gate is not None:
+        net = gate.findITerm("B").getNet()
+        for _ in range(32):
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+            if len(drivers) != 1:
+                break
+            inst = drivers[0].getInst()
+            if not inst.getMaster().getName().startswith(("BUF", "INV")):
+                driver = inst
+                break
+            net = inst.findITerm("A").getNet()
+    allowed = driver is not None and driver.getMaster().isSequential() and \
+        driver.getName().replace("\\", "").startswith("u_clock_controller.scan_allow")
+    report("scan enable gate", allowed,
+           f"B from {driver.getName()}" if driver is not None else "no gate, or B not driven by one register")
+    loose = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and inst.getMaster().getName() == "mfib_slice":
+            pin = inst.findITerm("scan_en")
+            if pin is None or source_port(pin.getNet()) != "scan_en through u_scan_enable_gate":
+                loose.append(inst.getName())
+    report("slice scan enables", not loose, "every slice's scan_en on the gate" if not loose else f"{len(loose)} not, first {loose[0]}")
 
 
 def main():

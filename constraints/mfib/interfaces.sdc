@@ -45,7 +45,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The TAP reset is asynchronous to TCK and is released with TMS high, so the TAP stays in Test-Logic-Reset
-# whichever edge sees the release. Half a TCK period bounds it, and its input delay only names TCK.
+# whichever rising edge sees the release, and the registers on the falling edge load there the values that the
+# reset gave them. Half a TCK period bounds it, and its input delay only names TCK.
 set_input_delay 0 -clock jtag_tck [get_ports jtag_trst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]

@@ -6,7 +6,9 @@ create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Park the scan clock and hold the scan enable low, as the tester does outside scan.
+# Park the scan clock and hold scan_en low, as the MBIST mode has it. Another engine's shift may toggle scan_en
+# here: the scan enable gate, which the controller shuts outside test mode, keeps it from every SE pin, and its
+# synchronizer acts only in test mode.
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -17,6 +17,10 @@ set_case_analysis 1 [get_pins {u_clock_controller.u_clock_mux.u_scan_mask/B}]
 # Hold the controller's test_mode register high. Its only output, QN, is the inverse.
 set_case_analysis 0 [get_pins {u_clock_controller.test_mode$*/QN}]
 
+# Hold the scan enable gate open, since the controller's scan_allow register is high for the whole shift, so
+# that scan_en reaches every SE pin through the gate.
+set_case_analysis 1 [get_pins {u_scan_enable_gate/B}]
+
 set core_clock scan_clk
 set scan_budget 4000
 

@@ -95,6 +95,11 @@ if {$level eq "top"} {
     if {$inst eq "NULL" || [dict exists $spine_cells $inst] || [dict exists $control_cells $inst]} {
       continue
     }
+    # The scan enable gate feeds the sequencer's SE pins but is the root of the
+    # scan enable's tree, which stitching places at the scan_en pin.
+    if {[$inst getName] eq "u_scan_enable_gate"} {
+      continue
+    }
     set master [$inst getMaster]
     if {![$master isBlock] && (![$master isSequential] || [lsearch -exact $owned $cell] >= 0)} {
       dict set control_cells $inst 1

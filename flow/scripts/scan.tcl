@@ -20,11 +20,24 @@ if {$level eq "top"} {
   set core_clock [[$mux findITerm Y] getNet]
 }
 
-# find the scan enable net
-set scan_en [[$block findBTerm scan_en] getNet]
-if {$level eq "slice" && $scan_en eq "NULL"} {
-  set scan_en [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_en
+# Find the scan enable net. The slice's is its scan_en port. The top's is the
+# output of the gate that qualifies scan_en with test mode, which also drives
+# the slices' scan_en pins, so that no SE pin sees the port outside test mode.
+if {$level eq "top"} {
+  set gate [$block findInst u_scan_enable_gate]
+  if {$gate eq "NULL"} {
+    error "the scan enable gate u_scan_enable_gate is missing"
+  }
+  set scan_en [[$gate findITerm Y] getNet]
+  if {$scan_en eq "NULL"} {
+    error "the scan enable gate drives no net"
+  }
+} else {
+  set scan_en [[$block findBTerm scan_en] getNet]
+  if {$scan_en eq "NULL"} {
+    set scan_en [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_en
+  }
 }
 
 # Swap every flop (at the top, every flop on the core clock) for the scan flop

@@ -502,12 +502,17 @@ legalize stitching
 global_connect
 
 if {$level eq "top"} {
-  # Plan the scan enable's tree: a root buffer at the pin and one branch for
-  # each slice and one for the band, instead of the chain of load buffers that
-  # repair left along the spine. A top flop between the slices joins the
-  # nearest slice's branch; the band's branch also takes the controller's
-  # synchronizer.
-  set enable_net [[$block findBTerm scan_en] getNet]
+  # Plan the scan enable's tree: the gate that qualifies scan_en with test mode
+  # and a root buffer at the pin, and one branch for each slice and one for the
+  # band, instead of the chain of load buffers that repair left along the
+  # spine. A top flop between the slices joins the nearest slice's branch. The
+  # port's other loads, the controller's synchronizer and its scan clock gate,
+  # stay on the port's net.
+  set enable_gate [$block findInst u_scan_enable_gate]
+  if {$enable_gate eq "NULL"} {
+    error "the scan enable gate u_scan_enable_gate is missing"
+  }
+  set enable_net [[$enable_gate findITerm Y] getNet]
   set old_buffers {}
   set enable_loads {}
   set pending [list $enable_net]
@@ -560,7 +565,9 @@ if {$level eq "top"} {
     dict lappend branch_loads $branch $iterm
   }
 
-  # place the root at the pin, then a buffer at the middle of each branch's loads
+  # place the gate and the root at the pin, then a buffer at the middle of each
+  # branch's loads
+  place_near $enable_gate [$block findBTerm scan_en]
   set root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] scan_en_root]
   place_near $root [$block findBTerm scan_en]
   [$root findITerm A] connect $enable_net

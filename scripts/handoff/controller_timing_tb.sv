@@ -15,6 +15,7 @@ module controller_timing_tb;
   logic core_clk;
   logic core_reset;
   logic test_mode;
+  logic scan_allow;
 
   mfib_clock_controller dut (
     .clk               (clk),
@@ -25,7 +26,8 @@ module controller_timing_tb;
     .two_pulse_request (two_pulse_request),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .test_mode         (test_mode)
+    .test_mode         (test_mode),
+    .scan_allow        (scan_allow)
   );
 
   always #(CLK_PERIOD / 2) clk = ~clk;
@@ -120,6 +122,7 @@ module controller_timing_tb;
     mark();
     test_mode_request = 1'b1;
     `EDGE_OF("test_mode_edges", test_mode, 1'b1, 20)
+    `EDGE_OF("scan_enable_edges", scan_allow, 1'b1, 20)
     wait_edges(10);
     report_core_edges("entry_core_edges");
     counting = 1'b0;
@@ -139,6 +142,7 @@ module controller_timing_tb;
     // leave test mode
     mark();
     test_mode_request = 1'b0;
+    `EDGE_OF("exit_scan_enable_edges", scan_allow, 1'b0, 20)
     `EDGE_OF("exit_reset_edges", core_reset, 1'b1, 20)
     `EDGE_OF("exit_reset_end_edges", core_reset, 1'b0, 40)
     `EDGE_OF("exit_test_mode_edges", test_mode, 1'b0, 40)

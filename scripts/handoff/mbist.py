@@ -242,7 +242,9 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
     text += (f"The instruction register is {one(values, 'length_IR')} bits and captures 0001. A TAP reset selects "
              "IDCODE. Codes that are not listed select BYPASS. Every register shifts least significant bit first, "
              "from ``jtag_tdi`` to ``jtag_tdo``. TMS and TDI are sampled on the rising edge of ``jtag_tck``, and "
-             "TDO changes on the falling edge, with ``jtag_tdo_en`` high in Shift-IR and Shift-DR.\n\n")
+             "TDO changes on the falling edge, with ``jtag_tdo_en`` high in Shift-IR and Shift-DR. The "
+             "instruction, SCAN_CONFIG and the MBIST start take effect on the falling edge of ``jtag_tck`` in "
+             "Update-IR or Update-DR, and a TAP reset on the falling edge in Test-Logic-Reset.\n\n")
     instructions = [
         [codes["IDCODE"], "IDCODE", "identification", one(values, "length_IDCODE"), f"captures 0x{idcode:08X}"],
         [codes["BYPASS"], "BYPASS", "bypass", one(values, "length_BYPASS"), "captures 0"],
@@ -255,8 +257,8 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
                              [10, 20, 20, 10, 40]) + "\n"
     text += (f"IDCODE reads 0x{idcode:08X}: version {idcode >> 28:#x} in bits 31 to 28, part number "
              f"{(idcode >> 12) & 0xFFFF:#06x} in bits 27 to 12, manufacturer {(idcode >> 1) & 0x7FF:#05x} in bits "
-             "11 to 1, and bit 0 set. The manufacturer field is left 0 for the chip to set, and every copy of the "
-             "block returns the same value.\n\n")
+             "11 to 1, and bit 0 set. The manufacturer field (bits 11 to 1) is 0 and fixed in the netlist, and "
+             "every copy of the block returns the same value.\n\n")
     registers = [
         ["SCAN_CONFIG", "0", "test_mode: 1 sets scan test mode"],
         ["SCAN_CONFIG", "1", "two_pulse: 1 for two capture pulses, 0 for one"],
@@ -269,7 +271,11 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
     ]
     text += common.rst_table(["Register", "Bits", "Meaning"], registers, [20, 20, 60]) + "\n"
     text += ("A TAP reset, by ``jtag_trst_n`` or in Test-Logic-Reset, clears SCAN_CONFIG, stops a running MBIST "
-             "and clears its status. Pass and the records read as 0 until done is 1.\n\n")
+             "and clears its status. The request port opens again "
+             f"{one(values, 'tap_reset_to_open_clk')} ``clk`` cycles after the falling edge of ``jtag_tck`` in "
+             "Test-Logic-Reset or the fall of ``jtag_trst_n``, also when the reset comes before the sequencer has "
+             f"seen the start, which may then close the port for {one(values, 'trst_start_closed_clk')} cycle. Pass "
+             "and the records read as 0 until done is 1.\n\n")
 
     text += "Running MBIST\n-------------\n\n"
     text += (f"You run MBIST with ``clk`` running at its {clk_ps} ps period and the core out of reset, in "
@@ -277,16 +283,19 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
              "held for one cycle.\n\n")
     text += common.rst_table(["Step", "TAP sequence", "TCK cycles"], sequence, [18, 62, 20]) + "\n"
     total_ns = to_done * clk_ps / 1000
-    text += (f"The sequencer sees the start {to_busy} ``clk`` cycles after Update-DR, through its synchronizer. It "
-             f"then closes the request port, lets the pipeline drain for {constants['drain']} cycles, runs the "
-             f"march and sets done {to_done:,} ``clk`` cycles after Update-DR ({total_ns / 1000:.2f} us at "
+    text += (f"The sequencer sees the start {to_busy} ``clk`` cycles after the falling edge of ``jtag_tck`` in "
+             f"Update-DR, through its synchronizer. It then closes the request port, lets the pipeline drain for "
+             f"{constants['drain']} cycles, runs the march and sets done {to_done:,} ``clk`` cycles after that "
+             f"falling edge ({total_ns / 1000:.2f} us at "
              f"{clk_ps} ps). At a TCK of {1000 / TCK_NS:.0f} MHz that is about {total_ns / TCK_NS:.0f} TCK cycles, "
              f"so polls of {poll} TCK cycles see done after about {polls} of them. A whole run, from loading "
              f"MBIST_CONTROL to the last bit of MBIST_STATUS, takes about "
              f"{one(values, 'tck_start') + load_ir + polls * poll + one(values, 'tck_read_status'):,} TCK cycles.\n\n")
     text += ("Packets that arrive while MBIST runs are dropped without a response, and the request port opens "
              "again when the run ends. MBIST overwrites the table, so you must write it again before lookups. A "
-             "core reset during a run aborts it: done stays 0, aborted is set and the run does not restart.\n\n")
+             "core reset during a run aborts it: done stays 0, aborted is set and the run does not restart. A "
+             "start that the sequencer sees while the core is in reset is aborted in the same way, so every start "
+             "ends with done or aborted set.\n\n")
 
     text += "Algorithm\n---------\n\n"
     text += ("The sequencer runs March C- over the 256 words of every SRAM:\n\n"
@@ -299,7 +308,8 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
         ["reads", reads, f"5 x 256 a background, 2 backgrounds"],
         ["march cycles", writes + reads, "2 x 10 x 256"],
         ["drain before the march", constants["drain"], "the pipeline empties before the SRAMs are taken"],
-        ["Update-DR to done", to_done, "measured on the RTL of the TAP and the sequencer"],
+        ["Update-DR to done", to_done, "from the falling edge of TCK in Update-DR, measured on the RTL of the TAP "
+         "and the sequencer"],
     ]
     text += common.rst_table(["Count", "Cycles", "Basis"], algorithm, [30, 15, 55]) + "\n"
 

@@ -271,9 +271,10 @@ def controller_counts(work, rtl_root):
     counts = {}
     for match in re.finditer(r"^MEASURE (\w+)((?: \d+)*)\s*$", text, re.M):
         counts[match.group(1)] = [int(value) for value in match.group(2).split()]
-    expected = ["reset_release_edges", "reset_assert_edges", "func_edges", "test_mode_edges", "entry_core_edges",
-                "shift_core_edges_for_4_scan_cycles", "capture_pulses_one", "capture_pulses_two",
-                "exit_reset_edges", "exit_reset_end_edges", "exit_test_mode_edges", "exit_core_edges"]
+    expected = ["reset_release_edges", "reset_assert_edges", "func_edges", "test_mode_edges", "scan_enable_edges",
+                "entry_core_edges", "shift_core_edges_for_4_scan_cycles", "capture_pulses_one", "capture_pulses_two",
+                "exit_scan_enable_edges", "exit_reset_edges", "exit_reset_end_edges", "exit_test_mode_edges",
+                "exit_core_edges"]
     missing = [name for name in expected if name not in counts]
     if missing:
         raise HandoffError(f"the clock controller bench reported no {', '.join(missing)}")
@@ -284,6 +285,12 @@ def controller_counts(work, rtl_root):
     if len(counts["capture_pulses_one"]) != 1 or len(counts["capture_pulses_two"]) != 2 \
             or counts["capture_pulses_two"][1] != counts["capture_pulses_two"][0] + 1:
         raise HandoffError(f"capture pulses {counts['capture_pulses_one']} and {counts['capture_pulses_two']}")
+    if counts["scan_enable_edges"][0] <= counts["entry_core_edges"][-1]:
+        raise HandoffError(f"the scan enable opens at edge {counts['scan_enable_edges'][0]}, not after the last "
+                           f"clk edge {counts['entry_core_edges'][-1]} at test-mode entry")
+    if counts["exit_scan_enable_edges"][0] >= counts["exit_core_edges"][0]:
+        raise HandoffError(f"the scan enable shuts at edge {counts['exit_scan_enable_edges'][0]}, not before clk "
+                           f"returns at edge {counts['exit_core_edges'][0]}")
     say(TAG, "clock controller: first capture pulse at clk edge "
         f"{counts['capture_pulses_one'][0]} after scan_en falls, two pulses at {counts['capture_pulses_two']}")
     return {name: values for name, values in counts.items()}
@@ -504,6 +511,8 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
     exit_reset = counts["exit_reset_edges"][0]
     exit_end = counts["exit_reset_end_edges"][0]
     exit_test_mode = counts["exit_test_mode_edges"][0]
+    scan_enable = counts["scan_enable_edges"][0]
+    exit_scan_enable = counts["exit_scan_enable_edges"][0]
     scan_en_low = second + 2
     flops = sum(lengths)
 
@@ -516,9 +525,10 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
                           "scan_en_low_clk_periods": scan_en_low},
         "enter": {"tap_instruction": "SCAN_CONFIG", "tap_code": "0100", "data_register_bits": 2,
                   "bit0": "test_mode", "bit1": "two capture pulses when 1, one when 0",
-                  "last_core_clk_edge_from_clk": last_clk_edge,
+                  "last_core_clk_edge_from_clk": last_clk_edge, "scan_enable_from_clk_edge": scan_enable,
                   "note": "scan_clk parked low and scan_en high while test_mode is set"},
         "leave": {"tap_instruction": "SCAN_CONFIG with bit 0 = 0, or a TAP reset",
+                  "scan_enable_off_at_clk_edge": exit_scan_enable,
                   "core_reset_from_clk_edge": exit_reset, "core_reset_until_clk_edge": exit_end,
                   "clk_resumes_at_clk_edge": exit_clock, "slice_test_mode_low_at_clk_edge": exit_test_mode},
     }
@@ -567,8 +577,11 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
     text += "Shift and capture\n-----------------\n\n"
     text += ("You set test mode through the TAP and then drive the scan ports from the tester. Keep ``clk`` "
              "running at its period throughout, since the clock controller samples ``scan_en`` and the TAP's "
-             "settings with it. Clock edges below are rising edges of ``clk`` counted from the first one that "
-             "samples the change (edge 1). A synchronizer whose first stage resolves late adds one edge.\n\n")
+             "settings with it. The TAP applies SCAN_CONFIG on the falling edge of ``jtag_tck`` in Update-DR, and "
+             "a TAP reset on the falling edge in Test-Logic-Reset. Clock edges below are rising edges of ``clk`` "
+             "counted from the first one that samples that change (edge 1). A synchronizer whose first stage "
+             "resolves late adds one edge. Outside test mode ``scan_en`` reaches no register, so it may toggle "
+             "while the block runs lookups or MBIST.\n\n")
     steps = [
         ["1", "Reset the TAP with ``jtag_trst_n`` and apply the core reset (``rst_n``).",
          "``scan_clk`` low, ``scan_en`` low"],
@@ -576,9 +589,11 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
               "selects two capture pulses and 0 selects one. Update-DR applies them.",
          "``scan_en`` high, ``scan_clk`` parked low"],
         ["3", f"Wait until the controller has switched. It passes ``clk`` up to edge {last_clk_edge} after the "
-              f"update, then closes the ``clk`` branch and opens the ``scan_clk`` branch. The slices see "
-              f"``test_mode`` high from edge {entry}, and every SRAM enable is held off while it is high.",
-         f"at least {last_clk_edge + 2} ``clk`` periods"],
+              f"update, then closes the ``clk`` branch and opens the ``scan_clk`` branch. The registers' scan "
+              f"enables follow ``scan_en`` from edge {scan_enable}, so the ``clk`` pulses that still pass take no "
+              f"scan data. The slices see ``test_mode`` high from edge {entry}, and every SRAM enable is held off "
+              f"while it is high.",
+         f"at least {max(last_clk_edge, scan_enable) + 2} ``clk`` periods"],
         ["4", f"Shift: pulse ``scan_clk`` at up to {1000 / shift_ns:.0f} MHz ({shift_ns:g} ns). A load takes "
               f"{max(lengths)} shifts, which unload the previous response at the same time.",
          "``scan_en`` high"],
@@ -588,10 +603,12 @@ def write_outputs(arguments, chains, rows, slice_chains, off_chains, counts, set
          f"``scan_en`` low for at least {scan_en_low} ``clk`` periods"],
         ["6", "Return to shift: drive ``scan_en`` high with ``scan_clk`` still low, then pulse ``scan_clk``.",
          f"``scan_en`` settled within {settings['scan_input_ns']:g} ns"],
-        ["7", f"Leave test mode: SCAN_CONFIG with bit 0 = 0, or a TAP reset. The controller drives a core reset "
-              f"from edge {exit_reset} to edge {exit_end}, passes ``clk`` again from edge {exit_clock}, and holds "
-              f"the slices' ``test_mode`` until edge {exit_test_mode}, so the last pattern never writes the table.",
-         "``scan_clk`` low, ``scan_en`` low"],
+        ["7", f"Leave test mode: SCAN_CONFIG with bit 0 = 0, or a TAP reset. The controller takes the registers' "
+              f"scan enables off ``scan_en`` at edge {exit_scan_enable}, drives a core reset from edge {exit_reset} "
+              f"to edge {exit_end}, passes ``clk`` again from edge {exit_clock}, and holds the slices' "
+              f"``test_mode`` until edge {exit_test_mode}, so the reset clears the last pattern and the pattern "
+              f"never writes the table.",
+         "``scan_clk`` low, ``scan_en`` high or low"],
     ]
     text += common.rst_table(["Step", "What you do and what the block does", "Ports"], steps, [6, 70, 24]) + "\n"
     text += (f"The scan ports have {settings['scan_input_ns']:g} ns of each {shift_ns:g} ns shift cycle outside the "

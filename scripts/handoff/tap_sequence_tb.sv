@@ -151,6 +151,8 @@ module tap_sequence_tb;
   int start_clk;
   int done_clk;
   int busy_clk;
+  int reset_clk;
+  int open_clk;
   int polls;
   logic [3:0] ir_seen;
 
@@ -255,6 +257,33 @@ module tap_sequence_tb;
       if (captured[i] === 1'b1)
         $display("MEASURE planted_status_bit %0d", i);
 
+    // TAP reset by TMS during a run, from Run-Test/Idle
+    load_ir(IR_MBIST_CONTROL, ir_seen);
+    scan_dr(1, 1'b1);
+    repeat (100) @(posedge clk);
+    repeat (3) step(1'b1);
+    repeat (8) @(posedge clk);
+    $display("MEASURE tap_reset_busy %b", busy);
+    $display("MEASURE tap_reset_to_open_clk %0d", open_clk - reset_clk);
+    step(1'b0);
+
+    // jtag_trst_n 2 ns after the falling edge in Update-DR, before the sequencer sees the start
+    load_ir(IR_MBIST_CONTROL, ir_seen);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    clock_tap(1'b1, 1'b1, ir_seen[0]);
+    busy_clk = -1;
+    step(1'b1);
+    #2000 trst_n = 1'b0;
+    #3000 trst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    $display("MEASURE trst_start_busy %b", busy);
+    $display("MEASURE trst_start_closed_clk %0d", busy_clk < 0 ? 0 : open_clk - busy_clk);
+    $display("MEASURE trst_start_to_open_clk %0d", busy_clk < 0 ? 0 : open_clk - reset_clk);
+    step(1'b1);
+    step(1'b0);
+
     // TAP reset by TMS alone: five TCK cycles with TMS high
     load_ir(IR_SCAN_CONFIG, ir_seen);
     tck_count = 0;
@@ -271,5 +300,11 @@ module tap_sequence_tb;
     busy_clk = clk_count;
   always @(posedge mbist_done)
     done_clk = clk_count;
+
+  // when the TAP reset level falls, and when the request port opens again
+  always @(negedge tap_active)
+    reset_clk = clk_count;
+  always @(negedge busy)
+    open_clk = clk_count;
 
 endmodule
