@@ -108,7 +108,8 @@ ci-steps:
 # level, then the project's own checks. Every step runs, and the target fails
 # if any did.
 SIGNOFF_OUT = build/signoff
-OWN_CHECKS = check-scan-paths shift-sim-all mbist-gate mbist-faults capture-gate tap-reset-proof xprop flat-timing skew \
+OWN_CHECKS = check-scan-paths shift-sim-all mbist-gate mbist-faults capture-gate scan-enable-gate tap-reset-proof xprop \
+  flat-timing skew \
   hold-area slvt chain-balance clock-rule check-final-slice check-final-top
 
 .PHONY: signoff signoff-slice signoff-top own-checks handoff check-final-slice check-final-top check-scan-paths \

@@ -14,7 +14,8 @@
   "bench": {"top": "mfib_tb", "files": ["tb/mfib_fault_pkg.sv", "tb/mfib_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=classes", "+test=config", "+test=core_reset", "+test=tap",
-                         "+test=mbist", "+test=mbist_abort", "+test=test_exit", "+test=dr2", "+test=levels"]},
+                         "+test=mbist", "+test=mbist_abort", "+test=test_exit", "+test=dr2", "+test=levels",
+                         "+test=tap_edges", "+test=mbist_reset_start"]},
   "spec": "doc/plan.rst",
   "model": "model/mfib_model.py",
   "macros": ["fakeram_256x64", "mfib_slice"],

@@ -236,3 +236,40 @@ capture-sdf-fault:
 	grep -q '^CAPTURE FAIL' $(SIM_FAULTS)/capture_sdf.log
 	@echo "capture-sdf-fault: the missing pin, the slow register at SS and the late clock at FF failed the timed" \
 	  "capture as expected"
+
+# scan_en in functional mode, at the entry to test mode and at its exit: the
+# function testbench's scan_enable run on the final netlists, its five parts
+# side by side
+.PHONY: scan-enable-gate scan-enable-gate-fault
+
+SCAN_ENABLE_JOBS ?= 4
+
+scan-enable-gate:
+	python3 scripts/sim/scan_enable_gate.py $(SIM_NETLISTS) --top-chains $(SIM_TOP_CHAINS) \
+	  --slice-chains $(SIM_SLICE_CHAINS) --build $(SIM_BUILD)/scan_enable --jobs $(SCAN_ENABLE_JOBS)
+
+# A pair whose SE pins follow the scan_en port outside test mode must fail,
+# first with scan_en held high in functional mode, and at the exit by
+# jtag_trst_n, where the exit reset clears nothing. By default the bad pair is
+# the final top netlist with its scan enable gate swapped for a buffer from the
+# port; SCAN_ENABLE_FAULT_* name another pair and its chain reports.
+SCAN_ENABLE_RAW = $(SIM_FAULTS)/mfib_scan_en_raw.v
+SCAN_ENABLE_FAULT_TOP_NETLIST ?= $(SCAN_ENABLE_RAW)
+SCAN_ENABLE_FAULT_SLICE_NETLIST ?= $(SIM_SLICE_NETLIST)
+SCAN_ENABLE_FAULT_TOP_CHAINS ?= $(SIM_TOP_CHAINS)
+SCAN_ENABLE_FAULT_SLICE_CHAINS ?= $(SIM_SLICE_CHAINS)
+
+scan-enable-gate-fault:
+	mkdir -p $(SIM_FAULTS)
+	if [ "$(SCAN_ENABLE_FAULT_TOP_NETLIST)" = "$(SCAN_ENABLE_RAW)" ]; then \
+	  python3 tests/faults/scan_enable_raw.py $(SIM_TOP_NETLIST) u_scan_enable_gate $(SCAN_ENABLE_RAW); fi
+	set -o pipefail; ! python3 scripts/sim/scan_enable_gate.py --top-netlist $(SCAN_ENABLE_FAULT_TOP_NETLIST) \
+	  --slice-netlist $(SCAN_ENABLE_FAULT_SLICE_NETLIST) --top-chains $(SCAN_ENABLE_FAULT_TOP_CHAINS) \
+	  --slice-chains $(SCAN_ENABLE_FAULT_SLICE_CHAINS) --build $(SIM_FAULTS)/scan_enable --jobs $(SCAN_ENABLE_JOBS) \
+	  | tee $(SIM_FAULTS)/scan_enable.log
+	grep -q '^\[scan-enable\] part functional: FAIL in "functional mode, scan_en held high for 600 cycles": BENCH FAIL .* response at edge' \
+	  $(SIM_FAULTS)/scan_enable.log
+	grep -Eq '^\[scan-enable\] part exit_trst: FAIL in "leaving test mode by jtag_trst_n, scan_en high": .*(macros enabled|response at edge)' \
+	  $(SIM_FAULTS)/scan_enable.log
+	grep -q '^SCAN-ENABLE FAIL: ' $(SIM_FAULTS)/scan_enable.log
+	@echo "scan-enable-gate-fault: the pair $(SCAN_ENABLE_FAULT_TOP_NETLIST) failed as expected"

@@ -43,6 +43,7 @@ module mfib_tb;
   localparam int RECORD_W = 9;
   localparam int MARCH_CYCLES = 2 * 10 * 256;
   localparam int MBIST_LIMIT = 20000;
+  localparam int START_LIMIT = 12000;
   localparam real TCK_HALF_NS = 10.0;
   localparam real SCAN_HALF_NS = 5.0;
 
@@ -151,6 +152,7 @@ module mfib_tb;
   int window_count = 0;
   bit window_answered[int];
   entry_t window_entries[int];
+  int window_edge[int];
 
   // clock-edge rules for rsp_valid and the TDO pins
   bit watch_rsp = 1'b0;
@@ -377,6 +379,7 @@ module mfib_tb;
     req_data = entry.data;
     if (entry.valid && entry.answered && accepts(cycle + 1)) begin
       window_entries[window_count] = entry;
+      window_edge[window_count] = cycle + 1;
       expected_queue.push_back('{due: cycle + 1 + LATENCY, data: entry.response, window_id: window_count});
       window_count++;
     end
@@ -395,6 +398,55 @@ module mfib_tb;
     if (last < first || window_answered[first] != closing || window_answered[last] == closing)
       fail($sformatf("%s: the port did not change state inside the window", what));
     note($sformatf("%s: %0d of %0d requests answered", what, answered, last - first + 1));
+  endfunction
+
+  // an edge named by its offset from a reference edge, F+3 or m-1
+  function automatic string edge_name(input string reference, input int offset);
+    return offset < 0 ? $sformatf("%s-%0d", reference, -offset) : $sformatf("%s+%0d", reference, offset);
+  endfunction
+
+  // Requests of a window sampled up to edge F + keep_until must find the port in its first state, and those
+  // sampled from edge F + change_by on in its second, where F is the reference edge.
+  function automatic void check_window_edges(input int first, input int last, input bit closing, input int reference,
+                                             input int keep_until, input int change_by, input string what);
+    string first_state;
+    string second_state;
+    bit changed;
+    int change;
+    bit early;
+    bit late;
+    first_state = "answered";
+    second_state = "dropped";
+    if (!closing) begin
+      first_state = "dropped";
+      second_state = "answered";
+    end
+    changed = 1'b0;
+    change = 0;
+    early = 1'b0;
+    late = 1'b0;
+    for (int id = first; id <= last; id++) begin
+      if (!changed && window_answered[id] != closing) begin
+        changed = 1'b1;
+        change = window_edge[id] - reference;
+      end
+      if (!early && window_edge[id] <= reference + keep_until && window_answered[id] != closing) begin
+        early = 1'b1;
+        fail($sformatf("%s: request sampled at edge %s %s, expected %s up to edge %s", what,
+                       edge_name("F", window_edge[id] - reference), second_state, first_state,
+                       edge_name("F", keep_until)));
+      end
+      if (!late && window_edge[id] >= reference + change_by && window_answered[id] == closing) begin
+        late = 1'b1;
+        fail($sformatf("%s: request sampled at edge %s %s, expected %s from edge %s", what,
+                       edge_name("F", window_edge[id] - reference), first_state, second_state,
+                       edge_name("F", change_by)));
+      end
+    end
+    if (changed)
+      note($sformatf("%s: first request %s at edge %s", what, second_state, edge_name("F", change)));
+    else
+      note($sformatf("%s: every request %s", what, first_state));
   endfunction
 
   task automatic idle(input int count);
@@ -597,7 +649,8 @@ module mfib_tb;
     tap_clock(1'b0, 1'b0, unused);
   endtask
 
-  task automatic tap_scan_dr(input logic [DR_MAX-1:0] data_in, input int length, output logic [DR_MAX-1:0] data_out);
+  // a data scan that ends on the rising edge into Update-DR
+  task automatic tap_scan_to_update(input logic [DR_MAX-1:0] data_in, input int length, output logic [DR_MAX-1:0] data_out);
     logic unused;
     data_out = '0;
     tap_clock(1'b1, 1'b0, unused);
@@ -608,7 +661,26 @@ module mfib_tb;
       tap_clock(i == length - 1, data_in[i], data_out[i]);
     tap_clock(1'b1, 1'b0, unused);
     tap_update_cycle = cycle;
+  endtask
+
+  task automatic tap_scan_dr(input logic [DR_MAX-1:0] data_in, input int length, output logic [DR_MAX-1:0] data_out);
+    logic unused;
+    tap_scan_to_update(data_in, length, data_out);
     tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // Stop TCK low after the falling edge in the state just entered, and give the last clk edge before that edge
+  task automatic tck_park(output int fall_cycle);
+    tck_parked = 1'b1;
+    @(negedge jtag_tck);
+    fall_cycle = cycle;
+  endtask
+
+  // Set TMS low while TCK is parked, so that its first rising edge leads to Run-Test/Idle
+  task automatic tck_resume();
+    jtag_tms = 1'b0;
+    tck_parked = 1'b0;
+    @(posedge jtag_tck);
   endtask
 
   // an instruction scan that pauses after two bits
@@ -1170,12 +1242,36 @@ module mfib_tb;
     if (end_writes) begin
       drain();
       check_window(first, window_count - 1, 1'b0, "writes around the MBIST end");
-      for (int id = first; id < window_count; id++)
-        if (window_answered[id])
-          send(1'b1, config_request(REQ_READ, word_key(window_entries[id].data), '0), 1'b1,
-               config_response(REQ_READ, window_entries[id].data[REQ_DATA_HI:REQ_DATA_LO], 1'b0, 1'b0));
-      drain();
+      read_window_writes(first);
     end
+  endtask
+
+  // read back every write of the window that the port took
+  task automatic read_window_writes(input int first);
+    for (int id = first; id < window_count; id++)
+      if (window_answered[id])
+        send(1'b1, config_request(REQ_READ, word_key(window_entries[id].data), '0), 1'b1,
+             config_response(REQ_READ, window_entries[id].data[REQ_DATA_HI:REQ_DATA_LO], 1'b0, 1'b0));
+    drain();
+  endtask
+
+  // Requests one a cycle until traffic_on falls, each of which the port may take or drop: lookups, or
+  // writes to level 0
+  task automatic window_traffic(input bit writes);
+    entry_t entry;
+    int next_write;
+    next_write = 0;
+    while (traffic_on) begin
+      if (writes) begin
+        spare_write(next_write, entry);
+        next_write++;
+      end else begin
+        entry = lookup_pool[lookup_next];
+        lookup_next = (lookup_next + 1) % lookup_pool.size();
+      end
+      send_in_window(entry);
+    end
+    idle(1);
   endtask
 
   // compare MBIST_STATUS with done, pass, aborted and the records
@@ -1437,6 +1533,266 @@ module mfib_tb;
     mbist_check(1'b0, 1'b0, 1'b0, '0);
 
     note("lookups after the aborts");
+    lookups(lookup_pool.size());
+  endtask
+
+  // IEEE 1149.1 latches Update-DR on the falling edge of TCK and disables the test logic in Test-Logic-Reset
+  // by its falling edge, and jtag_trst_n acts with no edge at all, so each case below parks TCK low and
+  // needs no rising edge after that event. F is the last clk edge before it.
+  task automatic run_tap_edges();
+    logic [DR_MAX-1:0] value;
+    logic [1:0] config_value;
+    logic unused;
+    int fall_cycle;
+    int first;
+    int start;
+
+    cycle_limit = 40000;
+    load_table();
+    start_up();
+    write_table();
+    drain();
+
+    // MBIST start by Update-DR alone
+    note("MBIST_CONTROL update, TCK parked low after the falling edge in Update-DR");
+    tap_instruction(IR_MBIST_CONTROL);
+    first = window_count;
+    traffic_on = 1'b1;
+    fork
+      window_traffic(1'b0);
+      begin
+        tap_scan_to_update(DR_MAX'(1), 1, value);
+        tck_park(fall_cycle);
+        while (cycle < fall_cycle + 40)
+          @(negedge clk);
+        traffic_on = 1'b0;
+      end
+    join
+    mbist_holds_port = 1'b1;
+    if (value[0] !== 1'b0)
+      fail($sformatf("MBIST_CONTROL captured %b, expected 0", value[0]));
+    while (cycle < fall_cycle + 200)
+      @(negedge clk);
+    check_window(first, window_count - 1, 1'b1, "lookups across Update-DR of MBIST_CONTROL");
+    check_window_edges(first, window_count - 1, 1'b1, fall_cycle, 0, 8, "lookups across Update-DR of MBIST_CONTROL");
+    tck_resume();
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan_dr('0, 3, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("MBIST_STATUS done %b pass %b aborted %b while running, expected 0 0 0", value[0], value[1], value[2]));
+
+    // MBIST stop by Test-Logic-Reset alone, in the march
+    while (cycle < fall_cycle + MBIST_DRAIN + 1000)
+      @(negedge clk);
+    note("Test-Logic-Reset in the march, TCK parked low after its falling edge");
+    mbist_holds_port = 1'b0;
+    first = window_count;
+    traffic_on = 1'b1;
+    fork
+      window_traffic(1'b1);
+      begin
+        repeat (3)
+          tap_clock(1'b1, 1'b0, unused);
+        tck_park(fall_cycle);
+        while (cycle < fall_cycle + 40)
+          @(negedge clk);
+        traffic_on = 1'b0;
+      end
+    join
+    while (cycle < fall_cycle + 40 + LATENCY + 8)
+      @(negedge clk);
+    check_window(first, window_count - 1, 1'b0, "writes across Test-Logic-Reset in the march");
+    check_window_edges(first, window_count - 1, 1'b0, fall_cycle, 0, 40, "writes across Test-Logic-Reset in the march");
+    tck_resume();
+    note("IDCODE and a clear status after Test-Logic-Reset");
+    check_idcode();
+    mbist_check(1'b0, 1'b0, 1'b0, '0);
+    read_window_writes(first);
+
+    // MBIST stop by jtag_trst_n alone, in the march
+    tap_instruction(IR_MBIST_CONTROL);
+    mbist_holds_port = 1'b1;
+    tap_scan_dr(DR_MAX'(1), 1, value);
+    start = tap_update_cycle;
+    while (cycle < start + MBIST_DRAIN + 300)
+      @(negedge clk);
+    note("jtag_trst_n in the march, TCK parked low throughout");
+    mbist_holds_port = 1'b0;
+    first = window_count;
+    traffic_on = 1'b1;
+    fork
+      window_traffic(1'b1);
+      begin
+        tck_park(fall_cycle);
+        wait_cycles(20);
+        #(0.25 * period_ns);
+        fall_cycle = cycle;
+        jtag_tms = 1'b1;
+        jtag_trst_n = 1'b0;
+        wait_cycles(10);
+        jtag_trst_n = 1'b1;
+        while (cycle < fall_cycle + 40)
+          @(negedge clk);
+        traffic_on = 1'b0;
+      end
+    join
+    while (cycle < fall_cycle + 40 + LATENCY + 8)
+      @(negedge clk);
+    check_window(first, window_count - 1, 1'b0, "writes across jtag_trst_n in the march");
+    check_window_edges(first, window_count - 1, 1'b0, fall_cycle, 0, 40, "writes across jtag_trst_n in the march");
+    tck_resume();
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan_dr('0, 3, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("MBIST_STATUS done %b pass %b aborted %b after jtag_trst_n, expected 0 0 0", value[0], value[1], value[2]));
+    read_window_writes(first);
+    note("table rewritten after the stopped runs");
+    write_table();
+    drain();
+
+    // test mode left by Test-Logic-Reset alone
+    note("test mode, then Test-Logic-Reset with TCK parked low after its falling edge");
+    tap_instruction(IR_SCAN_CONFIG);
+    scan_config(2'b01, config_value);
+    idle(30);
+    first = window_count;
+    traffic_on = 1'b1;
+    fork
+      window_traffic(1'b0);
+      begin
+        repeat (3)
+          tap_clock(1'b1, 1'b0, unused);
+        tck_park(fall_cycle);
+        while (cycle < fall_cycle + 40)
+          @(negedge clk);
+        traffic_on = 1'b0;
+      end
+    join
+    while (cycle < fall_cycle + 40 + LATENCY + 8)
+      @(negedge clk);
+    check_window(first, window_count - 1, 1'b0, "lookups across Test-Logic-Reset in test mode");
+    check_window_edges(first, window_count - 1, 1'b0, fall_cycle, 18, 40, "lookups across Test-Logic-Reset in test mode");
+    tck_resume();
+    note("IDCODE after Test-Logic-Reset");
+    check_idcode();
+    tap_instruction(IR_SCAN_CONFIG);
+    scan_config(2'b00, config_value);
+    if (config_value[0] !== 1'b0)
+      fail($sformatf("SCAN_CONFIG read %b after Test-Logic-Reset, expected test_mode 0", config_value));
+    note("lookups after test mode");
+    lookups(lookup_pool.size());
+  endtask
+
+  // An MBIST start met by a core reset that holds every stage in reset from edge F + onset for low_cycles
+  // edges, where F is the last clk edge before the falling edge of TCK in Update-DR. rst_n falls at the
+  // given fraction of the clk low phase before it is first sampled.
+  task automatic mbist_start_in_reset(input int onset, input int low_cycles, input real fraction);
+    logic [DR_MAX-1:0] value;
+    entry_t entry;
+    int fall_cycle;
+    int first;
+    bit ended;
+
+    tap_instruction(IR_MBIST_CONTROL);
+    mbist_holds_port = 1'b1;
+    first = window_count;
+    fork
+      tap_scan_dr(DR_MAX'(1), 1, value);
+      begin
+        // the falling edge comes half a TCK period after the rising edge into Update-DR
+        wait (tap_state == TAP_UPDATE_DR);
+        fall_cycle = cycle + int'($floor(($realtime + TCK_HALF_NS - clk_edge_ns) / period_ns));
+
+        // rst_n first sampled low at edge F + onset - 5
+        while (cycle < fall_cycle + onset - 6)
+          @(negedge clk);
+        #((clk_edge_ns + period_ns - $realtime) * fraction);
+        rst_n = 1'b0;
+        repeat (low_cycles)
+          @(posedge clk);
+        #(0.5 * clk_high_ns);
+        rst_n = 1'b1;
+
+        // writes from the first cycle that the port accepts after the reset
+        while (reset_seen || cycle + 1 < open_edge)
+          @(negedge clk);
+        mbist_holds_port = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          spare_write(i, entry);
+          send_in_window(entry);
+        end
+        idle(1);
+      end
+    join
+    note($sformatf("stages in reset from edge %s to %s", edge_name("F", reset_edge + 5 - fall_cycle),
+                   edge_name("F", release_edge + 4 - fall_cycle)));
+    drain();
+
+    // poll until done or aborted
+    tap_instruction(IR_MBIST_STATUS);
+    ended = 1'b0;
+    while (!ended && cycle < fall_cycle + START_LIMIT) begin
+      tap_scan_dr('0, 3, value);
+      ended = value[0] === 1'b1 || value[2] === 1'b1;
+    end
+    if (!ended) begin
+      fail($sformatf("start met by a core reset from edge %s: MBIST_STATUS done %b pass %b aborted %b for %0d cycles after Update-DR",
+                     edge_name("F", reset_edge + 5 - fall_cycle), value[0], value[1], value[2], START_LIMIT));
+    end else if (value[0] === 1'b1 && value[2] === 1'b1) begin
+      fail("MBIST_STATUS shows done and aborted together");
+    end else if (value[0] === 1'b1) begin
+      note($sformatf("run completed, done seen %0d cycles after Update-DR", tap_capture_cycle - fall_cycle));
+      if (value[1] !== 1'b1 || tap_capture_cycle - fall_cycle < MBIST_DRAIN + MARCH_CYCLES)
+        fail($sformatf("MBIST done %0d cycles after Update-DR with pass %b, expected a complete run that passes",
+                       tap_capture_cycle - fall_cycle, value[1]));
+    end else begin
+      note("run aborted");
+      if (value[1] !== 1'b0)
+        fail("MBIST_STATUS shows pass with the run aborted");
+      for (int id = first; id < window_count; id++)
+        if (!window_answered[id]) begin
+          fail($sformatf("write sampled at edge %s after the aborted start was dropped", edge_name("m", window_edge[id] - release_edge)));
+          break;
+        end
+      read_window_writes(first);
+    end
+
+    // clear the status for the next start
+    tap_reset_by_tms();
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan_dr('0, 3, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("MBIST_STATUS done %b pass %b aborted %b after Test-Logic-Reset, expected 0 0 0", value[0], value[1], value[2]));
+    write_table();
+    lookups(100);
+    drain();
+  endtask
+
+  // The stage resets step two edges at a time and last 2, 3 or 4 edges, so together they cover every edge
+  // from F + 2 to F + 21, and whichever edge the sequencer sees the start at, some reset meets it.
+  task automatic run_mbist_reset_start();
+    int run_cycles;
+
+    cycle_limit = 150000;
+    load_table();
+    start_up();
+    write_table();
+    lookups(200);
+    drain();
+
+    for (int i = 0; i < 9; i++) begin
+      note($sformatf("MBIST start with a core reset from edge %s for %0d edges", edge_name("F", 2 + 2 * i), 2 + i % 3));
+      mbist_start_in_reset(2 + 2 * i, 2 + i % 3, 0.2 + 0.3 * (i % 3));
+    end
+
+    note("MBIST run after the resets");
+    mbist_start(1'b0);
+    mbist_wait(1'b0, 1'b0, run_cycles);
+    if (run_cycles >= 0 && run_cycles < MBIST_DRAIN + MARCH_CYCLES)
+      fail($sformatf("MBIST done after %0d cycles, shorter than its drain and march of %0d", run_cycles, MBIST_DRAIN + MARCH_CYCLES));
+    mbist_check(1'b1, 1'b1, 1'b0, '0);
+    note("table rewritten after MBIST");
+    write_table();
     lookups(lookup_pool.size());
   endtask
 
@@ -1937,6 +2293,426 @@ module mfib_tb;
     probe_walks();
   endtask
 
+  // scan_en outside test mode, at the entry to test mode and at its exit
+
+  typedef enum int {SCAN_EN_LOW, SCAN_EN_HIGH, SCAN_EN_TOGGLE, SCAN_EN_RANDOM, SCAN_EN_SHARED} scan_en_pattern_t;
+  typedef enum int {ENTRY_BEFORE_SCAN, ENTRY_AT_UPDATE, ENTRY_AFTER_SWITCH} test_entry_t;
+  typedef enum int {EXIT_BY_CONFIG, EXIT_BY_TMS, EXIT_BY_TRST} test_exit_t;
+  typedef enum int {AFTER_EXIT_HIGH, AFTER_EXIT_RANDOM, AFTER_EXIT_LOW} after_exit_t;
+
+  localparam int PORT_CLOSED = 32'h7fff_ffff;
+  localparam int ENTRY_SETTLE = 30;
+  localparam int EXIT_TRAFFIC_END = 10;
+
+  bit mixed_on = 1'b0;
+  bit scan_en_driving = 1'b0;
+  logic [55:0] free_data[int];
+  int free_keys[$];
+
+  // Drive scan_en and scan_in at a fraction of the clk period after a rising edge. A fraction below 0
+  // picks one at random, never on an edge.
+  task automatic scan_en_at(input logic level, input real fraction);
+    logic [63:0] pick;
+    pick = next_noise();
+    @(posedge clk);
+    if (fraction < 0.0)
+      fraction = 0.05 + 0.9 * real'(pick[15:0]) / 65536.0;
+    #(fraction * period_ns);
+    scan_en = level;
+    scan_in = pick[63:32];
+  endtask
+
+  // Another engine's scan. scan_en and scan_clk are shared between engines, so this one sees a shift at
+  // 100 MHz and a capture while it stays in functional mode.
+  task automatic shared_scan(input int shifts);
+    logic [63:0] pick;
+    scan_en_at(1'b1, -1.0);
+    for (int i = 0; i < shifts; i++) begin
+      pick = next_noise();
+      scan_in = pick[31:0];
+      #(SCAN_HALF_NS) scan_clk = 1'b1;
+      #(SCAN_HALF_NS) scan_clk = 1'b0;
+    end
+    scan_en_at(1'b0, -1.0);
+    repeat (12)
+      @(posedge clk);
+  endtask
+
+  // one step of a scan_en pattern
+  task automatic scan_en_step(input scan_en_pattern_t pattern);
+    logic [63:0] pick;
+    pick = next_noise();
+    case (pattern)
+      SCAN_EN_LOW: scan_en_at(1'b0, -1.0);
+      SCAN_EN_HIGH: scan_en_at(1'b1, -1.0);
+      SCAN_EN_TOGGLE: scan_en_at(~scan_en, 0.3);
+      SCAN_EN_RANDOM: begin
+        scan_en_at(pick[0], -1.0);
+        repeat (int'(pick[4:1] & pick[8:5]))
+          @(posedge clk);
+      end
+      default: shared_scan(40 + int'(pick[7:0] % 8'd81));
+    endcase
+  endtask
+
+  task automatic scan_en_for(input scan_en_pattern_t pattern, input int cycles);
+    int start;
+    start = cycle;
+    while (cycle < start + cycles)
+      scan_en_step(pattern);
+  endtask
+
+  task automatic scan_en_while(input scan_en_pattern_t pattern);
+    while (scan_en_driving)
+      scan_en_step(pattern);
+  endtask
+
+  // a word that the table case leaves unwritten, so that no lookup reads it
+  function automatic int free_key();
+    logic [63:0] pick;
+    int key;
+    do begin
+      pick = next_noise();
+      key = int'(pick[3:0]) * 1024 + (pick[4] ? 512 + int'(pick[12:5]) : int'(pick[13:5]));
+    end while (table_data.exists(key));
+    return key;
+  endfunction
+
+  // One packet of a full-rate mix: lookups, rewrites of table words with their own data, coded and raw
+  // writes of free words, and reads of both
+  task automatic mixed_packet();
+    logic [63:0] pick;
+    logic [63:0] word;
+    int key;
+    pick = next_noise();
+    word = next_noise();
+    case (int'(pick % 64'd10))
+      0, 1, 2, 3, 4: send_lookup();
+      5, 6: begin
+        key = int'(word % 64'(table_keys.size()));
+        key = table_keys[key];
+        send(1'b1, config_request(REQ_WRITE, key, {8'h00, table_data[key]}), 1'b1,
+             config_response(REQ_WRITE, table_data[key], 1'b0, 1'b0));
+      end
+      7, 8: begin
+        key = free_key();
+        if (!free_data.exists(key))
+          free_keys.push_back(key);
+        free_data[key] = word[55:0];
+        if (pick[32])
+          send(1'b1, config_request(REQ_WRITE, key, {8'h00, word[55:0]}), 1'b1,
+               config_response(REQ_WRITE, word[55:0], 1'b0, 1'b0));
+        else
+          send(1'b1, config_request(REQ_RAW_WRITE, key, encode(word[55:0])), 1'b1,
+               config_response(REQ_RAW_WRITE, word[55:0], 1'b0, 1'b0));
+      end
+      default: begin
+        if (pick[32] && free_keys.size() > 0) begin
+          key = int'(word % 64'(free_keys.size()));
+          key = free_keys[key];
+          send(1'b1, config_request(REQ_READ, key, '0), 1'b1, config_response(REQ_READ, free_data[key], 1'b0, 1'b0));
+        end else begin
+          key = int'(word % 64'(table_keys.size()));
+          key = table_keys[key];
+          send(1'b1, config_request(REQ_READ, key, '0), 1'b1, config_response(REQ_READ, table_data[key], 1'b0, 1'b0));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic mixed_traffic();
+    while (mixed_on)
+      mixed_packet();
+    idle(1);
+  endtask
+
+  task automatic read_free_words();
+    note($sformatf("reading back %0d free words", free_keys.size()));
+    foreach (free_keys[i])
+      send(1'b1, config_request(REQ_READ, free_keys[i], '0), 1'b1,
+           config_response(REQ_READ, free_data[free_keys[i]], 1'b0, 1'b0));
+  endtask
+
+  // Each macro must stay disabled from the mark on
+  task automatic check_no_enables(input string what);
+    int slot;
+    int unsigned seen;
+    int enabled;
+    string first;
+    enabled = 0;
+    for (int r = 0; r < RECORDS; r++) begin
+      slot = macro_slot(r);
+      seen = slot >= 0 ? mfib_fault_pkg::enables[slot] - enable_mark[r] : 0;
+      if (seen != 0) begin
+        if (enabled == 0)
+          first = $sformatf("macro %0d of slice %0d in %0d cycles", r % MACROS, r / MACROS, seen);
+        enabled++;
+      end
+    end
+    if (enabled != 0)
+      fail($sformatf("%s: %0d macros enabled, first %s, expected none", what, enabled, first));
+    else
+      note($sformatf("%s: no macro enabled", what));
+  endtask
+
+  // Functional mode at full rate, with scan_en held, toggled, random and driven by another engine's scans
+  task automatic scan_enable_functional();
+    free_data.delete();
+    free_keys.delete();
+    mixed_on = 1'b1;
+    fork
+      mixed_traffic();
+      begin
+        note("functional mode, lookups and configuration packets every cycle, scan_en low");
+        scan_en_for(SCAN_EN_LOW, 200);
+        note("functional mode, scan_en held high for 600 cycles");
+        scan_en_for(SCAN_EN_HIGH, 600);
+        note("functional mode, scan_en toggling every cycle for 400 cycles");
+        scan_en_for(SCAN_EN_TOGGLE, 400);
+        note("functional mode, scan_en random for 1000 cycles");
+        scan_en_for(SCAN_EN_RANDOM, 1000);
+        note("functional mode, scan_en and scan_clk of another engine's shifts and captures for 3000 cycles");
+        scan_en_for(SCAN_EN_SHARED, 3000);
+        mixed_on = 1'b0;
+      end
+    join
+    drain();
+
+    note("table and free words read back, then lookups, scan_en random");
+    scan_en_driving = 1'b1;
+    fork
+      scan_en_while(SCAN_EN_RANDOM);
+      begin
+        read_table();
+        read_free_words();
+        lookups(lookup_pool.size());
+        drain();
+        scan_en_driving = 1'b0;
+      end
+    join
+    scan_en_at(1'b0, -1.0);
+  endtask
+
+  // Enter test mode through SCAN_CONFIG with lookups running. Edge 1 is counted from the falling edge of
+  // TCK in Update-DR, the earliest update that IEEE 1149.1 allows, so a TAP that updates later only
+  // lengthens the span in which responses are checked. Responses due from edge 3 on are not checked, and
+  // the port takes no request until the exit.
+  task automatic enter_test_mode(input test_entry_t entry, input bit two_pulses, output int first_edge);
+    logic [1:0] value;
+    int edge_one;
+    if (entry == ENTRY_BEFORE_SCAN)
+      scan_en_at(1'b1, -1.0);
+    tap_instruction(IR_SCAN_CONFIG);
+    fork
+      scan_config({two_pulses, 1'b1}, value);
+      begin
+        wait (tap_state == TAP_UPDATE_DR);
+
+        // raise scan_en two cycles before the update
+        if (entry == ENTRY_AT_UPDATE) begin
+          #(TCK_HALF_NS - 2.0 * period_ns);
+          scan_en = 1'b1;
+        end
+        @(negedge jtag_tck);
+        edge_one = cycle + 1;
+        open_edge = PORT_CLOSED;
+        drop_expected_from(edge_one + 2);
+        wait (cycle >= edge_one + 2);
+        check_port = 1'b0;
+      end
+    join
+    if (value[0] !== 1'b0)
+      fail($sformatf("SCAN_CONFIG read %b before test mode, expected test_mode 0", value));
+    while (cycle < edge_one + ENTRY_SETTLE)
+      @(negedge clk);
+    mark_enables();
+    if (entry == ENTRY_AFTER_SWITCH)
+      scan_en_at(1'b1, -1.0);
+    first_edge = edge_one;
+  endtask
+
+  // scan_clk pulses at 100 MHz with random scan_in
+  task automatic test_shift(input int count);
+    logic [63:0] pick;
+    scan_clocking = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      pick = next_noise();
+      scan_in = pick[31:0];
+      #(SCAN_HALF_NS) scan_clk = 1'b1;
+      #(SCAN_HALF_NS) scan_clk = 1'b0;
+    end
+  endtask
+
+  // Leave test mode with scan_clk parked low. Edge 1 is counted from the earliest change that the route
+  // allows: the falling edge of TCK in Update-DR, the rising edge into Test-Logic-Reset, or the fall of
+  // jtag_trst_n. The lookups stop at edge 10, well before the exit reset ends, and the TAP access
+  // itself may still be running then.
+  task automatic leave_test_mode(input test_exit_t route, output int first_edge);
+    logic [1:0] value;
+    int edge_one;
+    fork
+      case (route)
+        EXIT_BY_CONFIG: scan_config(2'b00, value);
+        EXIT_BY_TMS: tap_reset_by_tms();
+        default: tap_reset_by_trst();
+      endcase
+      begin
+        if (route == EXIT_BY_CONFIG) begin
+          wait (tap_state == TAP_UPDATE_DR);
+          @(negedge jtag_tck);
+        end else begin
+          wait (tap_state == TAP_RESET);
+        end
+        edge_one = cycle + 1;
+        wait (cycle >= edge_one + EXIT_TRAFFIC_END - 1);
+        traffic_on = 1'b0;
+      end
+    join
+    first_edge = edge_one;
+    if (route == EXIT_BY_CONFIG && value[0] !== 1'b1)
+      fail($sformatf("SCAN_CONFIG read %b in test mode, expected test_mode 1", value));
+  endtask
+
+  // One visit to test mode with lookups running: entry, shifts of random data into every chain, the exit
+  // with scan_en still high, then the whole table read back and every lookup repeated
+  task automatic test_mode_visit(input test_entry_t entry, input test_exit_t route, input after_exit_t after,
+                                 input bit with_capture);
+    string entries[3];
+    string routes[3];
+    string afters[3];
+    logic [1:0] value;
+    int entry_edge;
+    int exit_edge;
+
+    entries = '{"scan_en raised before the instruction scan", "scan_en raised two cycles before the update",
+                "scan_en raised after the clock controller switched"};
+    routes = '{"SCAN_CONFIG = 0", "Test-Logic-Reset by TMS", "jtag_trst_n"};
+    afters = '{"held high", "random from edge 40", "low from edge 30"};
+    note($sformatf("test mode entered with %s, left by %s, scan_en %s after the exit", entries[entry], routes[route],
+                   afters[after]));
+    traffic_on = 1'b1;
+    scan_en_driving = 1'b1;
+    fork
+      traffic();
+      begin
+        enter_test_mode(entry, with_capture, entry_edge);
+        note($sformatf("test mode from edge %0d, %0d random shifts", entry_edge, SHIFT_EDGES));
+        test_shift(SHIFT_EDGES);
+        if (with_capture) begin
+          note("capture of two pulses, then shifts again");
+          scan_en_at(1'b0, -1.0);
+          repeat (12)
+            @(posedge clk);
+          scan_en_at(1'b1, -1.0);
+          repeat (2)
+            @(posedge clk);
+          test_shift(SHIFT_EDGES);
+        end
+        scan_clocking = 1'b0;
+        note($sformatf("leaving test mode by %s, scan_en high", routes[route]));
+        leave_test_mode(route, exit_edge);
+        fork
+          case (after)
+            AFTER_EXIT_RANDOM: begin
+              while (cycle < exit_edge + 40)
+                @(negedge clk);
+              scan_en_while(SCAN_EN_RANDOM);
+            end
+            AFTER_EXIT_LOW: begin
+              while (cycle < exit_edge + 30)
+                @(negedge clk);
+              scan_en_at(1'b0, -1.0);
+            end
+            default: ;
+          endcase
+          begin
+            // the exit reset has passed by the bound, and the port is checked from there on
+            while (cycle < exit_edge + EXIT_BOUND)
+              @(negedge clk);
+            check_no_enables($sformatf("from edge %0d to %0d", entry_edge + ENTRY_SETTLE, exit_edge + EXIT_BOUND));
+            open_edge = cycle + 1;
+            check_port = 1'b1;
+            note($sformatf("test mode left at edge %0d, port checked from edge %0d, table read back", exit_edge,
+                           open_edge));
+            fork
+              begin
+                tap_instruction(IR_SCAN_CONFIG);
+                scan_config(2'b00, value);
+                if (value[0] !== 1'b0)
+                  fail($sformatf("SCAN_CONFIG read %b after the exit, expected test_mode 0", value));
+              end
+              begin
+                read_table();
+                lookups(lookup_pool.size());
+                drain();
+              end
+            join
+            scan_en_driving = 1'b0;
+          end
+        join
+      end
+    join
+    scan_en_at(1'b0, -1.0);
+  endtask
+
+  // MBIST through the TAP while scan_en and scan_clk follow other engines' scans
+  task automatic scan_enable_mbist();
+    note("MBIST with scan_en random and other engines' scans");
+    scan_en_driving = 1'b1;
+    fork
+      while (scan_en_driving)
+        scan_en_step(next_noise() % 64'd4 == 0 ? SCAN_EN_SHARED : SCAN_EN_RANDOM);
+      begin
+        mbist_run_good(1'b0);
+        note("table rewritten and read back after MBIST, scan_en still random");
+        write_table();
+        read_table();
+        lookups(lookup_pool.size());
+        drain();
+        scan_en_driving = 1'b0;
+      end
+    join
+    scan_en_at(1'b0, -1.0);
+  endtask
+
+  // The parts run alone with +scan_enable_part=NAME, or all in turn
+  task automatic run_scan_enable();
+    string part;
+    bit known;
+
+    cycle_limit = 200000;
+    if (!$value$plusargs("scan_enable_part=%s", part))
+      part = "all";
+    known = 1'b0;
+    make_columns();
+    load_table();
+    start_up();
+    write_table();
+    drain();
+    if (part == "functional" || part == "all") begin
+      known = 1'b1;
+      scan_enable_functional();
+    end
+    if (part == "exit_config" || part == "all") begin
+      known = 1'b1;
+      test_mode_visit(ENTRY_AT_UPDATE, EXIT_BY_CONFIG, AFTER_EXIT_HIGH, 1'b1);
+    end
+    if (part == "exit_tms" || part == "all") begin
+      known = 1'b1;
+      test_mode_visit(ENTRY_BEFORE_SCAN, EXIT_BY_TMS, AFTER_EXIT_RANDOM, 1'b0);
+    end
+    if (part == "exit_trst" || part == "all") begin
+      known = 1'b1;
+      test_mode_visit(ENTRY_AFTER_SWITCH, EXIT_BY_TRST, AFTER_EXIT_LOW, 1'b0);
+    end
+    if (part == "mbist" || part == "all") begin
+      known = 1'b1;
+      scan_enable_mbist();
+    end
+    if (!known)
+      fail($sformatf("unknown part '%s' of the scan_enable run", part));
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("cases=%s", case_dir));
@@ -1953,6 +2729,9 @@ module mfib_tb;
       "test_exit": run_test_exit();
       "dr2": run_dr2();
       "levels": run_levels();
+      "tap_edges": run_tap_edges();
+      "mbist_reset_start": run_mbist_reset_start();
+      "scan_enable": run_scan_enable();
       default: begin
         $display("BENCH FAIL: unknown run '%s'", test_name);
         stopping = 1'b1;

@@ -111,11 +111,12 @@ def tail(log, count=20):
 
 
 # Build a Verilator binary of a bench and its netlists. The model is compiled
-# at -O1, because at Verilator's default of -Os the C++ of one slice takes
-# over ten minutes to compile and runs no faster.
-def verilate(top, sources, build, tag, defines=(), includes=()):
-    command = ["verilator", "--binary", "--timing", "-j", str(VERILATOR_THREADS),
-               "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
+# at -O1 by default, because at Verilator's default of -Os the C++ of one
+# slice takes over ten minutes to compile and runs no faster.
+def verilate(top, sources, build, tag, defines=(), includes=(), jobs=VERILATOR_THREADS, fast_optimization="-O1"):
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs),
+               "-MAKEFLAGS", f"OPT_FAST={fast_optimization}", "-MAKEFLAGS", "OPT_SLOW=-O0",
+               "-MAKEFLAGS", "OPT_GLOBAL=-O1",
                "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--top-module", top, "-Mdir", os.path.join(build, "obj"), "-o", top]
