@@ -492,3 +492,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 3 after detailed route, cleared by the route-fix in 1 attempt
      - 120,470 (die)
      - r36_slice_hold_margin
+   * - R37
+     - 38dd413
+     - top (slice as release 1.0.3)
+     - final database; top sign-off, own checks and timed capture cut off: layout of the scan enable gate, the TAP's falling-edge updates and the aborted start
+     - +123.2 (final report, SS)
+     - 0
+     - +9.1 (final report, FF)
+     - 0
+     - top: 8 after detailed route, cleared by the route-fix in 1 attempt
+     - 120,470 (die)
+     - r37_scan_enable_tap_edges

@@ -19,7 +19,29 @@ abstracts, the walk buses fill the spine, and the M7 wires over the slices
 carry the scan inputs), drawn by `flow/scripts/image.tcl` from the final
 databases.
 
-**Status: release 1.0.3, commit feb1aa5. Run R35 ran the default `make
+**Status: the RTL and scan flow on main carry three repairs made after
+release 1.0.3 (below, RTL), with a test of each that fails on the design
+before them. Run R37 laid the repaired design out at commit 38dd413 with
+`make signoff SIGNOFF_ARGS=--record`: both levels built
+(the top's detailed route left 8 violations after 10,167 s, which the
+route-fix mended in one attempt; the ECO added or resized 8 cells and
+routed them in three attempts); the slice's sign-off passed (SIGNOFF PASS,
+28 checks, its database equal to release 1.0.3's); the flow's final report
+meets every mode at SS and FF (setup +123.2 ps, hold +9.1 ps); the hand-off
+step passed against descriptions regenerated from the same databases. The
+top's sign-off, the own checks and the timed capture check were still
+running when this session stopped, so the repaired design is not signed off.
+At that moment the top's sign-off had passed 25 checks, slack in every mode
+and corner and LVS among them, with DRC and the last checks not ended; the
+own checks had passed the scan paths, the shift simulation at both levels,
+MBIST at gate level and with planted faults; the timed capture check had
+passed 2 of its 8 runs (SS)
+(`runs/r37_scan_enable_tap_edges.rst`).** The descriptions in `doc/test`
+and `doc/integration_power.rst` are R37's. The targets table, the pictures
+and `runs/signoff.csv` are still those of release 1.0.3, whose RTL has the
+three faults; R37's figures are in its record.
+
+**Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
 every step passed in one invocation of 8,340 s: both levels built, SIGNOFF
 PASS under the release bars (`--release`) at `mfib_slice` (29 checks) and
@@ -38,8 +60,8 @@ by 1.8 ps at one endpoint, which the ECO mends.
 
 ## RTL
 
-The RTL was frozen at commit d7e0ba3. Two changes followed, each for a failing
-check:
+The RTL was frozen at commit d7e0ba3. Three changes followed, each for a
+failing check:
 - The top RTL carries the scan links through the slices (top chain c enters
   at `scan_in[c]` and runs through slice chains 3c to 3c+2, 16 a slice in walk
   order), so that stitching adds only the top's own flops. Its reasons were the
@@ -53,10 +75,25 @@ check:
   with TMS alone (`make xprop`), which failed in R10, R16 and R18 because an
   unknown state code stays unknown in four-state gates, passes on the
   synthesized top (R22). See `runs/r22_top_rebuild.rst`.
+- Three faults were mended together and the design laid out again (run R37,
+  `runs/r37_scan_enable_tap_edges.rst`). Every SE pin, at the top and in the
+  slices, hangs on `u_scan_enable_gate`, which passes `scan_en` only while the
+  clock controller's `scan_allow` register is high (test mode, from one cycle
+  after the last `clk` edge at entry to the first edge after test mode ends),
+  so `scan_en` acts on no register outside test mode. The TAP latches the
+  instruction, SCAN_CONFIG and the MBIST start on the falling edge of TCK in
+  Update-IR and Update-DR, and acts on a TAP reset on the falling edge in
+  Test-Logic-Reset, as IEEE 1149.1 has it. The MBIST sequencer sets aborted
+  for a start that it sees while the core is in reset, so every start ends in
+  done or aborted. Each fault has a test that fails on the design before the
+  mend (commit 8e77de4): bench runs `tap_edges` and `mbist_reset_start`, and
+  `make scan-enable-gate` on the stitched netlists.
 
 ## Targets and results
 
-Figures come from run R35, the release build of 1.0.3: sign-off at both
+These are the figures of release 1.0.3 (commit feb1aa5), not of the repaired
+RTL on main, whose layout R37 has its figures in its record. Figures come from run
+R35, the release build of 1.0.3: sign-off at both
 levels with `--release`, the flow's final report, the own checks, the timed
 capture check and the hand-off step, all on the same databases. The release
 bars in R35 compared with the record of release 1.0.2 (R30); the record now
@@ -221,6 +258,27 @@ Closed in release 1.0.3 (R35, at feb1aa5; first built as R34):
   and after.
 
 Open:
+- The repaired design (R37, commit 38dd413) is not signed off: the top's
+  sign-off, the own checks and the timed capture check were cut off by the
+  end of the session (see Status). They must run again on a new build.
+  `runs/signoff.csv` is still release 1.0.3's record.
+- In R37 the top's detailed route took 10,167 s and left 8 violations
+  (R35: 1,926 s and 1): in several passes one worker region ran alone for up
+  to 19 minutes. Where that region lies was not seen.
+- In R37 the ECO hung one top flop (`u_rpf_check.valid`, 40 um from its
+  leaf buffer) and resized slice 1's clock-pin buffer, which release 1.0.3
+  did not need.
+- A core reset at the exit from test mode can shorten the exit reset: the
+  controller clears its 16-cycle exit count while `rst_n` is low, so a
+  `rst_n` low pulse of a few cycles at the exit ends the core reset with
+  `rst_n`, before the core clock (back from edge 5) has carried it to the
+  stages, and `test_mode` to the slices falls with it. Found by reading the
+  controller; no test covers it, and it is not mended (the top's sign-off configuration has
+  the tester hold `rst_n` high in test mode).
+- `scan_allow` is not timed in any mode (it is constant in each). Its margin
+  at the mode changes, one `clk` period at entry and two at exit against the
+  scan enable tree's delay, rests on the gate-level bench without delays
+  and has not been measured on a routed database.
 - Flat timing on the database before the ECO misses hold by 1.8 ps at FF at
   one endpoint (`spine[1024]`, from a walk_out bit of slice 5; every mode;
   setup and skew pass there). The global-route stage repairs slice-launched
@@ -256,6 +314,10 @@ Open:
   but the core clock reached the slices about 50 ps later and the tree stage
   hung 33 flops to keep the window; it was not routed and is not in the flow
   (`runs/r30_tap_fence.rst`, `runs/r30_control_fence.patch`).
+- Trial patches kept outside the build and CI: `runs/r30_control_fence.patch`
+  and `runs/r36_slice_hold_margin.patch` apply (`git apply --check`) at commits
+  9ba8cd5, feb1aa5, 8e77de4 and 7503160, and `runs/r33_trunk_layers.patch`
+  at 9ba8cd5 only (its change has been in the flow since R34).
 - The top's detailed route does not converge: R28 left 4 violations after 30
   iterations (three at slice 1's spine edge on M6, one against VSS on M3), and
   the route-fix cleared them. Release 1.0.2 (R30 to R32) left 1, an M6
@@ -416,7 +478,10 @@ Other targets: `make slice-final` and `make top-final` (each level to GDS),
 corner a session), `make images`, and each own check alone: `shift-sim-all`,
 `mbist-gate`, `mbist-faults`, `capture-gate`, `tap-reset-proof`, `xprop`,
 `flat-timing`, `skew`, `hold-area`, `slvt`, `chain-balance`, `clock-rule`,
-`check-scan-paths`, `check-final-slice`, `check-final-top`, `mutant-proofs`
+`check-scan-paths`, `check-final-slice`, `check-final-top`,
+`scan-enable-gate` with `scan-enable-gate-fault` (the bench's gate-only run
+`scan_enable` on the netlists, and the same on a top netlist whose scan
+enable gate is swapped for a buffer), `mutant-proofs`
 (4 minutes, in CI) and `mutant-proofs-fault`, `capture-sdf` (all eight
 patterns at SS and FF in eight runs of two patterns, four at a time,
 `SDF_JOBS`) with `capture-sdf-fault`, `track-budget` with
