@@ -388,7 +388,7 @@ passed all twelve in 1,098 s beside R28's DRC draws, and one of 9e20375
 (R30's flow, whose top placement carries the TAP fence) in 1,363 s beside
 R30's checks. With the stage keys' race test (thirteen steps), a clone of
 9ba8cd5 (release 1.0.2) passed all thirteen in 932 s beside R33's sign-off,
-and one of feb1aa5 (release 1.0.3) in 1,182 s beside R35's slice build.
+and one of feb1aa5 (release 1.0.3) in 1,182 s beside R35's slice build; a clone of 7503160 (the three repairs and their tests) passed all thirteen in 2,371 s with an empty HOME, beside R37's detailed route.
 
 `make signoff` builds the released design: both levels to GDS (each stage
 only when its key changed), the top's route-fix where detailed routing needs
