@@ -44,9 +44,10 @@ module mfib_clock_controller (
     .q   (scan_en_sync)
   );
 
-  logic       test_mode_seen;
-  logic       test_exit;
-  logic [3:0] exit_count;
+  logic                         test_mode_seen;
+  logic                         test_exit;
+  logic [EXIT_RESET_CYCLES-2:0] exit_shift;
+  logic                         exit_running;
 
   // Detect the end of test mode
   always_ff @(posedge clk)
@@ -54,23 +55,22 @@ module mfib_clock_controller (
 
   assign test_exit = test_mode_seen & ~test_mode_sync;
 
-  // Count the reset that clears the last scan pattern
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync)
-      exit_count <= '0;
-    else if (test_exit)
-      exit_count <= 4'(EXIT_RESET_CYCLES - 1);
-    else if (exit_count != '0)
-      exit_count <= exit_count - 4'd1;
-  end
+  // Time the reset that clears the last scan pattern: a shift register that
+  // carries each test_exit pulse for 15 more cycles. It has no reset, so a
+  // core reset during the exit cannot cut it short, and it flushes its
+  // power-up value within 15 cycles of test_exit being known.
+  always_ff @(posedge clk)
+    exit_shift <= {exit_shift[EXIT_RESET_CYCLES-3:0], test_exit};
+
+  assign exit_running = |exit_shift;
 
   // Drive the core reset
   always_ff @(posedge clk)
-    core_reset <= ~rst_n_sync | test_exit | (exit_count != '0);
+    core_reset <= ~rst_n_sync | test_exit | exit_running;
 
   // Hold test mode until the exit reset has reached every stage
   always_ff @(posedge clk)
-    test_mode <= test_mode_sync | test_exit | (exit_count != '0);
+    test_mode <= test_mode_sync | test_exit | exit_running;
 
   logic       scan_en_seen;
   logic       capture_start;
