@@ -517,8 +517,8 @@ with done or aborted set.
 A TAP reset stops a run and clears the status. The request port opens again
 3 ``clk`` cycles after the TAP reset (the falling edge of ``jtag_tck`` in
 Test-Logic-Reset, or the fall of ``jtag_trst_n``), also when the reset comes
-before the sequencer has seen the start, which may then close the port for one
-cycle.
+before the sequencer has seen the start. A start that the sequencer sees before
+the TAP reset reaches it closes the port from that edge until it opens again.
 
 A core reset after a run clears done, pass and the records. Pass and the
 records read as zero in every status captured from edge k + 5 of that reset

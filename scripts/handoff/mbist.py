@@ -274,8 +274,8 @@ def write_outputs(arguments, values, constants, records, slices, top_block, slic
              "and clears its status. The request port opens again "
              f"{one(values, 'tap_reset_to_open_clk')} ``clk`` cycles after the falling edge of ``jtag_tck`` in "
              "Test-Logic-Reset or the fall of ``jtag_trst_n``, also when the reset comes before the sequencer has "
-             f"seen the start, which may then close the port for {one(values, 'trst_start_closed_clk')} cycle. Pass "
-             "and the records read as 0 until done is 1.\n\n")
+             "seen the start. A start that the sequencer sees before the TAP reset reaches it closes the port from "
+             "that edge until it opens again. Pass and the records read as 0 until done is 1.\n\n")
 
     text += "Running MBIST\n-------------\n\n"
     text += (f"You run MBIST with ``clk`` running at its {clk_ps} ps period and the core out of reset, in "
