@@ -437,6 +437,11 @@ carry no responses: ``rsp_valid`` may be high and must be ignored. Responses due
 in that time are lost, and a write among them has either written its word or
 not.
 
+A core reset in test mode or at its exit does not shorten the exit's own reset.
+The request port then opens after both, at edge m + 5 of the core reset or at
+the exit's opening, whichever is later, and nothing captured in test mode is
+answered or written.
+
 TAP
 ---
 

@@ -161,29 +161,34 @@ Checks on R37's databases
      - SIGNOFF PASS, 28 checks: setup +12.1 ps, hold +5.1 ps, 39.9 mW, the
        figures of release 1.0.3, whose slice database it equals
    * - top sign-off (``--record``)
-     - not ended when the session stopped: 25 checks passed (lock, size,
-       structure, design, equiv, placement, grid, bench, crossings, macros,
-       parasitics, electrical, corners, slack with 72 of 72 items, power,
-       coverage, gatesim, rtl, routing, clocks, constrained, exceptions,
-       sdc, lvs, ir, mutants); DRC and the remaining checks had not ended,
-       so no verdict and no record row exist
+     - SIGNOFF PASS, 29 checks, at 11:44:00: setup +123.2 ps, hold +9.1 ps,
+       248.44 mW, wire 2.446e+05 um (sign-off's figure), 19,600 timed
+       endpoints
    * - own checks
-     - not ended: check-scan-paths, shift-sim-all, mbist-gate (5,345
-       cycles) and mbist-faults passed; capture-gate was running
+     - all passed at 12:05:37, the floorplan check's scan enable items among
+       them (every SE on ``scan_en`` through ``u_scan_enable_gate``, its B
+       from the ``scan_allow`` register, every slice's ``scan_en`` on the
+       gate)
    * - ``make scan-enable-gate`` on the final netlists
      - SCAN-ENABLE PASS: 5 parts, 36,951 responses checked (run by hand,
        since commit 38dd413's own checks do not list it yet)
    * - timed capture check
-     - 2 of 8 runs ended, both passing (SS patterns 0 and 1, SS patterns
-       1, 6 and 7, 2,350 s and 2,813 s); the rest were running
+     - CAPTURE-SDF PASS at 12:36:40: all eight runs, patterns 0 to 7 at SS
+       and FF, each run 2,270 to 3,197 s (R35: at most 1,501 s)
    * - hand-off
      - passed, 40 files; its descriptions were compared with the ones that
        ``make test-docs`` had written from the same databases, now
        committed
 
+The whole ``make signoff`` ended "make signoff passed" at 12:36:40, after
+this record was first written. Its ``--record`` rows were written to
+``runs/signoff.csv`` in the build's own clone and not committed, so the
+committed record stays release 1.0.3's. The figures above are from the
+build's logs (``build/signoff/*.log`` and ``times.txt``).
+
 What is left
 ------------
 
-The top's sign-off, the own checks (now with ``scan-enable-gate``) and the
-timed capture check must run to the end on a build of this flow, and the
-record row be written with ``--record`` before a ``--release`` run.
+The RTL of this build still shortens the exit reset when a core reset comes
+at the exit from test mode, so it is not a release. The next layout carries
+that mend as well (R38).

@@ -495,7 +495,7 @@ the core. A dash means that the stage did not produce the figure.
    * - R37
      - 38dd413
      - top (slice as release 1.0.3)
-     - final database; top sign-off, own checks and timed capture cut off: layout of the scan enable gate, the TAP's falling-edge updates and the aborted start
+     - make signoff passed (top SIGNOFF PASS, 29 checks; own checks; timed capture 8 of 8): layout of the scan enable gate, the TAP's falling-edge updates and the aborted start
      - +123.2 (final report, SS)
      - 0
      - +9.1 (final report, FF)

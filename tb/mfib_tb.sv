@@ -1859,7 +1859,7 @@ module mfib_tb;
     int exit_cycle;
     realtime exit_ns;
 
-    cycle_limit = 50000;
+    cycle_limit = 120000;
     load_table();
     start_up();
     write_table();
@@ -1933,6 +1933,11 @@ module mfib_tb;
     note("table read back and looked up after test mode");
     read_table();
     lookups(lookup_pool.size());
+    drain();
+
+    // exits met by a core reset
+    note("test mode left by SCAN_CONFIG = 0 in traffic, with rst_n low about the update");
+    exit_reset_cases();
   endtask
 
   task automatic run_dr2();
@@ -2652,6 +2657,161 @@ module mfib_tb;
         join
       end
     join
+    scan_en_at(1'b0, -1.0);
+  endtask
+
+  // The exit's core reset falls at edge 19, as one from rst_n first sampled high at edge 17 would, so the
+  // first request that the port takes after the exit is the one sampled at edge 22.
+  localparam int EXIT_OPEN = 22;
+  localparam int EXIT_RESET_CASES = 15;
+
+  // An instruction scan ends on a rising edge of TCK, and the falling edge in Update-DR of the 2-bit
+  // SCAN_CONFIG scan that follows comes 130 ns later.
+  localparam real UPDATE_FALL_NS = 130.0;
+
+  // Lookups and rewrites of table words with their own data, one a cycle. A rewrite leaves the table as it
+  // was whether or not the port takes it.
+  task automatic table_traffic();
+    logic [63:0] pick;
+    int key;
+    while (traffic_on) begin
+      pick = next_noise();
+      if (pick[1:0] == 2'b00) begin
+        key = int'(pick[63:32] % 64'(table_keys.size()));
+        key = table_keys[key];
+        send(1'b1, config_request(REQ_WRITE, key, {8'h00, table_data[key]}), 1'b1,
+             config_response(REQ_WRITE, table_data[key], 1'b0, 1'b0));
+      end else begin
+        send_lookup();
+      end
+    end
+    idle(1);
+  endtask
+
+  // fraction of the clk period from the last rising edge before the given time
+  function automatic real clk_phase(input realtime when);
+    real periods;
+    periods = (when - clk_edge_ns) / period_ns;
+    return periods - $floor(periods);
+  endfunction
+
+  // SCAN_CONFIG = 0 in traffic, with rst_n first sampled low at edge u + onset for low_cycles edges, where
+  // u is the last clk edge before the falling edge of TCK in Update-DR. The registers hold requests that
+  // scan_clk captured, and the exit reset must clear them whatever rst_n does. The port is checked from
+  // its opening at the later of edge m + 5 and edge u + 22, and the table must read back intact. rst_n
+  // falls at the given fraction of the clk low phase before it is first sampled.
+  task automatic exit_in_core_reset(input int onset, input int low_cycles, input int pulses, input real fraction,
+                                    input bit scan_en_low, input test_entry_t entry);
+    logic [1:0] value;
+    logic unused;
+    int entry_edge;
+    int update_edge;
+    int port_edge;
+    realtime update_ns;
+
+    // Enter test mode in traffic
+    traffic_on = 1'b1;
+    fork
+      table_traffic();
+      begin
+        enter_test_mode(entry, 1'b0, entry_edge);
+        traffic_on = 1'b0;
+      end
+    join
+
+    // Capture raw writes of random data to table words
+    note($sformatf("test mode from edge %0d, %0d scan_clk pulses with writes of random data on req_data", entry_edge,
+                   pulses));
+    scan_clocking = 1'b1;
+    shift(pulses, -1, 1'b0);
+    scan_clocking = 1'b0;
+    if (scan_en_low)
+      scan_en_at(1'b0, -1.0);
+
+    // Leave test mode in traffic
+    traffic_on = 1'b1;
+    fork
+      table_traffic();
+      begin
+        // Keep the update clear of clk edges, since at a tie edge u is not defined
+        tap_instruction(IR_SCAN_CONFIG);
+        while (clk_phase($realtime + UPDATE_FALL_NS) < 0.01 || clk_phase($realtime + UPDATE_FALL_NS) > 0.99)
+          tap_clock(1'b0, 1'b0, unused);
+
+        fork
+          scan_config(2'b00, value);
+          begin
+            wait (tap_state == TAP_UPDATE_DR);
+            update_ns = $realtime + TCK_HALF_NS;
+            update_edge = cycle + int'($floor((update_ns - clk_edge_ns) / period_ns));
+
+            // Drop rst_n before edge u + onset
+            while (cycle < update_edge + onset - 1)
+              @(negedge clk);
+            #((clk_edge_ns + period_ns - $realtime) * fraction);
+            rst_n = 1'b0;
+            repeat (low_cycles)
+              @(posedge clk);
+            #(0.5 * clk_high_ns);
+            rst_n = 1'b1;
+
+            // Open the port after both resets
+            wait (!reset_seen);
+            port_edge = open_edge > update_edge + EXIT_OPEN ? open_edge : update_edge + EXIT_OPEN;
+            open_edge = port_edge;
+          end
+        join
+        if (value[0] !== 1'b1)
+          fail($sformatf("SCAN_CONFIG read %b in test mode, expected test_mode 1", value));
+        if (clk_phase(update_ns) < 0.01 || clk_phase(update_ns) > 0.99)
+          fail($sformatf("the falling edge in Update-DR at %0.3f ns lies on a clk edge", update_ns));
+        note($sformatf("update %0.2f of a period after edge u = %0d, rst_n sampled low at edges %s to %s, port open from edge %s",
+                       clk_phase(update_ns), update_edge, edge_name("u", reset_edge - update_edge),
+                       edge_name("u", release_edge - 1 - update_edge), edge_name("u", port_edge - update_edge)));
+
+        // Check every response from the opening on
+        wait (cycle >= port_edge);
+        check_port = 1'b1;
+        check_no_enables($sformatf("from edge %0d of the entry to edge %s", ENTRY_SETTLE,
+                                   edge_name("u", port_edge - update_edge)));
+        while (cycle < port_edge + LATENCY + 20)
+          @(negedge clk);
+        traffic_on = 1'b0;
+      end
+    join
+    drain();
+
+    // Read the table back and repeat every lookup
+    read_table();
+    lookups(lookup_pool.size());
+    drain();
+  endtask
+
+  // Onsets u - 1 to u + 2 and 2 to 4 low edges, each once, then onsets u + 6, u + 12 and u + 17 inside the
+  // exit reset, after 20 to 120 scan_clk pulses, with scan_en high or taken low before the exit.
+  // +exit_reset_case=N runs case N alone.
+  task automatic exit_reset_cases();
+    int only;
+    int onset;
+    int low_cycles;
+    if (!$value$plusargs("exit_reset_case=%d", only))
+      only = -1;
+    if (only >= EXIT_RESET_CASES)
+      fail($sformatf("no exit case %0d, the cases are 0 to %0d", only, EXIT_RESET_CASES - 1));
+    for (int i = 0; i < EXIT_RESET_CASES; i++) begin
+      if (only >= 0 && only != i)
+        continue;
+      if (i < 12) begin
+        onset = i % 4 - 1;
+        low_cycles = 2 + i / 4;
+      end else begin
+        onset = 6 * (i - 11) - (i == 14 ? 1 : 0);
+        low_cycles = i - 10;
+      end
+      note($sformatf("exit case %0d: rst_n low from edge %s for %0d edges", i, edge_name("u", onset), low_cycles));
+      exit_in_core_reset(onset, low_cycles, 20 + 100 * i / (EXIT_RESET_CASES - 1), 0.2 + 0.3 * (i % 3),
+                         (i + i / 4) % 2 == 1, test_entry_t'(i % 3));
+    end
     scan_en_at(1'b0, -1.0);
   endtask
 
