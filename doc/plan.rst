@@ -261,8 +261,9 @@ falling edge of TCK in Update-IR or Update-DR.
 
 Leaving test mode. The registers hold the last scan pattern when test_mode
 falls. The controller synchronizes the fall, switches the clock back to clk
-without waiting for an edge of scan_clk, and drives a core reset for 16 cycles.
-It keeps its ``test_mode`` output to the slices high until that reset has
+without waiting for an edge of scan_clk, and drives a core reset for 16 cycles,
+timed by a shift register without reset so that a core reset at the exit cannot
+cut it short. It keeps its ``test_mode`` output to the slices high until that reset has
 reached every stage, and every SRAM enable is held off while it is high, so a
 leftover pattern can never write the table or raise ``rsp_valid``.
 

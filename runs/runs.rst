@@ -503,3 +503,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 8 after detailed route, cleared by the route-fix in 1 attempt
      - 120,470 (die)
      - r37_scan_enable_tap_edges
+   * - R38
+     - 59006cb
+     - top (slice as release 1.0.3)
+     - detailed route, still running after 20 passes: layout of the exit reset repair with R37's three; slice sign-off passed (28 checks)
+     - +100.4 (global route, SS)
+     - 0
+     - +15.1 (global route, FF)
+     - 0
+     - top: 8 after 20 of 30 detailed-route passes
+     - 120,470 (die)
+     - r38_exit_reset

@@ -19,27 +19,26 @@ abstracts, the walk buses fill the spine, and the M7 wires over the slices
 carry the scan inputs), drawn by `flow/scripts/image.tcl` from the final
 databases.
 
-**Status: the RTL and scan flow on main carry three repairs made after
-release 1.0.3 (below, RTL), with a test of each that fails on the design
-before them. Run R37 laid the repaired design out at commit 38dd413 with
-`make signoff SIGNOFF_ARGS=--record`: both levels built
-(the top's detailed route left 8 violations after 10,167 s, which the
-route-fix mended in one attempt; the ECO added or resized 8 cells and
-routed them in three attempts); the slice's sign-off passed (SIGNOFF PASS,
-28 checks, its database equal to release 1.0.3's); the flow's final report
-meets every mode at SS and FF (setup +123.2 ps, hold +9.1 ps); the hand-off
-step passed against descriptions regenerated from the same databases. The
-top's sign-off, the own checks and the timed capture check were still
-running when this session stopped, so the repaired design is not signed off.
-At that moment the top's sign-off had passed 25 checks, slack in every mode
-and corner and LVS among them, with DRC and the last checks not ended; the
-own checks had passed the scan paths, the shift simulation at both levels,
-MBIST at gate level and with planted faults; the timed capture check had
-passed 2 of its 8 runs (SS)
-(`runs/r37_scan_enable_tap_edges.rst`).** The descriptions in `doc/test`
-and `doc/integration_power.rst` are R37's. The targets table, the pictures
-and `runs/signoff.csv` are still those of release 1.0.3, whose RTL has the
-three faults; R37's figures are in its record.
+**Status: the RTL and scan flow on main carry four repairs made after
+release 1.0.3 (below, RTL), each with a test that fails on the design
+before it. Run R37 laid out the first three at commit 38dd413 with `make
+signoff SIGNOFF_ARGS=--record`, and every step passed: SIGNOFF PASS at
+`mfib_slice` (28 checks) and at `mfib` (29 checks; setup +123.2 ps SS, hold
++9.1 ps FF), the own checks, the timed capture check with all eight
+patterns at SS and FF, and the hand-off step
+(`runs/r37_scan_enable_tap_edges.rst`). The fourth repair, the exit reset
+that a core reset can no longer cut short (commit 59006cb), came after R37,
+so R37's RTL still has that fault and is not a release. Run R38 lays out
+59006cb with the same command (`runs/r38_exit_reset.rst`): the slice's
+sign-off passed (SIGNOFF PASS, 28 checks, on R37's slice database), but
+the top's detailed route was still running in its 21st pass, with 8
+violations left, at 20:20 UTC when this status was written, so the layout with all
+four repairs is not built or signed off.** The
+descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
+targets table, the pictures and `runs/signoff.csv` are still those of
+release 1.0.3, whose RTL has all four faults; R37's figures are in its
+record. CI on a clean clone of commit 9192700 passed 13 of 13 steps in
+2,389 s.
 
 **Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
@@ -88,6 +87,16 @@ failing check:
   done or aborted. Each fault has a test that fails on the design before the
   mend (commit 8e77de4): bench runs `tap_edges` and `mbist_reset_start`, and
   `make scan-enable-gate` on the stitched netlists.
+- The clock controller times the exit reset with a 15-stage shift register
+  of `test_exit` that has no reset (commit 59006cb), so a core reset in test
+  mode or at its exit no longer shortens it: the core reset and the slices'
+  `test_mode` hold until edge 19 of the exit whatever `rst_n` does, and the
+  request port opens after both resets. A binary count whose load comes
+  ahead of its `rst_n` clear would stay unknown after power-up in four-state
+  gates; the shift register flushes within 15 cycles, and `make xprop` passes
+  on the synthesized top. The bench run `test_exit` leaves test mode 15 times
+  in traffic with `rst_n` low about the update and inside the exit reset;
+  11 of its first 12 cases fail on the controller before the mend.
 
 ## Targets and results
 
@@ -258,23 +267,24 @@ Closed in release 1.0.3 (R35, at feb1aa5; first built as R34):
   and after.
 
 Open:
-- The repaired design (R37, commit 38dd413) is not signed off: the top's
-  sign-off, the own checks and the timed capture check were cut off by the
-  end of the session (see Status). They must run again on a new build.
-  `runs/signoff.csv` is still release 1.0.3's record.
-- In R37 the top's detailed route took 10,167 s and left 8 violations
-  (R35: 1,926 s and 1): in several passes one worker region ran alone for up
-  to 19 minutes. Where that region lies was not seen.
+- The design on main (commit 59006cb and later) is not signed off.
+  R38's build must run to the end and be signed off at both levels in all
+  four modes with the own checks and the timed capture check, and the
+  descriptions regenerated from it (see Status). `runs/signoff.csv` is still release 1.0.3's record, since
+  R37's `--record` rows were written in the build's own clone and not
+  committed.
+- The top's detailed route is slow and does not converge. R37 took 10,167
+  s and left 8 violations, all on one repeater net of a slice scan link at
+  slice 1's east edge (R35: 1,926 s and 1). In R37 and R38 several of the
+  router's later passes ran one worker alone for most of their 8 to 23
+  minutes; a stack of R38's router in its 12th pass showed that worker in its set-up
+  (`FlexDRWorker::init`, `initMazeCost_connFig`) of a guide-tile pass, that
+  is, a large worker box. Which net's guides make that box was not found,
+  since the router writes no report before its end (its
+  `-drc_report_iter_step` option was not used).
 - In R37 the ECO hung one top flop (`u_rpf_check.valid`, 40 um from its
   leaf buffer) and resized slice 1's clock-pin buffer, which release 1.0.3
   did not need.
-- A core reset at the exit from test mode can shorten the exit reset: the
-  controller clears its 16-cycle exit count while `rst_n` is low, so a
-  `rst_n` low pulse of a few cycles at the exit ends the core reset with
-  `rst_n`, before the core clock (back from edge 5) has carried it to the
-  stages, and `test_mode` to the slices falls with it. Found by reading the
-  controller; no test covers it, and it is not mended (the top's sign-off configuration has
-  the tester hold `rst_n` high in test mode).
 - `scan_allow` is not timed in any mode (it is constant in each). Its margin
   at the mode changes, one `clk` period at entry and two at exit against the
   scan enable tree's delay, rests on the gate-level bench without delays
@@ -316,7 +326,7 @@ Open:
   (`runs/r30_tap_fence.rst`, `runs/r30_control_fence.patch`).
 - Trial patches kept outside the build and CI: `runs/r30_control_fence.patch`
   and `runs/r36_slice_hold_margin.patch` apply (`git apply --check`) at commits
-  9ba8cd5, feb1aa5, 8e77de4 and 7503160, and `runs/r33_trunk_layers.patch`
+  9ba8cd5, feb1aa5, 8e77de4, 7503160 and 9192700, and `runs/r33_trunk_layers.patch`
   at 9ba8cd5 only (its change has been in the flow since R34).
 - The top's detailed route does not converge: R28 left 4 violations after 30
   iterations (three at slice 1's spine edge on M6, one against VSS on M3), and
