@@ -90,8 +90,8 @@ machine from 17:20 to 18:00, at the lowest priority.
      - 294,184 um (R37: 263,784 um), 0 overflow; setup +100.4 ps (SS),
        hold +15.1 ps (FF) after 4 hold buffers
    * - detailed route
-     - from 16:25; still running at 20:20, in its 21st pass
-     - 8 violations after 20 passes
+     - from 16:25; still running at 21:05, in its 29th pass
+     - 5 violations after 28 passes
 
 Detailed routing's violations after each pass, with its elapsed time:
 
@@ -116,6 +116,9 @@ Detailed routing's violations after each pass, with its elapsed time:
    * - 17 to 20
      - 9, 14, 8, 8
      - 13.1, 1.6, 12.9 and 9.8 min
+   * - 21 to 28
+     - 6, 6, 6, 6, 6, 6, 6, 5
+     - 12.1, 7.7, 3.8, 10.1, 5.8, 0.5, 1.2 and 3.4 min
 
 In the guide-tile passes (6 to 9, 11 to 14, 16, 17, 19 and 20) the CPU time stayed near the
 elapsed time: one worker ran alone for most of the pass. A stack of the
@@ -131,12 +134,11 @@ flops and their gates; the cause of that difference was not looked into.
 Not done
 --------
 
-The detailed route was still running at 20:20, when this record was
+The detailed route was still running at 21:05, when this record was
 written, so the route-fix, the ECO, the final report, the top's sign-off, the
 own checks, the timed capture check and the hand-off step of R38 have not
 run, and the layout that carries the exit reset repair is not signed off.
-At the pace of passes 6 to 20 the route's last ten passes take about two
-hours, and the steps after it about two more (R37: 56 minutes from the
+Its last two passes and the steps after it take about two more hours (R37: 56 minutes from the
 route-fix to the end of the build, then 1 hour 48 minutes of checks). The
 slice's sign-off is the only R38 check that ended.
 

@@ -31,14 +31,14 @@ that a core reset can no longer cut short (commit 59006cb), came after R37,
 so R37's RTL still has that fault and is not a release. Run R38 lays out
 59006cb with the same command (`runs/r38_exit_reset.rst`): the slice's
 sign-off passed (SIGNOFF PASS, 28 checks, on R37's slice database), but
-the top's detailed route was still running in its 21st pass, with 8
-violations left, at 20:20 UTC when this status was written, so the layout with all
+the top's detailed route was still running in its 29th pass, with 5
+violations left, at 21:05 UTC when this status was written, so the layout with all
 four repairs is not built or signed off.** The
 descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
 targets table, the pictures and `runs/signoff.csv` are still those of
 release 1.0.3, whose RTL has all four faults; R37's figures are in its
 record. CI on a clean clone of commit 9192700 passed 13 of 13 steps in
-2,389 s.
+2,389 s, and one of ae1b73b (records and documents only since) in 2,321 s.
 
 **Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
