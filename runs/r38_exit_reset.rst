@@ -90,7 +90,7 @@ machine from 17:20 to 18:00, at the lowest priority.
      - 294,184 um (R37: 263,784 um), 0 overflow; setup +100.4 ps (SS),
        hold +15.1 ps (FF) after 4 hold buffers
    * - detailed route
-     - from 16:25; still running at 21:05, in its 29th pass
+     - from 16:25; still running at 21:03, in its 29th pass
      - 5 violations after 28 passes
 
 Detailed routing's violations after each pass, with its elapsed time:
@@ -134,7 +134,7 @@ flops and their gates; the cause of that difference was not looked into.
 Not done
 --------
 
-The detailed route was still running at 21:05, when this record was
+The detailed route was still running at 21:03, when this record was
 written, so the route-fix, the ECO, the final report, the top's sign-off, the
 own checks, the timed capture check and the hand-off step of R38 have not
 run, and the layout that carries the exit reset repair is not signed off.

@@ -32,7 +32,7 @@ so R37's RTL still has that fault and is not a release. Run R38 lays out
 59006cb with the same command (`runs/r38_exit_reset.rst`): the slice's
 sign-off passed (SIGNOFF PASS, 28 checks, on R37's slice database), but
 the top's detailed route was still running in its 29th pass, with 5
-violations left, at 21:05 UTC when this status was written, so the layout with all
+violations left, at 21:03 UTC when this status was written, so the layout with all
 four repairs is not built or signed off.** The
 descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
 targets table, the pictures and `runs/signoff.csv` are still those of
