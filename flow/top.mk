@@ -151,10 +151,10 @@ $(TOP_KEYS)/6_groute.odb.key: $(TOP_KEYS)/5_cts.odb.key $(TOP_SCRIPTS)/groute.tc
 $(TOP_BUILD)/6_groute.odb: $(TOP_KEYS)/6_groute.odb.key | $(TOP_BUILD)/5_cts.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_SCRIPTS)/groute.tcl
 
-$(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/route.tcl
+$(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_route.tcl
 
 $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/route.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
 # Routing again a few nets of a routed database, every other wire held
 # (top_eco_route.tcl): the nets, the router's check of the input, the held

@@ -429,8 +429,8 @@ scan chains, the pins, the MBIST map, the constraints or the power grid) and
 the first line that differs; after a new layout, run `make test-docs` and
 commit its output.
 
-Detailed routing of the top stops after 30 iterations; if violations are
-left it writes `7_route_failed.odb` and its report and fails. `make
+Detailed routing of the top (`flow/scripts/top_route.tcl`) stops after 10
+iterations; if violations are left it writes `7_route_failed.odb` and its report and fails. `make
 top-route-fix` then routes again the nets that the report names, alone, with
 every other net's wires held where they stand (`flow/scripts/top_eco_route.tcl`:
 the other nets become special wires in a DEF copy, the named nets are routed
