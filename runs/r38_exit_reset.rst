@@ -134,11 +134,13 @@ flops and their gates; the cause of that difference was not looked into.
 Not done
 --------
 
-The detailed route was still running at 21:03, when this record was
-written, so the route-fix, the ECO, the final report, the top's sign-off, the
-own checks, the timed capture check and the hand-off step of R38 have not
-run, and the layout that carries the exit reset repair is not signed off.
-Its last two passes and the steps after it take about two more hours (R37: 56 minutes from the
-route-fix to the end of the build, then 1 hour 48 minutes of checks). The
-slice's sign-off is the only R38 check that ended.
-
+The detailed route never ended. Its last log lines, read in the next session,
+show the 30th pass done with 5 violations (M6: 1 spacing, 4 shorts) and the
+31st and last (``-droute_end_iter 30`` counts from 0) at half way, with 5
+violations, when the session's stop ended every run, some 5 hours 20 minutes
+after the route began. The router writes its report and database only at its
+end, so R38 left no routed database and no report of the nets, and the
+route-fix, the ECO, the final report, the top's sign-off, the own checks, the
+timed capture check and the hand-off step of R38 never ran. The slice's
+sign-off is the only R38 check that ended. R39 takes R38's global route
+(same stage key) with the top's detailed route bounded at 10 iterations.

@@ -506,11 +506,11 @@ the core. A dash means that the stage did not produce the figure.
    * - R38
      - 59006cb
      - top (slice as release 1.0.3)
-     - detailed route, still running after 20 passes: layout of the exit reset repair with R37's three; slice sign-off passed (28 checks)
+     - detailed route, stopped by the session's end in its 31st and last pass, so no routed database: layout of the exit reset repair with R37's three; slice sign-off passed (28 checks)
      - +100.4 (global route, SS)
      - 0
      - +15.1 (global route, FF)
      - 0
-     - top: 8 after 20 of 30 detailed-route passes
+     - top: 5 after 30 of 31 detailed-route passes
      - 120,470 (die)
      - r38_exit_reset
