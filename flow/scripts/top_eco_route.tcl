@@ -30,7 +30,7 @@
 #          nets than before.
 #          Where a checker's violation lies on a routed net, its marker is
 #          written to $work/keepouts.txt, which the next routing attempt
-#          keeps clear; where the router's own marker names a held signal
+#          keeps clear unless it covers a pin of a net routed again; where the router's own marker names a held signal
 #          net, that net is written to $work/released.txt, and the next
 #          attempt routes it again with the others. Either way $work/retry
 #          is written.
@@ -286,10 +286,41 @@ if {$step eq "hold"} {
   }
   # places where an earlier attempt broke a rule against a held wire
   set dbu [$block getDbUnitsPerMicron]
+  # The pins of the nets routed again, as {name xMin yMin xMax yMax} in
+  # database units. A place to keep out that covers one of them is not kept
+  # out: the router must reach the pin through it, and in R39's ECO four
+  # attempts ended on shorts of net6377 with the keep-outs over its own pins
+  # (_7217_/B1 and _7191_/B1 in the band).
+  set pins {}
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   if {[file exists $work/keepouts.txt]} {
     set stream [open $work/keepouts.txt]
     foreach line [split [string trim [read $stream]] "\n"] {
       lassign $line layer x1 y1 x2 y2
+      set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+      set covered ""
+      foreach pin $pins {
+        lassign $pin pin_name p1 q1 p2 q2
+        if {$p1 <= [lindex $box 2] && [lindex $box 0] <= $p2 && $q1 <= [lindex $box 3] && [lindex $box 1] <= $q2} {
+          set covered $pin_name
+          break
+        }
+      }
+      if {$covered ne ""} {
+        puts "not kept out of $layer: $x1 $y1 $x2 $y2 um, over pin $covered of a net routed again"
+        continue
+      }
       odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
       puts "kept out of $layer: $x1 $y1 $x2 $y2 um"
