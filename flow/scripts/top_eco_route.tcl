@@ -30,7 +30,8 @@
 #          nets than before.
 #          Where a checker's violation lies on a routed net, its marker is
 #          written to $work/keepouts.txt, which the next routing attempt
-#          keeps clear unless it covers a pin of a net routed again; where the router's own marker names a held signal
+#          keeps clear unless it lies over a pin of a net routed again, on
+#          the pin's layer or the one above it; where the router's own marker names a held signal
 #          net, that net is written to $work/released.txt, and the next
 #          attempt routes it again with the others. Either way $work/retry
 #          is written.
@@ -286,33 +287,56 @@ if {$step eq "hold"} {
   }
   # places where an earlier attempt broke a rule against a held wire
   set dbu [$block getDbUnitsPerMicron]
-  # The pins of the nets routed again, as {name xMin yMin xMax yMax} in
-  # database units. A place to keep out that covers one of them is not kept
-  # out: the router must reach the pin through it, and in R39's ECO four
-  # attempts ended on shorts of net6377 with the keep-outs over its own pins
-  # (_7217_/B1 and _7191_/B1 in the band).
+  # The pins of the nets routed again, as {name levels xMin yMin xMax yMax}:
+  # the routing levels of the pin's shapes and its box in database units. A
+  # place to keep out on a pin's level or the one above it, over the pin, is
+  # not kept out, since the router reaches the pin through it: in R39's ECO
+  # four attempts ended on shorts of net6377 with M2 keep-outs over its own
+  # M1 pins (_7217_/B1 and _7191_/B1 in the band). Higher ones stay: in R39's
+  # route-fix an M3 keep-out over the M1 pin _7969_/Y was needed.
+  set tech [$block getTech]
   set pins {}
   foreach name $names {
     set net [$block findNet $name]
     foreach iterm [$net getITerms] {
+      set levels {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend levels [$layer getRoutingLevel]
+          }
+        }
+      }
       set box [$iterm getBBox]
-      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lsort -unique -integer $levels] \
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach bterm [$net getBTerms] {
+      set levels {}
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend levels [$layer getRoutingLevel]
+          }
+        }
+      }
       set box [$bterm getBBox]
-      lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend pins [list [$bterm getName] [lsort -unique -integer $levels] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   if {[file exists $work/keepouts.txt]} {
     set stream [open $work/keepouts.txt]
     foreach line [split [string trim [read $stream]] "\n"] {
       lassign $line layer x1 y1 x2 y2
+      set level [[$tech findLayer $layer] getRoutingLevel]
       set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
       set covered ""
       foreach pin $pins {
-        lassign $pin pin_name p1 q1 p2 q2
-        if {$p1 <= [lindex $box 2] && [lindex $box 0] <= $p2 && $q1 <= [lindex $box 3] && [lindex $box 1] <= $q2} {
+        lassign $pin pin_name pin_levels p1 q1 p2 q2
+        if {($level in $pin_levels || ($level - 1) in $pin_levels)
+            && $p1 <= [lindex $box 2] && [lindex $box 0] <= $p2 && $q1 <= [lindex $box 3] && [lindex $box 1] <= $q2} {
           set covered $pin_name
           break
         }
