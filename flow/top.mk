@@ -156,11 +156,17 @@ $(TOP_KEYS)/7_route.odb.key: $(TOP_KEYS)/6_groute.odb.key $(TOP_SCRIPTS)/top_rou
 $(TOP_BUILD)/7_route.odb: $(TOP_KEYS)/7_route.odb.key | $(TOP_BUILD)/6_groute.odb
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_route.log $(TOP_SCRIPTS)/top_route.tcl
 
+# Attempts of the few-net routing below. In R39's ECO (90 nets) the checker's
+# markers on the routed nets went from 50 after the second attempt to 16
+# after a third or a fifth; the loop ends at the first attempt that passes.
+ECO_ROUTE_ATTEMPTS ?= 1 2 3 4 5 6 7 8
+
 # Routing again a few nets of a routed database, every other wire held
 # (top_eco_route.tcl): the nets, the router's check of the input, the held
-# design, then up to four attempts of routing and applying, each attempt
-# keeping clear the markers that the checker found on a routed net in the one
-# before, and routing again the held nets that the router's own markers named.
+# design, then up to eight attempts (ECO_ROUTE_ATTEMPTS) of routing and
+# applying, each attempt routing again the held signal nets that the router's
+# markers or the checker's markers on a routed net named in the one before,
+# and keeping clear the checker's other markers on a routed net.
 # $(1): input database, $(2): work folder, $(3): output, $(4): settings of the
 # nets step.
 define top_eco_route
@@ -171,7 +177,7 @@ define top_eco_route
 	  ECO_ROUTE_STEP=$$step ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/$$step.log \
 	    $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \
 	done
-	for attempt in 1 2 3 4; do \
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 	  if [ -f $(2)/released.txt ]; then \
 	    $(4) ECO_ROUTE_STEP=nets ECO_IN=$(1) ECO_WORK=$(2) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(2)/nets_$$attempt.log \
 	      $(TOP_SCRIPTS)/top_eco_route.tcl || exit 1; \

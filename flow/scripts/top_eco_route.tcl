@@ -28,7 +28,9 @@
 #          router left a violation, if a net has no wire, or if the check
 #          finds a violation on a routed net or more violations on the other
 #          nets than before.
-#          Where a checker's violation lies on a routed net, its marker is
+#          Where a checker's violation lies on a routed net and a held
+#          signal net, that net is written to $work/released.txt; where it
+#          lies on a routed net and anything else, its marker is
 #          written to $work/keepouts.txt, which the next routing attempt
 #          keeps clear unless it lies over a pin of a net routed again, on
 #          the pin's layer or the one above it; where the router's own marker names a held signal
@@ -79,24 +81,51 @@ proc report_violations {file} {
   return $list
 }
 
-# Markers of a report that name a routed net, each grown by 0.1 um, are
-# added to $work/keepouts.txt, which the next routing attempt keeps clear of
-# its layer, and $work/retry is written. Returns how many there were.
+# Markers of a report that name a routed net. Where a marker also names a
+# held signal net, that net is written to $work/released.txt and routed again
+# with the others in the next attempt, so that the router sees both as its
+# own wires and checks the rule between them: the router does not apply every
+# rule of its checker to held (special) wires, and in R39's ECO keeping such
+# markers clear left 50 markers after the second attempt and 32 after a
+# fourth. A marker against anything else (a supply or clock net, a cell, a
+# slice), grown by 0.1 um, is added to $work/keepouts.txt, which the next
+# routing attempt keeps clear of its layer. Either way $work/retry is written.
+# Returns how many markers name a routed net.
 proc keep_out {violations names work} {
+  set block [ord::get_db_block]
   set keepouts {}
+  set released {}
+  set count 0
   foreach violation $violations {
+    set routed 0
+    set held {}
     foreach source [regexp -all -inline {\S+} [lindex $violation 3]] {
-      regsub {^net:} $source {} source
+      if {![regsub {^net:} $source {} source]} {
+        continue
+      }
       if {[lsearch -exact -sorted $names $source] >= 0} {
-        puts "on a routed net: $violation"
-        lassign $violation - layer box
-        if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
-          error "box $box not understood"
-        }
-        lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
-        break
+        set routed 1
+        continue
+      }
+      set net [$block findNet $source]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
+        lappend held $source
       }
     }
+    if {!$routed} {
+      continue
+    }
+    incr count
+    puts "on a routed net: $violation"
+    if {[llength $held]} {
+      lappend released {*}$held
+      continue
+    }
+    lassign $violation - layer box
+    if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+      error "box $box not understood"
+    }
+    lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
   }
   if {[llength $keepouts]} {
     set stream [open $work/keepouts.txt a]
@@ -104,9 +133,18 @@ proc keep_out {violations names work} {
       puts $stream $keepout
     }
     close $stream
+  }
+  set released [lsort -unique $released]
+  if {[llength $released]} {
+    set stream [open $work/released.txt a]
+    puts $stream [join $released "\n"]
+    close $stream
+    puts "[llength $released] held nets that the checker's markers name are routed again in the next attempt: $released"
+  }
+  if {$count} {
     close [open $work/retry w]
   }
-  return [llength $keepouts]
+  return $count
 }
 
 # The checker's whole-die run works in tiles and also reports markers at the
@@ -539,8 +577,8 @@ if {$step eq "hold"} {
   drt::check_drc -output_file $work/check_after.rpt
   set after [confirmed_violations [report_violations $work/check_after.rpt] $work]
   # The router does not see every rule against held wires (R22's first try:
-  # a corner spacing on M4 to a held net). Each such marker is kept out of
-  # its layer for the next routing attempt.
+  # a corner spacing on M4 to a held net). Each such marker releases the held
+  # net or is kept out in the next routing attempt (keep_out).
   set on_routed [keep_out $after $names $work]
   # Before routing, the routed nets' old wires, destroyed since, can touch
   # new or moved cells; only the other violations are compared.

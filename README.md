@@ -28,17 +28,22 @@ signoff SIGNOFF_ARGS=--record`, and every step passed: SIGNOFF PASS at
 patterns at SS and FF, and the hand-off step
 (`runs/r37_scan_enable_tap_edges.rst`). The fourth repair, the exit reset
 that a core reset can no longer cut short (commit 59006cb), came after R37,
-so R37's RTL still has that fault and is not a release. Run R38 lays out
-59006cb with the same command (`runs/r38_exit_reset.rst`): the slice's
-sign-off passed (SIGNOFF PASS, 28 checks, on R37's slice database), but
-the top's detailed route was still running in its 29th pass, with 5
-violations left, at 21:03 UTC when this status was written, so the layout with all
-four repairs is not built or signed off.** The
+so R37's RTL still has that fault and is not a release. Runs R38 and R39 lay out 59006cb with the same command. R38's top detailed
+route was stopped by the end of its session in its last pass, with 5
+violations, and left no routed database (`runs/r38_exit_reset.rst`). R39
+(`runs/r39_bounded_route.rst`) took R38's global route with the top's
+detailed route bounded at its 10th iteration (7,120 s, 19 violations at the
+slices' spine edges); the route-fix mended those, but the ECO's routing of
+90 nets failed in its four attempts on keep-outs over its own nets' pins
+(rule changed at 9520462), so the layout with all four repairs is not
+signed off. R39_STATUS** The
 descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
 targets table, the pictures and `runs/signoff.csv` are still those of
 release 1.0.3, whose RTL has all four faults; R37's figures are in its
-record. CI on a clean clone of commit 9192700 passed 13 of 13 steps in
-2,389 s, and one of ae1b73b (records and documents only since) in 2,321 s.
+record. CI on a clean clone of commit 0b21511 (the bounded route and
+records) passed 13 of 13 steps in 3,623 s, at the lowest priority beside
+R39's detailed route; the commits after it change the few-net routing
+script and records, which no CI step runs.
 
 **Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
@@ -267,21 +272,48 @@ Closed in release 1.0.3 (R35, at feb1aa5; first built as R34):
   and after.
 
 Open:
-- The design on main (commit 59006cb and later) is not signed off.
-  R38's build must run to the end and be signed off at both levels in all
+- The design on main (commit 59006cb and later) is not signed off. A
+  build of it must run to the end and be signed off at both levels in all
   four modes with the own checks and the timed capture check, and the
   descriptions regenerated from it (see Status). `runs/signoff.csv` is still release 1.0.3's record, since
   R37's `--record` rows were written in the build's own clone and not
   committed.
-- The top's detailed route is slow and does not converge. R37 took 10,167
-  s and left 8 violations, all on one repeater net of a slice scan link at
-  slice 1's east edge (R35: 1,926 s and 1). In R37 and R38 several of the
-  router's later passes ran one worker alone for most of their 8 to 23
-  minutes; a stack of R38's router in its 12th pass showed that worker in its set-up
-  (`FlexDRWorker::init`, `initMazeCost_connFig`) of a guide-tile pass, that
-  is, a large worker box. Which net's guides make that box was not found,
-  since the router writes no report before its end (its
-  `-drc_report_iter_step` option was not used).
+- The top's detailed route is slow and does not converge. Its iterations
+  are bounded at the 10th (`flow/scripts/top_route.tcl`, 11 passes): in
+  R39 they took 7,120 s and left 19 violations, all at x 102.0 to 102.4 um,
+  the spine-side edges of slices 0 and 1 (the slice's edge is at 102.276
+  um), on M3 to M6, the class of R22's 1 and R37's 8. R38 ran the same
+  global route with the bound at 30 and its counts were equal pass for
+  pass to the 11th; its passes after that took about three hours more for
+  19 to 5. In the guide-tile passes one worker runs alone for 8 to 23
+  minutes (a stack in R38's 12th pass: `FlexDRWorker::init`,
+  `initMazeCost_connFig`). Why the router crowds the slices' edges there
+  was not found.
+- `flow/scripts/route.tcl` still holds the top's earlier route settings in
+  its else branch, which is no longer run, and `flow/scripts/top_layers.tcl`
+  names route.tcl for the top's layers: editing either changes the stage
+  keys of the slice's route or the top's global route and builds them
+  again, so both were left until the next such build.
+- The ECO has more to do on R38's and R39's layout than on R37's: on
+  sign-off's parasitics of R39's route-fixed database 29 spine registers'
+  D pins (`spine[761]` to `spine[805]`, `spine[169]` to `spine[221]`, fed
+  by slice outputs across the spine) exceed the 320 ps slew limit by up
+  to 89 ps, which the global route's estimates did not show. The ECO
+  added 38 buffers for them and 90 nets to route again (R37: 8 cells, 18
+  nets). R38's global-route wire is 11.5% longer than R37's for an 11-flop
+  netlist change; the cause was not looked into.
+- Routing a few nets again (route-fix and ECO) holds every other net as
+  special wires, which the router does not check against all the rules
+  that its checker applies (end-of-line and corner spacing in particular),
+  and keeps the checker's markers clear in the next attempt. In R39 the
+  ECO's 90 nets gave 50 such markers after its second attempt. Since
+  commit 9520462 a keep-out over a routed net's pin on its layer or the one
+  above is dropped, and since the commit after it a held signal net that a
+  marker names is routed again instead of kept clear, with up to eight
+  attempts. Neither converged within R39: the third attempt with the
+  keep-out rule left 16 markers, and one attempt with the release rule,
+  tried outside the flow on the fourth attempt's state, 16 (none of them
+  between two routed nets). Whether eight attempts suffice is not known.
 - In R37 the ECO hung one top flop (`u_rpf_check.valid`, 40 um from its
   leaf buffer) and resized slice 1's clock-pin buffer, which release 1.0.3
   did not need.
@@ -439,8 +471,10 @@ net named in the report keeps its wires, and the signal net beside it is
 routed again. It then runs the detailed router's checker over the whole die,
 checks each marker again in a box of its own (the whole-die run reports
 markers at its tile edges that are not in the layout), and fails on any
-marker found again; a marker on a routed net is kept clear in the next of up
-to four attempts. With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
+marker found again; a marker between a routed net and a held signal net
+routes that net again in the next of up to eight attempts, and any other
+marker on a routed net is kept clear in it (except over a pin of a routed
+net, on the pin's layer or the one above). With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
 database. `make signoff` sets it by itself: when detailed routing fails and
 leaves a failed database newer than the route stage's key, that database is
 taken as the route stage's result (not routed again) and the route-fix stage
@@ -456,9 +490,9 @@ margin 5%, hold margin 5 ps, then 25 ps on the paths that the slices launch,
 no pin swaps), hangs a top flop more than 40 um from its leaf
 clock buffer on a leaf net within 40 um (60 um if none is that near), legalizes only new and resized cells, and
 routes the changed nets again in the same way as the route-fix (where the
-router's own markers name a held net, the next of its four attempts routes
-that net again too; where the checker finds a marker on a routed net, the
-next attempt keeps its box clear). Its
+router's or the checker's markers name a held signal net beside a routed
+one, the next of its eight attempts routes that net again too; the
+checker's other markers on a routed net are kept clear). Its
 parasitics come from `make top-eco-parasitics`, which make runs first: the
 database before the ECO is filled in `build/mfib/eco_input` and sign-off's
 parasitics check runs on it there (`-D final=build/mfib/eco_input`); the two
