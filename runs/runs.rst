@@ -514,3 +514,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 5 after 30 of 31 detailed-route passes
      - 120,470 (die)
      - r38_exit_reset
+   * - R39
+     - a5cb56b, 9520462
+     - top (slice as release 1.0.3)
+     - ECO routing failed in three invocations (the last: 3 checker markers after 4 attempts); slice sign-off passed (28 checks)
+     - +105.9 (ECO input, SS)
+     - 0
+     - +0.9 (ECO input, FF)
+     - 0
+     - top: 19 after detailed route (11 passes), cleared by the route-fix in 2 attempts
+     - 120,470 (die)
+     - r39_bounded_route

@@ -33,17 +33,23 @@ route was stopped by the end of its session in its last pass, with 5
 violations, and left no routed database (`runs/r38_exit_reset.rst`). R39
 (`runs/r39_bounded_route.rst`) took R38's global route with the top's
 detailed route bounded at its 10th iteration (7,120 s, 19 violations at the
-slices' spine edges); the route-fix mended those, but the ECO's routing of
-90 nets failed in its four attempts on keep-outs over its own nets' pins
-(rule changed at 9520462), so the layout with all four repairs is not
-signed off. R39_STATUS** The
+slices' spine edges) and the route-fix mended those, but the ECO's routing
+of 90 nets (38 slew buffers among its changes) failed in its four attempts:
+first on keep-outs over its own nets' pins, then, with the rule of commit
+9520462, on 3 markers of the checker after the fourth attempt. Commit
+b80f187 routes a held net that such a marker names again and allows eight
+attempts; it has not run in the flow. The layout with all four repairs is
+not signed off; the slice's sign-off (SIGNOFF PASS, 28 checks, in each
+invocation) is the only sign-off step of R39 that ran.** The
 descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
 targets table, the pictures and `runs/signoff.csv` are still those of
 release 1.0.3, whose RTL has all four faults; R37's figures are in its
 record. CI on a clean clone of commit 0b21511 (the bounded route and
 records) passed 13 of 13 steps in 3,623 s, at the lowest priority beside
 R39's detailed route; the commits after it change the few-net routing
-script and records, which no CI step runs.
+script, its attempt count in `flow/top.mk` and records, and no CI step
+runs the few-net routing (`make lock` and `make -s ci-steps` were run on
+the last of them).
 
 **Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
 signoff` at that commit, in a fresh clone with an empty build folder, and
