@@ -676,7 +676,12 @@ ECO only residue; the ECO's pass mends it.
 A new hold buffer's pin can be reachable only across a held wire. The ECO's
 routing step then routes again, in its next attempt, each held signal net
 that the router's own markers name; keeping the marker's box clear instead
-left the same M2 short in four attempts (R34).
+left the same M2 short in four attempts (R34). The router does not apply
+every rule of its checker to held wires, so a checker's marker between a
+routed net and a held signal net also routes that net again; only markers
+against clock and supply nets, cells and slices are kept clear, and not
+over a routed net's pin on its layer or the one above, where the router
+must reach the pin (R39). The step makes up to eight attempts.
 
 Power grid
 ----------
