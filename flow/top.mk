@@ -164,9 +164,10 @@ ECO_ROUTE_ATTEMPTS ?= 1 2 3 4 5 6 7 8
 # Routing again a few nets of a routed database, every other wire held
 # (top_eco_route.tcl): the nets, the router's check of the input, the held
 # design, then up to eight attempts (ECO_ROUTE_ATTEMPTS) of routing and
-# applying, each attempt routing again the held signal nets that the router's
-# markers or the checker's markers on a routed net named in the one before,
-# and keeping clear the checker's other markers on a routed net.
+# applying. Each attempt keeps clear the places of the checker's markers on a
+# routed net from the ones before, and routes again the held signal nets that
+# the router's markers named, or a checker's marker whose place covers a pin
+# of a routed net; an attempt that would repeat the one before is not made.
 # $(1): input database, $(2): work folder, $(3): output, $(4): settings of the
 # nets step.
 define top_eco_route

@@ -28,15 +28,15 @@
 #          router left a violation, if a net has no wire, or if the check
 #          finds a violation on a routed net or more violations on the other
 #          nets than before.
-#          Where a checker's violation lies on a routed net and a held
-#          signal net, that net is written to $work/released.txt; where it
-#          lies on a routed net and anything else, its marker is
-#          written to $work/keepouts.txt, which the next routing attempt
-#          keeps clear unless it lies over a pin of a net routed again, on
-#          the pin's layer or the one above it; where the router's own marker names a held signal
-#          net, that net is written to $work/released.txt, and the next
-#          attempt routes it again with the others. Either way $work/retry
-#          is written.
+#          A checker's violation on a routed net is written to
+#          $work/keepouts.txt, which the next routing attempt keeps clear,
+#          unless it lies over a pin of a net routed again, on the pin's
+#          layer or the one above it; there a held signal net that it names
+#          is written to $work/released.txt instead (keep_out). Where the
+#          router's own marker names a held signal net, that net is written
+#          to $work/released.txt. The next attempt routes the released nets
+#          again with the others. $work/retry is written when the next
+#          attempt has a new keep-out or a new net to route.
 
 set build $::env(TOP_BUILD)
 set work $::env(ECO_WORK)
@@ -81,18 +81,100 @@ proc report_violations {file} {
   return $list
 }
 
-# Markers of a report that name a routed net. Where a marker also names a
-# held signal net, that net is written to $work/released.txt and routed again
-# with the others in the next attempt, so that the router sees both as its
-# own wires and checks the rule between them: the router does not apply every
-# rule of its checker to held (special) wires, and in R39's ECO keeping such
-# markers clear left 50 markers after the second attempt and 32 after a
-# fourth. A marker against anything else (a supply or clock net, a cell, a
-# slice), grown by 0.1 um, is added to $work/keepouts.txt, which the next
-# routing attempt keeps clear of its layer. Either way $work/retry is written.
+# The pins of the nets routed again, as {name levels xMin yMin xMax yMax}:
+# the routing levels of the pin's shapes and its box in database units.
+proc routed_pins {block names} {
+  set pins {}
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set levels {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend levels [$layer getRoutingLevel]
+          }
+        }
+      }
+      set box [$iterm getBBox]
+      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lsort -unique -integer $levels] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set levels {}
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend levels [$layer getRoutingLevel]
+          }
+        }
+      }
+      set box [$bterm getBBox]
+      lappend pins [list [$bterm getName] [lsort -unique -integer $levels] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pins
+}
+
+# The pin of a net routed again that a place to keep out on a layer (x1 y1
+# x2 y2 in um) covers on the pin's own level or the one above it, or "". Such
+# a place is not kept out, since the router reaches the pin through it: in
+# R39's ECO four attempts ended on shorts of net6377 with M2 keep-outs over its
+# own M1 pins (_7217_/B1 and _7191_/B1 in the band). Higher ones stay: in
+# R39's route-fix an M3 keep-out over the M1 pin _7969_/Y was needed.
+proc covered_pin {block pins layer x1 y1 x2 y2} {
+  set dbu [$block getDbUnitsPerMicron]
+  set level [[[$block getTech] findLayer $layer] getRoutingLevel]
+  set b1 [expr {round($x1 * $dbu)}]
+  set c1 [expr {round($y1 * $dbu)}]
+  set b2 [expr {round($x2 * $dbu)}]
+  set c2 [expr {round($y2 * $dbu)}]
+  foreach pin $pins {
+    lassign $pin pin_name pin_levels p1 q1 p2 q2
+    if {($level in $pin_levels || ($level - 1) in $pin_levels)
+        && $p1 <= $b2 && $b1 <= $p2 && $q1 <= $c2 && $c1 <= $q2} {
+      return $pin_name
+    }
+  }
+  return ""
+}
+
+# Markers of a report that name a routed net. Each marker's box, grown by
+# 0.1 um, is added to $work/keepouts.txt, which the next routing attempt keeps
+# clear of its layer. Where that place would cover a pin of a routed net (see
+# covered_pin), a held signal net that the marker names is written to
+# $work/released.txt instead and routed again with the others in the next
+# attempt, so that the router sees both as its own wires: the router does not
+# apply every rule of its checker to held (special) wires. Releasing every
+# held signal net that a marker named, also where a keep-out could stand,
+# kept R40's route-fix at one M2 corner spacing between a released net's pin
+# and a clock net for four attempts; keeping every such marker clear left
+# R39's ECO on M2 corner spacings over net6377's own pins. A marker whose
+# place covers such a pin and that names no held signal net (a clock or
+# supply net, a cell, a slice) cannot be mended here and is listed.
+# $work/retry is written only when the next attempt has a new keep-out or a
+# new net to route: otherwise its input would be this attempt's, and the
+# router repeats exactly at a fixed thread count.
 # Returns how many markers name a routed net.
 proc keep_out {violations names work} {
   set block [ord::get_db_block]
+  set pins [routed_pins $block $names]
+  set old_keepouts {}
+  if {[file exists $work/keepouts.txt]} {
+    set stream [open $work/keepouts.txt]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend old_keepouts [string trim $line]
+      }
+    }
+    close $stream
+  }
+  set old_released {}
+  if {[file exists $work/released.txt]} {
+    set old_released [read_names $work/released.txt]
+  }
   set keepouts {}
   set released {}
   set count 0
@@ -117,15 +199,22 @@ proc keep_out {violations names work} {
     }
     incr count
     puts "on a routed net: $violation"
-    if {[llength $held]} {
-      lappend released {*}$held
-      continue
-    }
     lassign $violation - layer box
     if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
       error "box $box not understood"
     }
-    lappend keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
+    set keepout [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
+    set covered [covered_pin $block $pins {*}$keepout]
+    if {$covered eq ""} {
+      if {$keepout ni $old_keepouts && $keepout ni $keepouts} {
+        lappend keepouts $keepout
+      }
+    } elseif {[llength $held]} {
+      puts "  its place covers pin $covered of a routed net: routed again next: $held"
+      lappend released {*}$held
+    } else {
+      puts "  not mended here: its place covers pin $covered of a routed net and it names no held signal net"
+    }
   }
   if {[llength $keepouts]} {
     set stream [open $work/keepouts.txt a]
@@ -133,16 +222,24 @@ proc keep_out {violations names work} {
       puts $stream $keepout
     }
     close $stream
+    puts "[llength $keepouts] new places kept clear in the next attempt"
   }
-  set released [lsort -unique $released]
-  if {[llength $released]} {
+  set new_released {}
+  foreach name [lsort -unique $released] {
+    if {$name ni $old_released} {
+      lappend new_released $name
+    }
+  }
+  if {[llength $new_released]} {
     set stream [open $work/released.txt a]
-    puts $stream [join $released "\n"]
+    puts $stream [join $new_released "\n"]
     close $stream
-    puts "[llength $released] held nets that the checker's markers name are routed again in the next attempt: $released"
+    puts "[llength $new_released] held nets that the checker's markers name are routed again in the next attempt: $new_released"
   }
-  if {$count} {
+  if {[llength $keepouts] || [llength $new_released]} {
     close [open $work/retry w]
+  } elseif {$count} {
+    puts "no new keep-out and no new net to route: a next attempt would repeat this one, and none is made"
   }
   return $count
 }
@@ -325,60 +422,14 @@ if {$step eq "hold"} {
   }
   # places where an earlier attempt broke a rule against a held wire
   set dbu [$block getDbUnitsPerMicron]
-  # The pins of the nets routed again, as {name levels xMin yMin xMax yMax}:
-  # the routing levels of the pin's shapes and its box in database units. A
-  # place to keep out on a pin's level or the one above it, over the pin, is
-  # not kept out, since the router reaches the pin through it: in R39's ECO
-  # four attempts ended on shorts of net6377 with M2 keep-outs over its own
-  # M1 pins (_7217_/B1 and _7191_/B1 in the band). Higher ones stay: in R39's
-  # route-fix an M3 keep-out over the M1 pin _7969_/Y was needed.
-  set tech [$block getTech]
-  set pins {}
-  foreach name $names {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      set levels {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          set layer [$shape getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-            lappend levels [$layer getRoutingLevel]
-          }
-        }
-      }
-      set box [$iterm getBBox]
-      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lsort -unique -integer $levels] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-      set levels {}
-      foreach bpin [$bterm getBPins] {
-        foreach shape [$bpin getBoxes] {
-          set layer [$shape getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-            lappend levels [$layer getRoutingLevel]
-          }
-        }
-      }
-      set box [$bterm getBBox]
-      lappend pins [list [$bterm getName] [lsort -unique -integer $levels] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  # A place over a pin of a net routed again is not kept out (covered_pin):
+  # a net released since the place was written can have a pin under it.
+  set pins [routed_pins $block $names]
   if {[file exists $work/keepouts.txt]} {
     set stream [open $work/keepouts.txt]
     foreach line [split [string trim [read $stream]] "\n"] {
       lassign $line layer x1 y1 x2 y2
-      set level [[$tech findLayer $layer] getRoutingLevel]
-      set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-      set covered ""
-      foreach pin $pins {
-        lassign $pin pin_name pin_levels p1 q1 p2 q2
-        if {($level in $pin_levels || ($level - 1) in $pin_levels)
-            && $p1 <= [lindex $box 2] && [lindex $box 0] <= $p2 && $q1 <= [lindex $box 3] && [lindex $box 1] <= $q2} {
-          set covered $pin_name
-          break
-        }
-      }
+      set covered [covered_pin $block $pins $layer $x1 $y1 $x2 $y2]
       if {$covered ne ""} {
         puts "not kept out of $layer: $x1 $y1 $x2 $y2 um, over pin $covered of a net routed again"
         continue
@@ -442,7 +493,17 @@ if {$step eq "hold"} {
         lappend released $source
       }
     }
-    set released [lsort -unique $released]
+    set old_released {}
+    if {[file exists $work/released.txt]} {
+      set old_released [read_names $work/released.txt]
+    }
+    set new_released {}
+    foreach name [lsort -unique $released] {
+      if {$name ni $old_released} {
+        lappend new_released $name
+      }
+    }
+    set released $new_released
     if {[llength $released]} {
       set stream [open $work/released.txt a]
       puts $stream [join $released "\n"]
