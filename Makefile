@@ -194,7 +194,8 @@ ROUTER_MARKERS_RUN = openroad -python -exit -no_splash -threads $(ROUTER_MARKERS
   --check $(if $(filter 1,$(ROUTER_MARKERS_CONFIRM)),--confirm)
 SLICE_MARKER_LAYERS = --layers "-signal M2-M6 -clock M4-M6"
 TOP_MARKER_LAYERS = --layers "-signal M2-M7 -clock M4-M7" \
-  $(addprefix --rerouted ,$(wildcard $(TOP_BUILD)/route_fix/nets.txt $(TOP_BUILD)/eco_route/nets.txt))
+  $(addprefix --rerouted ,$(wildcard $(TOP_BUILD)/route_fix/nets.txt $(TOP_BUILD)/eco_route/nets.txt \
+  $(TOP_BUILD)/eco2/eco_route/nets.txt))
 
 .PHONY: router-markers router-markers-fault
 router-markers:
@@ -518,7 +519,7 @@ SLICE_STAGES = 1_synth.v 2_floorplan.odb 3_pins.odb 4_macros.odb 5_pdn.odb 6_sca
   reports/13_final.txt reports/13_clock_slow.txt reports/13_clock_fast.txt klayout.lyt 6_final.gds \
   $(addprefix views/,$(SLICE_VIEW_LIBS))
 TOP_STAGES = synth/1_synth.v 2_1_floorplan.odb 2_2_pins.odb 2_3_pdn.odb 2_4_scan.odb 3_place.odb 4_stitch.odb \
-  5_cts.odb 6_groute.odb 7_route.odb $(if $(filter 1,$(TOP_ECO)),7_eco.odb) 6_final.odb reports/8_final.txt \
+  5_cts.odb 6_groute.odb 7_route.odb $(if $(filter 1,$(TOP_ECO)),7_eco.odb 7_eco2.odb) 6_final.odb reports/8_final.txt \
   klayout.lyt 6_final.gds
 
 keys: keys-slice keys-top

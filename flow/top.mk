@@ -226,7 +226,7 @@ ECO_MODES ?= func shift capture mbist
 ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
 ECO_INPUT = $(TOP_BUILD)/eco_input
 TOP_ECO_IN = $(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_BUILD)/7_route_fix.odb,$(TOP_BUILD)/7_route.odb)
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco.odb,$(TOP_ECO_IN))
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/7_eco2.odb,$(TOP_ECO_IN))
 
 # Sign-off's parasitics of the database before the ECO: that database filled
 # in eco_input, and sign-off's parasitics check run on it there (the
@@ -278,6 +278,66 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_KEYS)/7_eco.odb.key | $(TOP_ECO_IN) $(TOP_SLICE_BU
 .PHONY: top-eco-route
 top-eco-route:
 	$(call top_eco_route,$(TOP_BUILD)/7_eco_$(lastword $(ECO_MODES)).odb,$(TOP_BUILD)/eco_route,$(TOP_BUILD)/7_eco.odb,ECO_CHANGED=$(TOP_BUILD)/7_eco_nets.txt)
+
+# A second round of the ECO, on sign-off's parasitics of the first round's
+# routed database: the first round's new wires load the nets beside them,
+# which its own parasitics cannot show. In R40 four walk-out nets that the
+# first round did not touch, from slices 0 and 3 to spine registers, gained
+# 5 to 10 fF beside its new wires, and their D pins read 321 to 340 ps of
+# slew at SS in the final report against the 320 ps limit. The round runs the
+# same repair sessions and few-net routing in a folder of its own, eco2
+# (TOP_BUILD there, with the top's views.tcl), and its report is copied to
+# reports/7_eco2.txt. With no net to route again its database is the first
+# round's.
+ECO2 = $(TOP_BUILD)/eco2
+ECO2_PARASITICS = $(ECO2)/parasitics
+ECO2_INPUT = $(ECO2)/input
+ECO2_ENV = $(TOP_ROUTE_ENV) TOP_BUILD=$(ECO2)
+
+.PHONY: top-eco2 top-eco2-route
+top-eco2: $(TOP_BUILD)/7_eco2.odb
+
+$(TOP_KEYS)/eco2/parasitics/SS.spef.key: $(TOP_KEYS)/7_eco.odb.key $(TOP_SCRIPTS)/fill.tcl signoff/mfib.toml
+
+$(ECO2_PARASITICS)/SS.spef: $(TOP_KEYS)/eco2/parasitics/SS.spef.key | $(TOP_BUILD)/7_eco.odb
+	rm -rf $(ECO2) && mkdir -p $(ECO2_INPUT) $(ECO2_PARASITICS)
+	FILL_IN=$(TOP_BUILD)/7_eco.odb $(TOP_ROUTE_ENV) TOP_BUILD=$(ECO2_INPUT) $(TOP_OPENROAD) -log $(ECO2_INPUT)/fill.log \
+	  $(TOP_SCRIPTS)/fill.tcl
+	signoff run signoff/mfib.toml --only parasitics -D final=$(ECO2_INPUT) -j $(SIGNOFF_CORES) \
+	  --out $(ECO2_INPUT)/signoff
+	for corner in FF SS; do \
+	  sed -e 's/^\*DATE .*/*DATE ""/' $(ECO2_INPUT)/signoff/parasitics/$$corner.spef > $(ECO2_PARASITICS)/$$corner.spef.part \
+	    && mv $(ECO2_PARASITICS)/$$corner.spef.part $(ECO2_PARASITICS)/$$corner.spef || exit 1; \
+	done
+
+$(ECO2_PARASITICS)/FF.spef: $(ECO2_PARASITICS)/SS.spef
+
+$(TOP_KEYS)/7_eco2.odb.key: private TOP_KEY_SETTINGS += ECO_MODES=$(ECO_MODES)
+$(TOP_KEYS)/7_eco2.odb.key: $(TOP_KEYS)/7_eco.odb.key $(TOP_SCRIPTS)/top_eco.tcl \
+  $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_layers.tcl $(TOP_SDC_FILES) \
+  $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef \
+  $(call slice_product,$(TOP_SLICE_BUILD)/reports/13_clock_slow.txt,reports/13_clock_slow.txt)
+
+$(TOP_BUILD)/7_eco2.odb: $(TOP_KEYS)/7_eco2.odb.key | $(TOP_BUILD)/7_eco.odb $(TOP_SLICE_BUILD)/reports/13_clock_slow.txt
+	rm -rf $(ECO2)/reports $(ECO2)/eco_route $(ECO2)/7_eco_*.odb $(ECO2)/7_eco_nets.txt
+	mkdir -p $(ECO2)/reports $(ECO2)/logs && cp $(TOP_BUILD)/views.tcl $(ECO2)/views.tcl
+	input=$(TOP_BUILD)/7_eco.odb; \
+	for mode in $(ECO_MODES); do \
+	  ECO_STEP=repair ECO_MODE=$$mode ECO_MODES="$(ECO_MODES)" ECO_IN=$$input ECO_OUT=$(ECO2)/7_eco_$$mode.odb \
+	    ECO_SPEF_DIR=$(ECO2_PARASITICS) $(ECO2_ENV) $(TOP_OPENROAD) -log $(ECO2)/logs/7_eco_$$mode.log \
+	    $(TOP_SCRIPTS)/top_eco.tcl || exit 1; \
+	  input=$(ECO2)/7_eco_$$mode.odb; \
+	done
+	if [ -s $(ECO2)/7_eco_nets.txt ]; then $(MAKE) top-eco2-route; else \
+	  echo "no net to route again: the second round's database is the first round's" | tee -a $(ECO2)/reports/7_eco.txt; \
+	  cp $(TOP_BUILD)/7_eco.odb $@; fi
+	cp $(ECO2)/reports/7_eco.txt $(TOP_BUILD)/reports/7_eco2.txt
+	cat $(TOP_BUILD)/reports/7_eco2.txt
+
+# The second round's routing step, called by its stage when its repair changed nets.
+top-eco2-route: TOP_ROUTE_ENV += TOP_BUILD=$(ECO2)
+top-eco2-route:
+	$(call top_eco_route,$(ECO2)/7_eco_$(lastword $(ECO_MODES)).odb,$(ECO2)/eco_route,$(TOP_BUILD)/7_eco2.odb,ECO_CHANGED=$(ECO2)/7_eco_nets.txt)
 
 $(TOP_KEYS)/6_final.odb.key: $(patsubst $(TOP_BUILD)/%,$(TOP_KEYS)/%.key,$(TOP_ROUTED)) $(TOP_SCRIPTS)/fill.tcl
 
