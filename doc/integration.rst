@@ -101,7 +101,8 @@ simulation with TMS alone, however, keeps the state unknown, and with it
 simulations as well as on silicon. The same simulation with ``jtag_trst_n``
 passes.
 
-Hold ``rst_n`` low for at least two ``clk`` cycles while ``clk`` runs. When
+Hold ``rst_n`` low for at least two ``clk`` cycles while ``clk`` runs, and at
+power-up until ``clk`` has run for 16 cycles. When
 ``rst_n`` is first sampled low at edge k, the ports close from edge k + 5. When
 it is first sampled high at edge m, the first request accepted is the one at
 edge m + 5. A core reset keeps the table. A TAP reset changes only the TAP and

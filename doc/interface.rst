@@ -422,7 +422,8 @@ k + 5. Requests sampled at edges before k + 5 whose responses have not left by
 then are lost. A write among them has either written its word or left it
 unchanged; the rest of the table is kept. When ``rst_n`` is first sampled high at edge m, every stage leaves
 reset together and the first request accepted is the one sampled at edge m + 5.
-Keep ``rst_n`` low for at least two cycles. A core reset keeps the table.
+Keep ``rst_n`` low for at least two cycles, and at power-up until ``clk`` has
+run for 16 cycles. A core reset keeps the table.
 
 ``jtag_trst_n`` low, or the Test-Logic-Reset state, resets the TAP alone. A
 ``jtag_trst_n`` low pulse of any width resets the TAP fully. The reset returns
