@@ -677,11 +677,28 @@ A new hold buffer's pin can be reachable only across a held wire. The ECO's
 routing step then routes again, in its next attempt, each held signal net
 that the router's own markers name; keeping the marker's box clear instead
 left the same M2 short in four attempts (R34). The router does not apply
-every rule of its checker to held wires, so a checker's marker between a
-routed net and a held signal net also routes that net again; only markers
-against clock and supply nets, cells and slices are kept clear, and not
-over a routed net's pin on its layer or the one above, where the router
-must reach the pin (R39). The step makes up to eight attempts.
+every rule of its checker to held wires, so the checker finds markers
+between routed and held wires that the router left. Such a marker is kept
+clear in the next attempt where its place (its box grown by 0.1 um) covers
+no routed net's pin on the pin's layer or the one above, where the router
+must reach the pin; where it does, the held signal net that it names is
+routed again instead. Keeping every marker clear put keep-outs over the
+routed nets' own pins (R39); routing again every held net that a marker
+names left, in the route-fix of R40's first invocation, the same marker
+against a clock net in three attempts, since a keep-out over a pin was
+dropped and nothing else changed. A marker over
+a pin against a clock or supply net, a cell or a slice is listed as not
+mended. An attempt is made only when it has a new keep-out or a new net to
+route, since otherwise it would repeat the one before; the step makes up to
+eight attempts (R40: the route-fix in two, the ECO's 93 nets in five).
+
+The ECO's new wires load the nets beside them, which the parasitics that it
+repaired on cannot show: in R40 four walk-out nets that it did not touch,
+from slices 0 and 3 to spine registers, gained 5 to 10 fF beside its wires,
+and the final report read 321 to 340 ps of slew at their D pins against the
+320 ps limit. The ECO therefore runs a second round, the same repair
+sessions and few-net routing on sign-off's parasitics of the first round's
+routed database, and the fill takes the second round's database.
 
 Power grid
 ----------

@@ -477,10 +477,12 @@ net named in the report keeps its wires, and the signal net beside it is
 routed again. It then runs the detailed router's checker over the whole die,
 checks each marker again in a box of its own (the whole-die run reports
 markers at its tile edges that are not in the layout), and fails on any
-marker found again; a marker between a routed net and a held signal net
-routes that net again in the next of up to eight attempts, and any other
-marker on a routed net is kept clear in it (except over a pin of a routed
-net, on the pin's layer or the one above). With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
+marker found again. A checker's marker on a routed net is kept clear in the
+next of up to eight attempts where its box, grown by 0.1 um, covers no
+routed net's pin on the pin's layer or the one above; where it does, the
+held signal net that it names is routed again instead, and a router's
+marker that names a held signal net routes that net again. An attempt that
+would repeat the one before (no new keep-out, no new net) is not made. With `TOP_ROUTE_FIX=1` the ECO, or else the fill, takes its
 database. `make signoff` sets it by itself: when detailed routing fails and
 leaves a failed database newer than the route stage's key, that database is
 taken as the route stage's result (not routed again) and the route-fix stage
@@ -495,10 +497,7 @@ sign-off's parasitics of the database before it, one mode a session (slew
 margin 5%, hold margin 5 ps, then 25 ps on the paths that the slices launch,
 no pin swaps), hangs a top flop more than 40 um from its leaf
 clock buffer on a leaf net within 40 um (60 um if none is that near), legalizes only new and resized cells, and
-routes the changed nets again in the same way as the route-fix (where the
-router's or the checker's markers name a held signal net beside a routed
-one, the next of its eight attempts routes that net again too; the
-checker's other markers on a routed net are kept clear). Its
+routes the changed nets again in the same way as the route-fix. Its
 parasitics come from `make top-eco-parasitics`, which make runs first: the
 database before the ECO is filled in `build/mfib/eco_input` and sign-off's
 parasitics check runs on it there (`-D final=build/mfib/eco_input`); the two
@@ -520,6 +519,11 @@ net). The window is 10 ps inside the 100 ps limit and is computed from the
 slices' clock pins and the slice's slow clock report. After these moves,
 each buffer whose output net has no load is removed (R25). When its repair
 changes no net, the ECO's database is its input.
+The ECO then runs a second round (`make top-eco2`, folder `build/mfib/eco2`):
+the same repair sessions and routing on sign-off's parasitics of the first
+round's routed database, since the first round's new wires load the nets
+beside them; the fill takes its database (`7_eco2.odb`), which is the first
+round's when it changes no net. Its report is `build/mfib/reports/7_eco2.txt`.
 `make top-report` times every mode at SS and FF on the extracted top, one
 session each, and fails on any miss.
 
