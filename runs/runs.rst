@@ -525,3 +525,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: 19 after detailed route (11 passes), cleared by the route-fix in 2 attempts
      - 120,470 (die)
      - r39_bounded_route
+   * - R40
+     - 73b6f97, 6032980
+     - top (slice as release 1.0.3)
+     - final report failed (4 slew violations at SS on walk-out nets beside the ECO's new wires); the ECO's routing passed in 5 attempts; the machine's shutdown cut off the third invocation; slice sign-off passed (28 checks)
+     - +108.0 (final report, SS)
+     - 0
+     - +7.6 (final report, FF)
+     - 0
+     - top: route-fix in 2 attempts, ECO routing in 5
+     - 120,470 (die)
+     - r40_few_net_rule
