@@ -536,3 +536,14 @@ the core. A dash means that the stage did not produce the figure.
      - top: route-fix in 2 attempts, ECO routing in 5
      - 120,470 (die)
      - r40_few_net_rule
+   * - R41
+     - 6032980 (RTL of 59006cb)
+     - both, from an empty folder
+     - make signoff passed (slice SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks; own checks; timed capture 8 of 8; hand-off): layout of the four repairs, with the ECO's second round
+     - +108.0 (final report, SS)
+     - 0
+     - +7.6 (final report, FF)
+     - 0
+     - top: 19 after detailed route (11 passes), route-fix in 2 attempts, ECO routing in 5 and 3
+     - 120,470 (die)
+     - r41_four_repairs_signed_off

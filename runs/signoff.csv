@@ -4,19 +4,19 @@ mfib,bench_full_rate_start_ns,2713.48
 mfib,bench_latency_cycles,106
 mfib,bench_mbist_cycles,5345
 mfib,bench_results_per_cycle,1
-mfib,cell_area_um2,1707.87
+mfib,cell_area_um2,1634.83
 mfib,core_area_um2,118805
 mfib,die_area_um2,120470
 mfib,excepted_endpoints,5865
-mfib,exceptions,30
-mfib,hold_slack_ns,0.007243
-mfib,max_delays_ns,19.2093
+mfib,exceptions,31
+mfib,hold_slack_ns,0.00761
+mfib,max_delays_ns,19.2283
 mfib,period_ns,0.943
-mfib,power_mw,248.866
-mfib,setup_slack_ns,0.05727
-mfib,synth_cells,5729
-mfib,timed_endpoints,19596
-mfib,wire_length_um,281383
+mfib,power_mw,248.438
+mfib,setup_slack_ns,0.108001
+mfib,synth_cells,5724
+mfib,timed_endpoints,19644
+mfib,wire_length_um,274120
 mfib_slice,bench_full_rate_end_ns,6384.58
 mfib_slice,bench_full_rate_start_ns,2713.48
 mfib_slice,bench_latency_cycles,106
