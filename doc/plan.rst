@@ -698,7 +698,10 @@ from slices 0 and 3 to spine registers, gained 5 to 10 fF beside its wires,
 and the final report read 321 to 340 ps of slew at their D pins against the
 320 ps limit. The ECO therefore runs a second round, the same repair
 sessions and few-net routing on sign-off's parasitics of the first round's
-routed database, and the fill takes the second round's database.
+routed database, and the fill takes the second round's database. In R41
+the second round buffered those four nets and three more within its 5%
+margin and routed 17 nets in three attempts, and the final report had no
+slew violation in any mode.
 
 Power grid
 ----------

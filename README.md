@@ -13,64 +13,43 @@ fakeram_256x64 SRAMs each.
 
 <img src="doc/images/mfib_routed.png" alt="mfib routed: six slices in two columns, the spine between them, the band below" width="150"> <img src="doc/images/mfib_slice_routed.png" alt="mfib_slice routed: three SRAM columns with the logic between them" width="250">
 
-The pictures are the routed top and slice of run R35, release 1.0.3
-(216.6 x 556.2 um and 101.2 x 164.2 um; the slices are shown as their
-abstracts, the walk buses fill the spine, and the M7 wires over the slices
-carry the scan inputs), drawn by `flow/scripts/image.tcl` from the final
-databases.
+The pictures are the routed top and slice of run R41 (216.6 x 556.2 um and
+101.2 x 164.2 um; the slices are shown as their abstracts, the walk buses
+fill the spine, and the M7 wires over the slices carry the scan inputs),
+drawn by `flow/scripts/image.tcl` from R41's final databases; the slice's
+equals release 1.0.3's, and so does its picture.
 
 **Status: the RTL and scan flow on main carry four repairs made after
 release 1.0.3 (below, RTL), each with a test that fails on the design
-before it. Run R37 laid out the first three at commit 38dd413 with `make
-signoff SIGNOFF_ARGS=--record`, and every step passed: SIGNOFF PASS at
-`mfib_slice` (28 checks) and at `mfib` (29 checks; setup +123.2 ps SS, hold
-+9.1 ps FF), the own checks, the timed capture check with all eight
-patterns at SS and FF, and the hand-off step
-(`runs/r37_scan_enable_tap_edges.rst`). The fourth repair, the exit reset
-that a core reset can no longer cut short (commit 59006cb), came after R37,
-so R37's RTL still has that fault and is not a release. Runs R38 and R39 lay out 59006cb with the same command. R38's top detailed
-route was stopped by the end of its session in its last pass, with 5
-violations, and left no routed database (`runs/r38_exit_reset.rst`). R39
-(`runs/r39_bounded_route.rst`) took R38's global route with the top's
-detailed route bounded at its 10th iteration (7,120 s, 19 violations at the
-slices' spine edges) and the route-fix mended those, but the ECO's routing
-of 90 nets (38 slew buffers among its changes) failed in its four attempts:
-first on keep-outs over its own nets' pins, then, with the rule of commit
-9520462, on 3 markers of the checker after the fourth attempt. Commit
-b80f187 routes a held net that such a marker names again and allows eight
-attempts; it has not run in the flow. The layout with all four repairs is
-not signed off; the slice's sign-off (SIGNOFF PASS, 28 checks, in each
-invocation) is the only sign-off step of R39 that ran.** The
-descriptions in `doc/test` and `doc/integration_power.rst` are R37's. The
-targets table, the pictures and `runs/signoff.csv` are still those of
-release 1.0.3, whose RTL has all four faults; R37's figures are in its
-record. CI on a clean clone of commit 0b21511 (the bounded route and
-records) passed 13 of 13 steps in 3,623 s, at the lowest priority beside
-R39's detailed route; the commits after it change the few-net routing
-script, its attempt count in `flow/top.mk` and records, and no CI step
-runs the few-net routing (`make lock` and `make -s ci-steps` were run on
-the last of them).
+before it, and their layout is signed off. Run R41 ran `make signoff
+SIGNOFF_ARGS=--record SDF_JOBS=8 SDF_TIMEOUT=5400` at commit 6032980 (the
+RTL of 59006cb) in a fresh clone with an empty build folder, and every step
+passed in one invocation of 10,124 s: SIGNOFF PASS at `mfib_slice` (28
+checks) and at `mfib` (29 checks; setup +108.0 ps SS, hold +7.6 ps FF,
+248.44 mW), the own checks, the timed capture check with all eight patterns
+at SS and FF, and the hand-off step with its 13 descriptions equal to the
+ones that `make test-docs` wrote from the same databases
+(`runs/r41_four_repairs_signed_off.rst`). The two variables ran the timed
+capture check's eight runs side by side and raised their time-out; the
+longest took 1,270 s, under the default 3,600 s. The descriptions in
+`doc/test` and `doc/integration_power.rst`, the pictures, the targets table
+below and both rows of `runs/signoff.csv` are R41's. R41 is not a release
+build: its sign-off runs wrote the record rather than comparing with it.**
+Commits after 6032980 change documents and records only. CI on a clean
+clone of 6032980 passed 13 of 13 steps in 1,192 s.
 
-**Release 1.0.3, commit feb1aa5. Run R35 ran the default `make
-signoff` at that commit, in a fresh clone with an empty build folder, and
-every step passed in one invocation of 8,340 s: both levels built, SIGNOFF
-PASS under the release bars (`--release`) at `mfib_slice` (29 checks) and
-at `mfib` (30, record 20 of 20), the own checks, the timed capture check
-with all eight patterns at SS and FF, and the hand-off package with all 13
-descriptions equal to the committed ones.** Release 1.0.3 adds R33's clock
-trunk (a buffer at every slice clock pin, clock nets on M6 and M7, the pin
-buffers sized on the tree stage's global route) and the ECO's 25 ps hold
-pass on slice-launched paths to release 1.0.2 (commit 9ba8cd5, run R32). In
-R35 the ECO hung no flop and no port register; flat skew is 77.1 ps at SS
-(release 1.0.2: 87.3 ps). R35's final DEF and netlists equal those of the
-development build R34 at both levels, and its slice equals release 1.0.2's.
-See `runs/r35_release_1_0_3.rst`. The items that stay open are listed
-below; the first is that flat hold on the database before the ECO misses
-by 1.8 ps at one endpoint, which the ECO mends.
+**Release 1.0.3, commit feb1aa5, is the last release. Run R35 ran the
+default `make signoff` at that commit, in a fresh clone with an empty build
+folder, and every step passed in one invocation of 8,340 s: both levels
+built, SIGNOFF PASS under the release bars (`--release`) at `mfib_slice`
+(29 checks) and at `mfib` (30, record 20 of 20), the own checks, the timed
+capture check with all eight patterns at SS and FF, and the hand-off package
+with all 13 descriptions equal to the committed ones.** Its RTL has the four
+faults that the repairs mend (`runs/r35_release_1_0_3.rst`).
 
 ## RTL
 
-The RTL was frozen at commit d7e0ba3. Three changes followed, each for a
+The RTL was frozen at commit d7e0ba3. Four changes followed, each for a
 failing check:
 - The top RTL carries the scan links through the slices (top chain c enters
   at `scan_in[c]` and runs through slice chains 3c to 3c+2, 16 a slice in walk
@@ -108,41 +87,40 @@ failing check:
   on the synthesized top. The bench run `test_exit` leaves test mode 15 times
   in traffic with `rst_n` low about the update and inside the exit reset;
   11 of its first 12 cases fail on the controller before the mend.
+  R41 laid out the four repairs together and signed them off
+  (`runs/r41_four_repairs_signed_off.rst`).
 
 ## Targets and results
 
-These are the figures of release 1.0.3 (commit feb1aa5), not of the repaired
-RTL on main, whose layout R37 has its figures in its record. Figures come from run
-R35, the release build of 1.0.3: sign-off at both
-levels with `--release`, the flow's final report, the own checks, the timed
-capture check and the hand-off step, all on the same databases. The release
-bars in R35 compared with the record of release 1.0.2 (R30); the record now
-committed in `runs/signoff.csv` (both rows) was written by `--record` runs
-on R35's databases, and a top `--release` run against it on the same
-databases passed, record 20 of 20 (the slice's row is unchanged, since its databases equal release 1.0.2's; the top's setup slack moved from +61.3 to +57.3 ps and its hold from +5.9 to +7.2 ps). Runs are in `runs/runs.rst`.
+These are the figures of run R41 (commit 6032980, the RTL of 59006cb with
+the four repairs): sign-off at both levels with `--record`, the flow's final
+report, the own checks, the timed capture check and the hand-off step, all
+on the same databases. Both rows of `runs/signoff.csv` were written by
+R41's `--record` runs. Release 1.0.3's figures are in
+`runs/r35_release_1_0_3.rst`. Runs are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.0 | sign-off bench, R35 |
-| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R35 |
-| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R35 |
-| slice timing, extracted, four modes | met at SS and FF | setup +12.1 ps SS, hold +5.1 ps FF | R35 |
-| top timing, extracted, four modes | met at SS and FF | setup +57.3 ps SS, hold +7.2 ps FF (sign-off's worst over all modes and corners) | R35 |
-| flat timing across both levels | met in every mode | setup +12.2 ps SS, hold +5.0 ps FF (every mode), every net annotated; on the database before the ECO hold misses by 1.8 ps at one endpoint (see Open) | `make flat-timing`, R35 |
-| core-clock skew across the hierarchy | 100 ps | 77.1 ps at SS, 52.1 ps at FF (22,053 register clock pins), the same on the database before the ECO | `make skew`, R35 |
-| hold buffers | under 10% of cell area | 5.08% of the whole design | `make hold-area`, R35 |
-| SLVT cells | at most 25% | 7.69% of 111,622 standard cells | `make slvt`, R35 |
-| static IR drop | 0.5% slice, 1.9% top | slice 0.286%, top 1.47% (VSS; VDD 1.26%) (the worse rail, static) | R35 |
-| power | | top 248.9 mW with its six slices, slice 39.9 mW (sign-off's estimate) | R35 |
-| slew | 320 ps | met at both levels (sign-off's electrical check) | R35 |
-| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R35 |
-| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R35 |
-| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R35 |
-| cells | about 172,000; slice at most 56,000 | 111,622 standard cells placed in all, 13,756 a slice at synthesis | R35 |
-| coverage | 90% of lines and branches | 100% and 100% | R35 |
-| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R35 |
-| DRC | no class of error beyond a stock block's | sampled: 0 judged markers in 247 of the top's 1,232 windows and in 38 of the slice's 187 (300,301 and 18,489 markers in 19 and 14 rules that stock blocks break too are not judged); the rest of each die was not run | R35 |
-| LVS | clean | the GDS's metal and vias traced to the cells' pins at both levels (the kit has no LVS deck) | R35 |
+| throughput | 1 result per cycle | 1.0 | sign-off bench, R41 |
+| latency | at most 112 cycles (three levels a slice) | 106 | sign-off bench, R41 |
+| MBIST through the TAP | under 20,000 core cycles | 5,345 (TAP polling included) | sign-off bench and `make mbist-gate`, R41 |
+| slice timing, extracted, four modes | met at SS and FF | setup +12.1 ps SS, hold +5.1 ps FF | R41 |
+| top timing, extracted, four modes | met at SS and FF | setup +108.0 ps SS, hold +7.6 ps FF (sign-off's worst over all modes and corners) | R41 |
+| flat timing across both levels | met in every mode | setup +12.2 ps SS, hold +5.1 ps FF (every mode), every net annotated | `make flat-timing`, R41 |
+| core-clock skew across the hierarchy | 100 ps | 81.9 ps at SS, 47.6 ps at FF (22,053 register clock pins) | `make skew`, R41 |
+| hold buffers | under 10% of cell area | 5.16% of the whole design | `make hold-area`, R41 |
+| SLVT cells | at most 25% | 7.32% of 111,396 standard cells | `make slvt`, R41 |
+| static IR drop | 0.5% slice, 1.9% top | slice 0.286%, top 1.47% (VSS; VDD 1.26%) (the worse rail, static) | R41 |
+| power | | top 248.4 mW with its six slices, slice 39.9 mW (sign-off's estimate) | R41 |
+| slew | 320 ps | met at both levels (sign-off's electrical check) | R41 |
+| clock slew and port-register skew | sign-off's clock limits | met at both levels (sign-off's clocks check) | R41 |
+| scan chains | 16 per slice, 32 at the top, within 2% | slice 213 to 214 (0.47%), top 686 to 687 (0.15%) | `make chain-balance`, R41 |
+| die area | slice at most 16,613 um2, top at most 120,470 um2 | 16,612 um2 and 120,470 um2 | R41 |
+| cells | about 172,000; slice at most 56,000 | 111,396 standard cells placed in all, 13,756 a slice at synthesis | R41 |
+| coverage | 90% of lines and branches | 100% and 100% | R41 |
+| mutants caught | 85% of all, 70% of control | slice 28 of 30, 19 of 20; top 29 of 30, 19 of 20; each survivor proved to change no response (`make mutant-proofs`, R21, in CI) | R41 |
+| DRC | no class of error beyond a stock block's | sampled: 0 judged markers in 247 of the top's 1,232 windows and in 38 of the slice's 187 (301,596 and 18,489 markers in 19 and 14 rules that stock blocks break too are not judged); the rest of each die was not run | R41 |
+| LVS | clean | the GDS's metal and vias traced to the cells' pins at both levels (the kit has no LVS deck) | R41 |
 
 The cell count is about two thirds of the specification's estimate. The choice
 of LEVELS = 3, the counts and the reason are in `runs/r01_first_synthesis.rst`.
@@ -277,16 +255,29 @@ Closed in release 1.0.3 (R35, at feb1aa5; first built as R34):
   images` on R35's databases, and both `6_final.odb` were byte-equal before
   and after.
 
+Closed on main after release 1.0.3 (R41, at 6032980):
+- The four repairs (RTL of 59006cb) laid out from an empty folder and signed
+  off: SIGNOFF PASS at both levels in all four modes, the own checks, the
+  timed capture check with all eight patterns at SS and FF, and the
+  hand-off step, in one invocation of `make signoff` (R41, 10,124 s). The
+  descriptions, pictures and both rows of `runs/signoff.csv` are R41's.
+- The ECO's second round mends what the first round's new wires do to the
+  nets beside them: in R40 four walk-out nets that the ECO did not touch
+  read 321 to 340 ps of slew in the final report; R41's second round
+  buffered them on sign-off's parasitics of the first round's database,
+  and its final report has 0 slew violations in every mode.
+- Few-net routing converges on R41's layout: the route-fix in 2 attempts,
+  the ECO's 93 nets in 5 and the second round's 17 in 3, each ending with
+  0 markers found again on the die.
+
 Open:
-- The design on main (commit 59006cb and later) is not signed off. A
-  build of it must run to the end and be signed off at both levels in all
-  four modes with the own checks and the timed capture check, and the
-  descriptions regenerated from it (see Status). `runs/signoff.csv` is still release 1.0.3's record, since
-  R37's `--record` rows were written in the build's own clone and not
-  committed.
+- R41 is not a release: its sign-off runs wrote the record
+  (`--record`), and no default `make signoff` (`--release`) has been run
+  from an empty folder at a commit with the four repairs.
 - The top's detailed route is slow and does not converge. Its iterations
   are bounded at the 10th (`flow/scripts/top_route.tcl`, 11 passes): in
-  R39 they took 7,120 s and left 19 violations, all at x 102.0 to 102.4 um,
+  R39 they took 7,120 s and left 19 violations (R41: the same counts pass
+  for pass, in 2,856 s on a faster machine), all at x 102.0 to 102.4 um,
   the spine-side edges of slices 0 and 1 (the slice's edge is at 102.276
   um), on M3 to M6, the class of R22's 1 and R37's 8. R38 ran the same
   global route with the bound at 30 and its counts were equal pass for
@@ -300,26 +291,29 @@ Open:
   names route.tcl for the top's layers: editing either changes the stage
   keys of the slice's route or the top's global route and builds them
   again, so both were left until the next such build.
-- The ECO has more to do on R38's and R39's layout than on R37's: on
-  sign-off's parasitics of R39's route-fixed database 29 spine registers'
+- The ECO has more to do on the layout of R38 to R41 than on R37's: on
+  sign-off's parasitics of the route-fixed database 29 spine registers'
   D pins (`spine[761]` to `spine[805]`, `spine[169]` to `spine[221]`, fed
   by slice outputs across the spine) exceed the 320 ps slew limit by up
   to 89 ps, which the global route's estimates did not show. The ECO
   added 38 buffers for them and 90 nets to route again (R37: 8 cells, 18
-  nets). R38's global-route wire is 11.5% longer than R37's for an 11-flop
+  nets), and in R41 its second round 7 more buffers. A third round is not
+  run: the second round's own new wires are seen only by the final report
+  (0 slew violations in R41). In both rounds the far-leaf rule hung
+  `spine[971]`: 58 um from its leaf buffer, it went in the first round to
+  a leaf net whose buffer stands 43 um from it, still over the 40 um rule,
+  and the second round moved it to another, so two clock nets were routed
+  again; why the first round chose that net was not looked into. R38's global-route wire is 11.5% longer than R37's for an 11-flop
   netlist change; the cause was not looked into.
 - Routing a few nets again (route-fix and ECO) holds every other net as
   special wires, which the router does not check against all the rules
   that its checker applies (end-of-line and corner spacing in particular),
-  and keeps the checker's markers clear in the next attempt. In R39 the
-  ECO's 90 nets gave 50 such markers after its second attempt. Since
-  commit 9520462 a keep-out over a routed net's pin on its layer or the one
-  above is dropped, and since the commit after it a held signal net that a
-  marker names is routed again instead of kept clear, with up to eight
-  attempts. Neither converged within R39: the third attempt with the
-  keep-out rule left 16 markers, and one attempt with the release rule,
-  tried outside the flow on the fourth attempt's state, 16 (none of them
-  between two routed nets). Whether eight attempts suffice is not known.
+  so each attempt leaves markers of the checker for the next to keep clear
+  or route again (plan, Clock tree). R41's ECO routing took five
+  attempts (50, 17 and 12 markers after attempts 2 to 4); whether eight
+  attempts suffice on another layout is not known. A checker marker over a
+  routed net's pin against a clock or supply net, a cell or a slice is
+  listed as not mended; if it stays, the routing fails.
 - In R37 the ECO hung one top flop (`u_rpf_check.valid`, 40 um from its
   leaf buffer) and resized slice 1's clock-pin buffer, which release 1.0.3
   did not need.
@@ -347,9 +341,6 @@ Open:
   registers and the ports launch: 15 ps there changed 89 cells on R30's
   database, gave 182 nets to route again and failed on 3 M2 shorts in the
   band (R30).
-- The ECO's routing needs three attempts (R34, R35): the first leaves an M2
-  short against a held net, the second routes that net again and leaves 7
-  checker markers on routed nets, which the third keeps clear.
 - The spine's track budget fails: 8.0% of the M5 and M7 tracks free at its
   narrowest cut on R28's global route, against the 10% reserve (`make
   track-budget`, plan, Track budget); release 1.0.2 has 6.0%, and release
@@ -436,7 +427,8 @@ passed all twelve in 1,098 s beside R28's DRC draws, and one of 9e20375
 (R30's flow, whose top placement carries the TAP fence) in 1,363 s beside
 R30's checks. With the stage keys' race test (thirteen steps), a clone of
 9ba8cd5 (release 1.0.2) passed all thirteen in 932 s beside R33's sign-off,
-and one of feb1aa5 (release 1.0.3) in 1,182 s beside R35's slice build; a clone of 7503160 (the three repairs and their tests) passed all thirteen in 2,371 s with an empty HOME, beside R37's detailed route.
+and one of feb1aa5 (release 1.0.3) in 1,182 s beside R35's slice build; a clone of 7503160 (the three repairs and their tests) passed all thirteen in 2,371 s with an empty HOME, beside R37's detailed route. A clone of 6032980 (R41's flow) passed all thirteen in 1,192 s with an
+empty HOME, beside R41's slice build.
 
 `make signoff` builds the released design: both levels to GDS (each stage
 only when its key changed), the top's route-fix where detailed routing needs
