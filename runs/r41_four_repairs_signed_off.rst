@@ -190,10 +190,22 @@ chain's end runs across the die to its ``scan_out`` pin; shift timing has
 +199.9 ps at SS. The clock controller has 31 flops off the chains (R37:
 20), the exit reset's shift register among them.
 
+Sign-off against the record
+---------------------------
+
+With R41's ``--record`` rows in ``runs/signoff.csv``, ``make signoff-slice
+SIGNOFF_ARGS=--release`` and then ``make signoff-top SIGNOFF_ARGS=--release``
+ran on R41's databases (09:05 to 09:37 UTC; no stage was built again):
+SIGNOFF PASS at ``mfib_slice`` (29 checks) and at ``mfib`` (30 checks), the
+record 20 of 20 at each level. CI on a clean clone of f2ec9d0 (this
+record's first commit with the README) ran beside them at the lowest
+priority and passed 13 of 13 steps in 1,136 s.
+
 Not done
 --------
 
 The run was not a release run: both sign-off runs wrote the record instead
 of comparing with it, and the flow ran with the two timed capture
-variables above. A build from an empty folder with the default ``make
+variables above. The ``--release`` runs above compared R41's own databases
+with the record that they wrote. A build from an empty folder with the default ``make
 signoff`` (``--release``) at a release commit has not been made.

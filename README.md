@@ -34,9 +34,13 @@ capture check's eight runs side by side and raised their time-out; the
 longest took 1,270 s, under the default 3,600 s. The descriptions in
 `doc/test` and `doc/integration_power.rst`, the pictures, the targets table
 below and both rows of `runs/signoff.csv` are R41's. R41 is not a release
-build: its sign-off runs wrote the record rather than comparing with it.**
+build: its sign-off runs wrote the record rather than comparing with it.
+On R41's databases, `make signoff-slice signoff-top` with `--release` then
+passed against that record: SIGNOFF PASS at `mfib_slice` (29 checks) and at
+`mfib` (30 checks), record 20 of 20 at each.**
 Commits after 6032980 change documents and records only. CI on a clean
-clone of 6032980 passed 13 of 13 steps in 1,192 s.
+clone of 6032980 passed 13 of 13 steps in 1,192 s, and on one of f2ec9d0
+(these records) in 1,136 s.
 
 **Release 1.0.3, commit feb1aa5, is the last release. Run R35 ran the
 default `make signoff` at that commit, in a fresh clone with an empty build
@@ -272,8 +276,9 @@ Closed on main after release 1.0.3 (R41, at 6032980):
 
 Open:
 - R41 is not a release: its sign-off runs wrote the record
-  (`--record`), and no default `make signoff` (`--release`) has been run
-  from an empty folder at a commit with the four repairs.
+  (`--record`); the `--release` runs that passed against it took R41's
+  databases, and no default `make signoff` (`--release`) has been run from
+  an empty folder at a commit with the four repairs.
 - The top's detailed route is slow and does not converge. Its iterations
   are bounded at the 10th (`flow/scripts/top_route.tcl`, 11 passes): in
   R39 they took 7,120 s and left 19 violations (R41: the same counts pass
